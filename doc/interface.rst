@@ -1,0 +1,529 @@
+Interface
+=========
+
+Penpont-DMC sits between the SoC's DDR5 scheduler and the two DFI 5.0 PHYs of one mirrored channel pair. Every port on the core clock is sampled and driven at the rising edge of ``clk``. Every output is driven from a register. All resets are active low.
+
+Ports
+-----
+
+Clocks, resets and test
+~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``clk``
+     - in
+     - 1
+     - Core clock and DFI clock, 1.066 GHz (0.938 ns)
+   * - ``rst_n``
+     - in
+     - 1
+     - Core reset. Asserted asynchronously, released inside the block by a two-flop synchronizer on ``clk``
+   * - ``hclk``
+     - in
+     - 1
+     - Fabric clock, 400 MHz, asynchronous to ``clk``
+   * - ``hresetn``
+     - in
+     - 1
+     - Fabric reset, asserted and released on a rising edge of ``hclk`` as AHB-Lite requires
+   * - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``
+     - in, in, in, in, out
+     - 1
+     - IEEE 1149.1 test access port, 50 MHz. ``trst_n`` resets the controller asynchronously. ``tdo`` changes on the falling edge of ``tck``
+   * - ``scan_en``
+     - in
+     - 1
+     - Scan shift enable. Must be low in functional operation
+   * - ``scan_in``, ``scan_out``
+     - in, out
+     - 16
+     - Scan chain ends. Chains 0 to 14 are on ``clk`` and chain 15 on ``hclk``. The chains are stitched after placement, so in RTL ``scan_out`` is tied low
+
+Scheduler port
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``sch_cmd_valid``, ``sch_cmd_ready``
+     - in, out
+     - 1
+     - Command handshake. A command is accepted at a rising edge where both are high
+   * - ``sch_cmd_op``
+     - in
+     - 3
+     - Command code (table below)
+   * - ``sch_cmd_bank``
+     - in
+     - 5
+     - Bank group in bits 4 to 2, bank in bits 1 and 0
+   * - ``sch_cmd_row``
+     - in
+     - 18
+     - Row address of ACT, mode register address of MRW in bits 7 to 0
+   * - ``sch_cmd_col``
+     - in
+     - 11
+     - Column address of RD and WR, operand of MRW in bits 7 to 0
+   * - ``sch_wr_valid``, ``sch_wr_ready``
+     - in, out
+     - 1
+     - Write-data handshake, one 128-bit beat a transfer, four beats a line
+   * - ``sch_wr_data``
+     - in
+     - 128
+     - Write beat
+   * - ``sch_rd_valid``, ``sch_rd_ready``
+     - out, in
+     - 1
+     - Read-data handshake, four beats a line
+   * - ``sch_rd_data``
+     - out
+     - 128
+     - Read beat. ``sch_rd_data``, ``sch_rd_last`` and ``sch_rd_err`` are zero while ``sch_rd_valid`` is low
+   * - ``sch_rd_last``
+     - out
+     - 1
+     - High on the fourth beat of a line
+   * - ``sch_rd_err``
+     - out
+     - 1
+     - High on every beat of a line returned with an error status. The data of such a line is undefined
+   * - ``sch_seq_busy``
+     - out
+     - 1
+     - High while the replay sequencer owns the command bus
+
+.. list-table:: Command codes
+   :header-rows: 1
+
+   * - ``sch_cmd_op``
+     - Command
+     - DFI cycles on CA
+   * - 0
+     - ACT, activate ``sch_cmd_row`` in ``sch_cmd_bank``
+     - two UIs
+   * - 1
+     - RD, read one line
+     - two UIs
+   * - 2
+     - WR, write one line
+     - two UIs
+   * - 3
+     - PRE, precharge ``sch_cmd_bank``
+     - one UI
+   * - 4
+     - PREA, precharge all banks
+     - one UI
+   * - 5
+     - REF, all-bank refresh
+     - one UI
+   * - 6
+     - MRW, mode register write
+     - two UIs
+   * - 7
+     - NOP, accepted and dropped
+     - none
+
+DFI channels
+~~~~~~~~~~~~
+
+Each channel has the same ports under its own prefix, ``dfi0_`` or ``dfi1_``. The block runs at the 1:2 frequency ratio, so one ``clk`` cycle holds two DRAM clocks (phases p0 and p1) and four data beats.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``address_p0``, ``address_p1``
+     - out
+     - 14
+     - CA bus for phase 0 and phase 1
+   * - ``cs_n_p0``, ``cs_n_p1``
+     - out
+     - 1
+     - Chip select, low in the first UI of a command
+   * - ``parity_p0``, ``parity_p1``
+     - out
+     - 1
+     - CA parity, the XOR of the 14 address bits of that phase, driven every cycle
+   * - ``wrdata_en_p0``, ``wrdata_en_p1``
+     - out
+     - 1
+     - Write-data enable, both phases together
+   * - ``wrdata_p0``, ``wrdata_p1``
+     - out
+     - 80
+     - Write data, two 40-bit DRAM beats a phase, valid in the cycle of its enable and zero in every other cycle
+   * - ``rddata_en_p0``, ``rddata_en_p1``
+     - out
+     - 1
+     - Read-data enable, both phases together
+   * - ``rddata_w0``, ``rddata_w1``
+     - in
+     - 80
+     - Read data, two 40-bit DRAM beats a word
+   * - ``rddata_valid_w0``, ``rddata_valid_w1``
+     - in
+     - 1
+     - Read-data valid. The block uses ``rddata_valid_w0``. The PHY drives both equal
+   * - ``alert_n``
+     - in
+     - 1
+     - CA parity or write CRC alert, synchronous to ``clk``, active low
+
+Safety manager and AHB-Lite
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Description
+   * - ``err_lockstep``
+     - out
+     - 1
+     - High while the lockstep first-cause latch holds a cause
+   * - ``err_degraded``
+     - out
+     - 1
+     - High while one channel is fenced
+   * - ``err_fatal``
+     - out
+     - 1
+     - High once the block has stopped
+   * - ``ahb_hsel``, ``ahb_haddr[11:0]``, ``ahb_htrans[1:0]``, ``ahb_hwrite``, ``ahb_hsize[2:0]``, ``ahb_hwdata[31:0]``, ``ahb_hready``
+     - in
+     -
+     - AHB-Lite slave inputs on ``hclk``. The block decodes a 4 KiB window
+   * - ``ahb_hreadyout``, ``ahb_hrdata[31:0]``, ``ahb_hresp``
+     - out
+     -
+     - AHB-Lite slave outputs on ``hclk``
+
+Data formats
+------------
+
+A DRAM beat is 40 bits: data in bits 31 to 0 and check bits in bits 39 to 32. A DFI word is four DRAM beats, beat 0 in bits 39 to 0 of ``w0`` (or ``p0``), beat 1 in bits 79 to 40 of ``w0``, beat 2 in bits 39 to 0 of ``w1`` and beat 3 in bits 79 to 40 of ``w1``. Host beat k of a line (128 bits) travels as DFI word k of each channel, and DRAM beat j of that word carries host bits 32j+31 to 32j.
+
+The check bits are a (40,32) single-error-correcting, double-error-detecting code with odd-weight columns. Check bit i is the XOR of the data bits whose column has bit i set. The columns of data bits 0 to 31, in hexadecimal, are:
+
+.. code-block:: text
+
+   07 0b 0d 0e 13 15 16 1c 25 26 2a 32 34 38 45 4a
+   51 58 64 68 83 89 98 a1 a2 b0 c1 c2 c4 c8 d0 e0
+
+Check bit i sits in bit 32 + i of the DRAM beat, and its own column is ``1 << i``. The decoder forms the syndrome as the received check bits XOR the check bits recomputed from the received data. A zero syndrome is clean. A syndrome equal to one column is a corrected error, and the decoder flips that bit (a check bit or a data bit). Any other syndrome is uncorrectable.
+
+CA encoding
+~~~~~~~~~~~
+
+A two-UI command puts its first UI on ``address_p0`` with ``cs_n_p0`` low and its second UI on ``address_p1`` with ``cs_n_p1`` high. A one-UI command uses phase 0 alone, and phase 1 carries a deselect (``cs_n_p1`` high, address zero). In a cycle with no command both chip selects are high and both addresses are zero. Bits not named below are zero. The field layout follows the DDR5 command truth table. Integration must check the opcodes against the DRAM's data sheet, because they were not compared with it here.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Command
+     - First UI
+     - Second UI
+   * - ACT
+     - CA[1:0] = 00, CA[5:2] = row[3:0], CA[7:6] = bank[1:0], CA[10:8] = bank group
+     - CA[13:0] = row[17:4]
+   * - RD
+     - CA[4:0] = 11101, CA[5] = 1, CA[7:6] = bank[1:0], CA[10:8] = bank group
+     - CA[8:0] = col[10:2], CA[11:9] = 111
+   * - WR
+     - CA[4:0] = 01101, CA[5] = 1, CA[7:6] = bank[1:0], CA[10:8] = bank group
+     - CA[8:1] = col[10:3], CA[11:9] = 111
+   * - PRE
+     - CA[4:0] = 01011, CA[7:6] = bank[1:0], CA[10:8] = bank group
+     -
+   * - PREA
+     - CA[4:0] = 01011, CA[5] = 1
+     -
+   * - REF
+     - CA[4:0] = 10011
+     -
+   * - MRW
+     - CA[4:0] = 00101, CA[12:5] = MRA[7:0]
+     - CA[7:0] = OP[7:0]
+
+Normal operation
+----------------
+
+Commands
+~~~~~~~~
+
+The block forwards the command stream in the order it was accepted. Each command leaves on both channels' CA buses in the same cycle, in the earliest cycle that the rules below allow and at least two cycles after it was accepted. A fenced channel gets no command: its chip selects stay high. The cycle in which a command's first UI is on the pins is called its issue cycle. The block can accept and issue one command every cycle.
+
+A command waits at the head of the stream, and holds back every later command, while any of these is true:
+
+* it is a RD and either return buffer has no free slot, or the history holds a WR to the same line that has not retired on both channels;
+* it is a WR and the oldest unclaimed write-data line is not yet complete, or the history holds an older RD of the same line that has not completed;
+* it is a RD or WR and the history is full (``HISTORY_DEPTH`` entries);
+* the replay sequencer is busy or has work pending, the block has stopped, or memory BIST is running or waiting for its core reset.
+
+The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+
+Write path
+~~~~~~~~~~
+
+Write beats are accepted on the write-data port independently of commands. The block counts four beats a line and takes lines in arrival order. The n-th WR command accepted writes the n-th line that arrived on the write-data port. ``sch_wr_ready`` is low when no free line is left for the first beat of a new line. The buffer holds 64 lines.
+
+For a WR issued in cycle t, the block drives ``wrdata_en_p0`` and ``wrdata_en_p1`` high on both unfenced channels in cycles t + WRLAT to t + WRLAT + 3, with host beat k, encoded as above, on ``wrdata_p0`` and ``wrdata_p1`` in cycle t + WRLAT + k. WRLAT is the ``WRLAT`` register, at least 4.
+
+A channel retires a line when ALERT_WIN cycles have passed after its last data beat left without an alert, or when that channel is fenced. The line is free once both channels have retired it.
+
+Read path
+~~~~~~~~~
+
+For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. The two channels' RDLAT may differ by up to 8 cycles. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
+
+Host beat k of a line is formed from word k of both channels by the select rules:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Channel 0 word
+     - Channel 1 word
+     - Result
+   * - clean or corrected
+     - clean or corrected, same data
+     - that data
+   * - clean or corrected
+     - clean or corrected, different data
+     - line withheld
+   * - uncorrectable
+     - clean or corrected
+     - channel 1 data
+   * - clean or corrected
+     - uncorrectable
+     - channel 0 data
+   * - uncorrectable
+     - uncorrectable
+     - line withheld
+   * - missing
+     - any
+     - line withheld
+   * - any
+     - missing
+     - line withheld
+
+A fenced channel's word is ignored. With one channel fenced, a clean or corrected word gives its data, and an uncorrectable or missing word withholds the line.
+
+Lines are returned in the order of their RD commands, four beats in consecutive cycles while ``sch_rd_ready`` is high. Data and ``sch_rd_last`` hold while ``sch_rd_valid`` is high and ``sch_rd_ready`` low. With ``sch_rd_ready`` high and no older line waiting, the last beat of a line is on the port exactly seven cycles after the cycle in which the later unfenced channel's word 3 arrived, for every channel skew from 0 to 8 cycles. The requirement is eight.
+
+A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high. Lines behind it wait, so order is kept. A re-issue waits, as a new RD does, for any unretired WR to its line.
+
+A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data.
+
+Alerts, replay and re-issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. At an alert the block stops accepting commands. The replay set is every issued WR that has not retired, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait.
+
+The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It then issues, SEQ_GAP cycles apart on both unfenced channels:
+
+1. PREA;
+2. for each write of the replay set, in the order of the original commands, ACT of its bank and row, WR of its column with its data from the write buffer, and PRE of its bank;
+3. PREA;
+4. ACT of every bank that the open-row table holds open, in ascending bank order, with the row it holds.
+
+A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2. Step 4 restores the banks that the scheduler had open, so commands accepted before the sequence still find their rows. ``sch_seq_busy`` falls after the last ACT of step 4. Each replayed write's alert window starts again from its replay.
+
+Fence and stop
+~~~~~~~~~~~~~~
+
+Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running or while a replayed write's window is still open. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
+
+The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high. Fence and stop are cleared only by the core reset.
+
+A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
+
+Lockstep checker
+~~~~~~~~~~~~~~~~
+
+A second copy of the decode, compare and select logic receives the first copy's inputs two cycles late and its outputs are compared with the first copy's outputs delayed by two cycles. The first disagreement sets the first-cause latch (``LSFC``) and ``err_lockstep``. A later disagreement sets the ``later`` flag.
+
+.. list-table:: First-cause codes
+   :header-rows: 1
+
+   * - Cause
+     - Disagreement
+   * - 1
+     - selected data
+   * - 2
+     - per-channel corrected or uncorrectable flags
+   * - 3
+     - select decision (which channel, or withheld)
+   * - 4
+     - output valid
+
+The injection register (``INJECT``) flips one input bit of the checker copy for the next beat that it compares, so firmware can prove the path at power-up. Bits 0 to 159 are channel 0's word and 160 to 319 channel 1's. A flipped bit in a clean word makes that channel's word corrected in the checker copy alone, so the latch takes cause 2 with its ``injected`` flag set. A write of 1 to ``LSCLR`` clears the latch only while ``injected`` is set and ``later`` is clear. Any other cause is cleared only by the core reset.
+
+Registers
+---------
+
+The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. Latency and window fields must be changed only while the block is idle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Offset
+     - Name
+     - Access
+     - Fields (reset value)
+   * - 0x000
+     - ``ID``
+     - RO
+     - 0x5044_4d01
+   * - 0x004
+     - ``RDLAT0``
+     - RW
+     - [5:0] RDLAT of channel 0 (28), [13:8] RDEN of channel 0 (18)
+   * - 0x008
+     - ``RDLAT1``
+     - RW
+     - [5:0] RDLAT of channel 1 (28), [13:8] RDEN of channel 1 (18)
+   * - 0x00c
+     - ``WRLAT``
+     - RW
+     - [5:0] WRLAT (16). A value below 4 is stored as 4
+   * - 0x010
+     - ``ALERT``
+     - RW
+     - [6:0] ALERT_WIN (40)
+   * - 0x014
+     - ``ERRCFG``
+     - RW
+     - [7:0] ERR_THRESH (8), [10:8] REISSUE_MAX (2)
+   * - 0x018
+     - ``SEQCFG``
+     - RW
+     - [5:0] SEQ_GAP (8, a value of 0 is stored as 1), [15:8] SEQ_QUIET (16), [25:16] TRFC (315)
+   * - 0x020
+     - ``STATUS``
+     - RO
+     - [0] channel 0 fenced, [1] channel 1 fenced, [2] degraded, [3] stopped, [4] sequencer busy, [5] BIST running, [6] waiting for core reset after BIST, [7] idle
+   * - 0x024
+     - ``LSFC``
+     - RO
+     - [0] valid, [1] injected, [2] later, [5:3] cause, [7:6] beat
+   * - 0x028
+     - ``LSCLR``
+     - WO
+     - [0] clear an injected first cause
+   * - 0x02c
+     - ``INJECT``
+     - RW
+     - [8:0] bit (0), [16] armed (0), [31] lock (0). A write sets lock if bit 31 is 1. While lock is set, writes to bits 16 to 0 are ignored. Armed reads 1 from the write that sets it until the injected compare
+   * - 0x030
+     - ``ERRLOG``
+     - RO, write clears
+     - [0] valid, [4:1] code, [5] channel, [9:6] slot of the newest logged event
+   * - 0x034
+     - ``ERRADDR``
+     - RO
+     - [29:0] line of the newest logged event: bank in 29 to 25, row in 24 to 7, column bits 10 to 4 in 6 to 0
+   * - 0x038
+     - ``BIST``
+     - RO
+     - [9:0] fail per macro, [16] busy, [17] done, [18] refused
+   * - 0x040 to 0x070
+     - counters
+     - RO, write clears
+     - [15:0] count (0)
+
+.. list-table:: Counters and log codes
+   :header-rows: 1
+
+   * - Offset
+     - Counter
+     - Counts
+   * - 0x040, 0x044
+     - ``CNT_CE0``, ``CNT_CE1``
+     - host beats with a corrected word, per channel
+   * - 0x048, 0x04c
+     - ``CNT_UE0``, ``CNT_UE1``
+     - host beats with an uncorrectable word, per channel
+   * - 0x050, 0x054
+     - ``CNT_MISS0``, ``CNT_MISS1``
+     - reads with a missing return, per channel
+   * - 0x058, 0x05c
+     - ``CNT_DROP0``, ``CNT_DROP1``
+     - words dropped because no read expected them, per channel
+   * - 0x060, 0x064
+     - ``CNT_ALERT0``, ``CNT_ALERT1``
+     - alerts, per channel
+   * - 0x068
+     - ``CNT_REISSUE``
+     - read re-issues
+   * - 0x06c
+     - ``CNT_REPLAY``
+     - replay sequences
+   * - 0x070
+     - ``CNT_RDERR``
+     - lines returned with an error status
+
+The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
+
+AHB-Lite
+~~~~~~~~
+
+The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset.
+
+Test access port
+~~~~~~~~~~~~~~~~
+
+The instruction register is four bits. Capture-IR loads 0001.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instruction
+     - Code
+     - Data register
+   * - IDCODE
+     - 0001
+     - 32 bits, 0x15dc_1001 (version 1, part 0x5dc1). The manufacturer field is zero and is set at integration
+   * - MBIST
+     - 1000
+     - 14 bits. Capture loads {refused, busy, done, fail[9:0], run}. Update takes bit 0 as run
+   * - BYPASS
+     - 1111 and every unused code
+     - 1 bit
+
+Test-Logic-Reset selects IDCODE. Writing run as 1 requests a memory BIST run. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. Writing run as 0, or a TAP reset, stops a run. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The result stays readable through the TAP until the next TAP reset.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset alone
+     - Effect
+     - First cycle after release
+   * - core (``rst_n``)
+     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and lock, every register and the BIST result in the core domain. While asserted and until the synchronizer releases it, ``sch_cmd_ready`` and ``sch_wr_ready`` are low, ``sch_rd_valid`` is low, the DFI outputs are idle and every AHB access completes with an ERROR response
+     - The ready signals rise two or three cycles after ``rst_n`` rises, and a command or write beat can be accepted in the first cycle in which they are high
+   * - fabric (``hresetn``)
+     - Returns the AHB slave to idle and aborts the access in flight. A register write that had already been passed to the core completes there with its own address and data. Core traffic and configuration are untouched
+     - ``ahb_hreadyout`` is high and an access in the first cycle is accepted. Its data phase waits until any aborted handshake has finished
+   * - TAP (``trst_n``)
+     - Returns the controller to Test-Logic-Reset with IDCODE selected and stops a BIST run
+     - A TMS sequence starting in the first ``tck`` cycle is followed
