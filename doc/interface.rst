@@ -350,7 +350,7 @@ Fence and stop
 
 Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running or while a replayed write's window is still open. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
-The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
@@ -378,7 +378,7 @@ The injection register (``INJECT``) flips one input bit of the checker copy for 
 Registers
 ---------
 
-The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. Latency and window fields must be changed only while the block is idle.
+The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. A counter event in the cycle of a clearing write leaves the counter at 1, and a log event in the cycle of an ``ERRLOG`` clear is kept. Clearing ``ERRLOG`` leaves ``ERRADDR`` as it is. Latency and window fields must be changed only while the block is idle.
 
 .. list-table::
    :header-rows: 1
@@ -418,7 +418,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x020
      - ``STATUS``
      - RO
-     - [0] channel 0 fenced, [1] channel 1 fenced, [2] degraded, [3] stopped, [4] sequencer busy, [5] BIST running, [6] waiting for core reset after BIST, [7] idle
+     - [0] channel 0 fenced, [1] channel 1 fenced, [2] degraded, [3] stopped, [4] sequencer busy, [5] BIST running, [6] a BIST run has started since the core reset and is not running, [7] idle
    * - 0x024
      - ``LSFC``
      - RO
@@ -430,7 +430,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x02c
      - ``INJECT``
      - RW
-     - [8:0] bit (0), [16] armed (0), [31] lock (0). A write sets lock if bit 31 is 1. While lock is set, writes to bits 16 to 0 are ignored. Armed reads 1 from the write that sets it until the injected compare
+     - [8:0] bit (0), [16] armed (0), [31] lock (0). A write sets lock if bit 31 is 1. While lock is set, writes to bits 16 to 0 are ignored. Armed reads 1 from the write that sets it until the injected compare. Writing armed as 0 does not disarm. A bit number from 320 to 511 is stored and flips nothing
    * - 0x030
      - ``ERRLOG``
      - RO, write clears
@@ -484,7 +484,7 @@ The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status
 AHB-Lite
 ~~~~~~~~
 
-The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset.
+The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake, about five wait states. ``ahb_hrdata`` is zero except in the last cycle of a read. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset: the slave waits up to eight ``hclk`` cycles for the core to leave reset, then answers ERROR. An access that is waiting for the acknowledge when the core reset asserts answers ERROR at once.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -507,7 +507,7 @@ The instruction register is four bits. Capture-IR loads 0001.
      - 1111 and every unused code
      - 1 bit
 
-Test-Logic-Reset selects IDCODE. Writing run as 1 requests a memory BIST run. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. Writing run as 0, or a TAP reset, stops a run. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The result stays readable through the TAP until the next TAP reset.
+Test-Logic-Reset selects IDCODE. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
 
 Resets
 ------

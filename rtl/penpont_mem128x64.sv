@@ -9,7 +9,10 @@ module penpont_mem128x64
   input  logic          write_enable,
   input  logic [6:0]    write_address,
   input  logic [63:0]   write_data,
+  // every address exists here, so check_address is not needed
+  // verilator lint_off UNUSEDSIGNAL
   input  bist_request_t bist_request,
+  // verilator lint_on UNUSEDSIGNAL
   output logic          bist_fail
 );
 

@@ -9,7 +9,7 @@ module penpont_secded_dec
 
   logic [7:0]  syndrome;
   logic [31:0] flip;
-  logic        check_bit_error;
+  logic [7:0]  check_flip;
 
   assign syndrome = word[39:32] ^ secded_check(word[31:0]);
 
@@ -17,11 +17,13 @@ module penpont_secded_dec
     for (int i = 0; i < 32; i++) begin
       flip[i] = (syndrome == SECDED_COLUMNS[i]);
     end
+    for (int i = 0; i < 8; i++) begin
+      check_flip[i] = (syndrome == (8'd1 << i));
+    end
   end
 
-  assign check_bit_error = (syndrome != 8'd0) && ($countones(syndrome) == 1);
   assign data = word[31:0] ^ flip;
-  assign corrected = (|flip) | check_bit_error;
+  assign corrected = (|flip) | (|check_flip);
   assign uncorrectable = (syndrome != 8'd0) && !corrected;
 
 endmodule
