@@ -98,7 +98,7 @@ Scheduler port
    * - ``sch_rd_err``
      - out
      - 1
-     - High on every beat of a line returned with an error status. The data of such a line is undefined
+     - High on every beat of a line returned with an error status. The data of such a line is zero
    * - ``sch_seq_busy``
      - out
      - 1
@@ -291,7 +291,7 @@ A channel retires a line when ALERT_WIN cycles have passed after its last data b
 Read path
 ~~~~~~~~~
 
-For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. The two channels' RDLAT may differ by up to 8 cycles. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
+For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. RDLAT must be at least 1, and the two channels' RDLAT may differ by up to 8 cycles for the latency below (any difference up to 63 works). The scheduler must issue reads at least four cycles apart, as DRAM timing requires anyway. A read whose word 0 window is reached while the previous read's words are still arriving is reported missing on that channel. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
 
 Host beat k of a line is formed from word k of both channels by the select rules:
 
@@ -327,7 +327,7 @@ A fenced channel's word is ignored. With one channel fenced, a clean or correcte
 
 Lines are returned in the order of their RD commands, four beats in consecutive cycles while ``sch_rd_ready`` is high. Data and ``sch_rd_last`` hold while ``sch_rd_valid`` is high and ``sch_rd_ready`` low. With ``sch_rd_ready`` high and no older line waiting, the last beat of a line is on the port exactly seven cycles after the cycle in which the later unfenced channel's word 3 arrived, for every channel skew from 0 to 8 cycles. The requirement is eight.
 
-A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high. Lines behind it wait, so order is kept. A re-issue waits, as a new RD does, for any unretired WR to its line.
+A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. Lines behind it wait, so order is kept. A re-issue waits, as a new RD does, for any unretired WR to its line.
 
 A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data.
 
@@ -350,14 +350,14 @@ Fence and stop
 
 Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running or while a replayed write's window is still open. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
-The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
 Lockstep checker
 ~~~~~~~~~~~~~~~~
 
-A second copy of the decode, compare and select logic receives the first copy's inputs two cycles late and its outputs are compared with the first copy's outputs delayed by two cycles. The first disagreement sets the first-cause latch (``LSFC``) and ``err_lockstep``. A later disagreement sets the ``later`` flag.
+A second copy of the decode, compare and select logic receives the first copy's inputs two cycles late and its outputs are compared with the first copy's outputs delayed by two cycles. The first disagreement sets the first-cause latch (``LSFC``) and ``err_lockstep`` three cycles after the main copy compared the beat. A later disagreement sets the ``later`` flag. Where several outputs disagree in one compare, the cause is the highest code, and ``beat`` is the main copy's host beat.
 
 .. list-table:: First-cause codes
    :header-rows: 1
@@ -373,7 +373,7 @@ A second copy of the decode, compare and select logic receives the first copy's 
    * - 4
      - output valid
 
-The injection register (``INJECT``) flips one input bit of the checker copy for the next beat that it compares, so firmware can prove the path at power-up. Bits 0 to 159 are channel 0's word and 160 to 319 channel 1's. A flipped bit in a clean word makes that channel's word corrected in the checker copy alone, so the latch takes cause 2 with its ``injected`` flag set. A write of 1 to ``LSCLR`` clears the latch only while ``injected`` is set and ``later`` is clear. Any other cause is cleared only by the core reset.
+The injection register (``INJECT``) flips one input bit of the checker copy for the next beat that it compares, so firmware can prove the path at power-up. Bits 0 to 159 are channel 0's word and 160 to 319 channel 1's. A flipped bit in a clean word makes that channel's word corrected in the checker copy alone, so the latch takes cause 2 with its ``injected`` flag set. A flip into a fenced channel's word gives no disagreement. A new arming before the injected compare replaces the bit. A write of 1 to ``LSCLR`` clears the latch only while ``injected`` is set and ``later`` is clear. A disagreement in the cycle of a clear is latched as the new first cause. Causes 1 and 4 need a fault inside one copy and cannot be reached from the ports. Any other cause is cleared only by the core reset.
 
 Registers
 ---------
