@@ -270,14 +270,14 @@ Commands
 
 The block forwards the command stream in the order it was accepted. Each command leaves on both channels' CA buses in the same cycle, in the earliest cycle that the rules below allow and at least two cycles after it was accepted. A fenced channel gets no command: its chip selects stay high. The cycle in which a command's first UI is on the pins is called its issue cycle. The block can accept and issue one command every cycle.
 
-A command waits at the head of the stream, and holds back every later command, while any of these is true:
+Commands reach the DFI pins four cycles after acceptance when nothing waits. A command waits at the head of the stream, and holds back every later command, while any of these is true:
 
 * it is a RD and either return buffer has no free slot, or the history holds a WR to the same line that has not retired on both channels;
 * it is a WR and the oldest unclaimed write-data line is not yet complete, or the history holds an older RD of the same line that has not completed;
 * it is a RD or WR and the history is full (``HISTORY_DEPTH`` entries);
 * the replay sequencer is busy or has work pending, the block has stopped, or memory BIST is running or waiting for its core reset.
 
-The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. A write holds its history entry for about WRLAT + ALERT_WIN + 6 cycles, so a stream of writes alone at one line every four cycles needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 6) / 4. Write bursts closer than four cycles, which DRAM timing forbids, are delayed rather than dropped. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
 
 Write path
 ~~~~~~~~~~
@@ -348,9 +348,9 @@ A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2.
 Fence and stop
 ~~~~~~~~~~~~~~
 
-Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running or while a replayed write's window is still open. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
+Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running (from the sequence's first PREA to its end) or while a replayed write's window is still open. ``ERR_THRESH`` = 0 turns the count-based fence off. An alert while a replay waits to start is counted and logged, and starts no second replay. An alert during a read re-issue queues a replay. A replay with an empty set still runs its two PREAs and the row restore. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
-The last unfenced channel is never fenced. Where it would be, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
@@ -479,7 +479,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - ``CNT_RDERR``
      - lines returned with an error status
 
-The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
+The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
 
 AHB-Lite
 ~~~~~~~~
@@ -507,7 +507,7 @@ The instruction register is four bits. Capture-IR loads 0001.
      - 1111 and every unused code
      - 1 bit
 
-Test-Logic-Reset selects IDCODE. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
+Test-Logic-Reset selects IDCODE. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The scheduler must be quiet when a run is requested. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
 
 Resets
 ------
