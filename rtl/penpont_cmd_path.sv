@@ -1,7 +1,7 @@
 module penpont_cmd_path
   import penpont_pkg::*;
 #(
-  parameter int HISTORY_DEPTH = 24
+  parameter int HISTORY_DEPTH = 32
 ) (
   input  logic          clk,
   input  logic          rst_n,

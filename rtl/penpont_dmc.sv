@@ -1,7 +1,7 @@
 module penpont_dmc
   import penpont_pkg::*;
 #(
-  parameter int HISTORY_DEPTH = 24
+  parameter int HISTORY_DEPTH = 32
 ) (
   // core clock and reset
   input  logic          clk,
