@@ -1,0 +1,234 @@
+source flow/setup.tcl
+source flow/scan.tcl
+
+proc on_grid {value pitch {origin 0.0}} {
+  return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
+}
+
+# core size from the cell area after scan swap
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set twin [scan_twin $inst]
+  if {$twin ne ""} {
+    set master $twin
+  }
+  set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } else {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# The outline ratio holds for the die, so the height solves
+# (ratio * h - 2 * margin) * (h - 2 * margin) = core area.
+set sum [expr {2.0 * $die_margin * ($outline_ratio + 1.0)}]
+set product [expr {4.0 * $die_margin * $die_margin - $core_area}]
+set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $outline_ratio * $product)) / (2.0 * $outline_ratio)}]
+set rows [expr {round(($die_height - 2.0 * $die_margin) / $row_height)}]
+set core_height [expr {$rows * $row_height}]
+set sites [expr {round($core_area / $core_height / $site_width)}]
+set core_width [expr {$sites * $site_width}]
+set die_width [expr {$core_width + 2.0 * $die_margin}]
+set die_height [expr {$core_height + 2.0 * $die_margin}]
+puts [format "floorplan: cells %.1f um2 after scan swap, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
+  $cell_area $macro_area $core_width $core_height $die_width $die_height]
+
+set core_left $die_margin
+set core_bottom $die_margin
+set core_right [expr {$die_margin + $core_width}]
+set core_top [expr {$die_margin + $core_height}]
+initialize_floorplan -site $site \
+  -die_area [list 0 0 $die_width $die_height] \
+  -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform_dir/openRoad/make_tracks.tcl
+
+# macro groups
+proc macros_of {master} {
+  set found {}
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      lappend found [$inst getName]
+    }
+  }
+  return [lsort -dictionary $found]
+}
+
+# Walk back from the macro's write-data pins through a few cells and count the DFI
+# input ports reached, which tells the channel without relying on instance names.
+proc macro_channel {name} {
+  set inst [$::block findInst $name]
+  set nets {}
+  foreach iterm [$inst getITerms] {
+    if {[string match wdata_in* [[$iterm getMTerm] getName]] && [$iterm getNet] ne "NULL"} {
+      lappend nets [$iterm getNet]
+    }
+  }
+  set seen {}
+  set hits {dfi0 0 dfi1 0}
+  for {set level 0} {$level < 4 && [llength $nets] > 0} {incr level} {
+    set next {}
+    foreach net $nets {
+      if {[dict exists $seen $net]} {
+        continue
+      }
+      dict set seen $net 1
+      foreach bterm [$net getBTerms] {
+        if {[regexp {^(dfi[01])_} [$bterm getName] -> channel]} {
+          dict incr hits $channel
+        }
+      }
+      foreach iterm [$net getITerms] {
+        if {![$iterm isOutputSignal]} {
+          continue
+        }
+        set driver [$iterm getInst]
+        if {[[$driver getMaster] isBlock]} {
+          continue
+        }
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend next [$input getNet]
+          }
+        }
+      }
+    }
+    set nets $next
+  }
+  if {[dict get $hits dfi0] > [dict get $hits dfi1]} {
+    return 0
+  } elseif {[dict get $hits dfi1] > [dict get $hits dfi0]} {
+    return 1
+  }
+  error "floorplan: $name reaches no DFI read-data port"
+}
+
+set write_macros [macros_of $write_buffer_master]
+set return_macros {{} {}}
+foreach name [macros_of $return_buffer_master] {
+  lset return_macros [macro_channel $name] end+1 $name
+}
+if {[llength $write_macros] != 4 || [llength [lindex $return_macros 0]] != 3 || [llength [lindex $return_macros 1]] != 3} {
+  error "floorplan: expected four write-buffer macros and three return-buffer macros a channel"
+}
+
+set master [[ord::get_db] findMaster $write_buffer_master]
+set write_width [microns [$master getWidth]]
+set write_height [microns [$master getHeight]]
+set master [[ord::get_db] findMaster $return_buffer_master]
+set return_width [microns [$master getWidth]]
+
+# Every macro has its pins on the west edge of its own frame, so R0 faces west and
+# MY faces east. Each record is name, lower left corner and orientation.
+set placements {}
+
+# write buffer: two pairs, each facing a shared channel, backs together in the middle
+set row_width [expr {4.0 * $write_width + 2.0 * $write_buffer_channel}]
+set x [on_grid [expr {($core_left + $core_right - $row_width) / 2.0}] $site_width $core_left]
+set y [on_grid [expr {$core_bottom + $write_buffer_centre * $core_height - $write_height / 2.0}] $row_height $core_bottom]
+foreach name $write_macros orient {MY R0 MY R0} {
+  lappend placements [list $name $x $y $orient]
+  set step [expr {$orient eq "MY" ? $write_width + $write_buffer_channel : $write_width}]
+  set x [on_grid [expr {$x + $step + $site_width / 2.0}] $site_width $core_left]
+}
+
+# return buffers: flush with the south edge and the outer side, pins towards the centre
+set x $core_left
+foreach name [lindex $return_macros 0] {
+  lappend placements [list $name $x $core_bottom MY]
+  set x [on_grid [expr {$x + $return_width + $return_buffer_channel + $site_width / 2.0}] $site_width $core_left]
+}
+set x [expr {$core_right - $return_width}]
+foreach name [lindex $return_macros 1] {
+  lappend placements [list $name $x $core_bottom R0]
+  set x [on_grid [expr {$x - $return_width - $return_buffer_channel - $site_width / 2.0}] $site_width $core_left]
+}
+
+foreach record $placements {
+  lassign $record name x y orient
+  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+}
+
+# keep-out at each pin edge
+set keepout [expr {round($macro_pin_keepout * $dbu)}]
+set halo [expr {round($macro_halo * $dbu)}]
+foreach record $placements {
+  lassign $record name x y orient
+  set inst [$block findInst $name]
+  odb::dbBox_create $inst $keepout $halo $keepout $halo
+  set box [$inst getBBox]
+  set bottom [microns [$box yMin]]
+  set top [microns [$box yMax]]
+  if {$orient eq "R0"} {
+    set edge [microns [$box xMin]]
+    create_blockage -region [list [expr {$edge - $macro_pin_keepout}] $bottom $edge $top] -inst $name
+  } else {
+    set edge [microns [$box xMax]]
+    create_blockage -region [list $edge $bottom [expr {$edge + $macro_pin_keepout}] $top] -inst $name
+  }
+}
+
+# pins
+proc ports_like {patterns} {
+  set names {}
+  foreach bterm [$::block getBTerms] {
+    foreach pattern $patterns {
+      if {[string match $pattern [$bterm getName]]} {
+        lappend names [$bterm getName]
+        break
+      }
+    }
+  }
+  return $names
+}
+
+set split [expr {$north_split * $die_width}]
+set middle [expr {$die_width / 2.0}]
+set_io_pin_constraint -pin_names [ports_like $pins_north_west] -region top:0-$split
+set_io_pin_constraint -pin_names [ports_like $pins_north_east] -region top:$split-$die_width
+set_io_pin_constraint -pin_names [ports_like $pins_south_west] -region bottom:0-[expr {$middle - $south_centre_gap}]
+set_io_pin_constraint -pin_names [ports_like $pins_south_east] -region bottom:[expr {$middle + $south_centre_gap}]-$die_width
+set_io_pin_constraint -pin_names [ports_like $pins_south_centre] -region bottom:[expr {$middle - $south_centre_gap}]-[expr {$middle + $south_centre_gap}]
+
+# The scan ports drive nothing until the chains are stitched, so the pin placer would
+# park them anywhere. The west edge is laid out by hand, TAP first from the north.
+set west {}
+foreach pattern $pins_west {
+  lappend west {*}[lsort -dictionary [ports_like [list $pattern]]]
+}
+set tracks [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_horizontal]] getGridY]
+set step [expr {$core_height / ([llength $west] + 1)}]
+set y [expr {$core_top - $step}]
+foreach name $west {
+  set track [lindex [lsort -real -index 1 [lmap t $tracks {list $t [expr {abs($t - $y * $dbu)}]}]] 0 0]
+  place_pin -pin_name $name -layer $pin_layer_horizontal -location [list 0 [microns $track]] -force_to_die_boundary
+  set y [expr {$y - $step}]
+}
+place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical
+
+# Channel 1 takes the mirror image of channel 0's pins about the vertical centre line.
+foreach name [ports_like $pins_south_west] {
+  set bterm [$block findBTerm $name]
+  set box [$bterm getBBox]
+  set x [expr {$die_width - [microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+  set y [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
+  set width [microns [expr {[$box xMax] - [$box xMin]}]]
+  set height [microns [expr {[$box yMax] - [$box yMin]}]]
+  place_pin -pin_name [regsub {^dfi0_} $name dfi1_] -layer $pin_layer_vertical \
+    -location [list $x $y] -pin_size [list $width $height]
+}
+
+# scan flip-flops
+scan_swap
+
+# Rows stop a full keep-out short of both sides of every macro, so no tap or end cap
+# lands under the placement blockage at a pin edge.
+tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_cell \
+  -halo_width_x $macro_pin_keepout -halo_width_y $macro_halo
+
+report_design_area
+write_db build/floorplan/penpont_dmc.odb
+write_def build/floorplan/penpont_dmc.def

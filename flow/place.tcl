@@ -1,0 +1,42 @@
+set start_db build/pdn/penpont_dmc.odb
+source flow/setup.tcl
+source flow/scan.tcl
+
+with_output_to_variable sdc_messages {
+  read_sdc $func_sdc
+}
+puts -nonewline $sdc_messages
+
+set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
+
+# first placement, for the chain order
+global_placement -density $place_density
+scan_stitch
+
+# placement with ports buffered and the chains in
+buffer_ports -inputs -outputs
+global_placement -timing_driven -incremental -density $place_density
+
+# repair at placement
+estimate_parasitics -placement
+repair_design -case_ports
+repair_timing -setup -setup_margin $setup_margin
+detailed_placement
+
+# reports
+estimate_parasitics -placement
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > build/place/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > build/place/hold_paths.txt
+report_wns -digits 1
+report_tns -digits 1
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+scan_table build/place/scan_chains.txt
+write_db build/place/penpont_dmc.odb
+write_def build/place/penpont_dmc.def
+write_verilog -remove_cells [list $tap_cell] build/place/penpont_dmc.v
+
+source flow/checks.tcl

@@ -1,0 +1,86 @@
+# kit
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+set slow_libs {}
+foreach vt {R L SL} {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  set tag [expr {$vt eq "R" ? "RVT" : $vt eq "L" ? "LVT" : "SLVT"}]
+  foreach group {AO INVBUF OA SIMPLE} {
+    set date [expr {$group eq "INVBUF" ? "220122" : "211120"}]
+    lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_${group}_${tag}_SS_nldm_${date}.lib.gz
+  }
+  lappend slow_libs $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${tag}_SS_nldm_220123.lib
+}
+set write_buffer_master fakeregfile_128x64
+set return_buffer_master fakeregfile_64x64
+set macro_lefs {}
+set macro_libs {}
+foreach master [list $write_buffer_master $return_buffer_master] {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+set site asap7sc7p5t
+set row_height 0.270
+set site_width 0.054
+set tap_cell TAPCELL_ASAP7_75t_R
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
+
+# design
+set design penpont_dmc
+set netlist build/synth/penpont_dmc.v
+set func_sdc constraints/func.sdc
+
+# floorplan
+set utilization 0.54
+set outline_ratio 1.3
+set die_margin 2.16
+set write_buffer_centre 0.60
+set write_buffer_channel 15.12
+set return_buffer_channel 15.12
+set macro_pin_keepout 2.16
+set macro_halo 0.54
+set tap_distance 25
+set signal_layers {M2 M7}
+set clock_layers {M4 M7}
+set supply_layers {M8 M9}
+
+# pins
+set pin_layer_horizontal M4
+set pin_layer_vertical M5
+set north_split 0.60
+set south_centre_gap 4.32
+set pins_north_west {sch_*}
+set pins_north_east {ahb_* hclk hresetn err_*}
+set pins_south_west {dfi0_*}
+set pins_south_east {dfi1_*}
+set pins_south_centre {clk rst_n}
+set pins_west {tck trst_n tms tdi tdo scan_en scan_in* scan_out*}
+
+# power grid
+set rail_width 0.018
+set m5_strap {0.12 0.072 5.4 0.300}
+set m6_strap {0.288 0.096 5.4 0.513}
+set m7_strap {0.544 0.544 10.8 2.0}
+set m8_strap {1.6 10.0}
+set m9_strap {1.6 10.0}
+set m6_m7_cut_pitch 0.078
+set m7_m8_cut_pitch 0.078
+set m8_m9_cut_pitch 0.114
+set bump_pitch 50.0
+set bump_size 20.0
+
+# scan
+set scan_clocks {clk hclk}
+set scan_chains {clk 15 hclk 1}
+set scan_enable scan_en
+set scan_in_port scan_in
+set scan_out_port scan_out
+set sync_first_register first
+set sync_second_register second
+set scan_band 5.4
+
+# place
+set place_density 0.62
+set setup_margin 0.0
+set slvt_share_limit 0.25
