@@ -1,0 +1,39 @@
+# SYNTH      synthesis, runs a Tcl script (tools/synth.tcl)
+# SYNTH_REF  word-level reference of the RTL, read by the equivalence checker
+# PNR        place and route in batch, runs one stage script and exits
+# SIM        four-state simulator, compiles and runs in one call
+# EQUIV      equivalence checker, runs a job file given after --config
+# THREADS    thread count of every command above
+
+THREADS = 4
+
+SYNTH     = gatesyn
+SYNTH_REF = gatesyn ref --threads $(THREADS)
+PNR       = laypnr -exit -no_init -no_splash -threads $(THREADS)
+SIM       = poppy sim --threads $(THREADS)
+EQUIV     = eqcheck
+
+SYNTH_SCRIPT = tools/synth.tcl
+EQUIV_JOB    = tools/equiv.yaml
+
+# A new tool build must redo every stage, so the versions go into each stamp.
+TOOL_VERSIONS := $(shell gatesyn --version 2>&1; laypnr --version 2>&1; poppy --version 2>&1; eqcheck --version 2>&1; signoff --version 2>&1)
+
+# The equivalence checker refuses paths through links and inputs in its own folder, so it runs in the real
+# folder with the inputs one level below. The reference leaves out the scan outputs, which the RTL ties low.
+define equiv_run
+	rm -rf $(EQUIV_DIR)/in $(EQUIV_DIR)/report.json $(EQUIV_DIR)/equiv.log $@
+	mkdir -p $(EQUIV_DIR)/in
+	$(SYNTH_REF) --top $(TOP) $(addprefix --lib ,$(SYNTH_LIBS)) --all-boxes --remove-port scan_out \
+	  -o $(EQUIV_DIR)/in/ref.v --findings $(EQUIV_DIR)/in/ref.findings $(RTL) > $(EQUIV_DIR)/ref.log 2>&1 \
+	  || { tail -n 30 $(EQUIV_DIR)/ref.log; exit 1; }
+	tclsh scripts/drop_output.tcl $(TOP) scan_out $(PLACE_NETLIST) $(EQUIV_DIR)/in/net.v
+	cp -r $(SYNTH_DIR)/stages $(EQUIV_DIR)/in/stages
+	x=free; grep -qE '^(x|undriven|full_case|parallel_case) ' $(EQUIV_DIR)/in/ref.findings && x=dont_care; \
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" -e "s|@GOLDEN_X@|$$x|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@LIBERTY@|$(call yaml_list,$(SYNTH_LIBS))|" \
+	  $(EQUIV_JOB) > $(EQUIV_DIR)/job.yaml
+	cd "$$(realpath $(EQUIV_DIR))" && $(EQUIV) --config job.yaml > run.log 2>&1 || { tail -n 30 run.log; exit 1; }
+	tail -n 3 $(EQUIV_DIR)/run.log
+	touch $@
+endef
