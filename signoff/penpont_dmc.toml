@@ -36,3 +36,30 @@ reason = "scan flip-flops are swapped in after the floorplan and the chains stit
 what = "unread_input"
 names = ["dfi0_rddata_valid_w1", "dfi1_rddata_valid_w1"]
 reason = "at the 1:2 ratio the PHY drives both word valids equal and the block reads the valid of word 0"
+
+# port budgets that the specification leaves to the block: fabric reset, scan ends, TAP output, shift mode
+[[timing.port]]
+name = "hresetn"
+modes = ["func", "mbist"]
+input_ns = [0.0, 1.25]
+
+[[timing.port]]
+name = "scan_*"
+modes = ["func", "mbist"]
+input_ns = [0.0, 0.1876]
+output_ns = [0.0, 0.1876]
+
+[[timing.port]]
+name = "tdo"
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 0.1876]
+output_ns = [0.0, 0.1876]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5

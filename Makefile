@@ -1,0 +1,171 @@
+TOP = penpont_dmc
+
+include tools/tools.mk
+
+.DELETE_ON_ERROR:
+.PHONY: all synth equiv early model bench ci signoff deps clean FORCE
+
+all: synth equiv early
+
+# A fresh clone may hold the build link without its target, or no link at all.
+BUILD_CACHE = /var/cache/penpont/build
+BUILD = build
+$(shell [ -e $(BUILD) ] || mkdir -p $(BUILD_CACHE); [ -e $(BUILD) ] || ln -s $(BUILD_CACHE) $(BUILD))
+
+# sources
+RTL = rtl/penpont_pkg.sv $(filter-out rtl/penpont_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+SDC = $(sort $(wildcard constraints/*.sdc))
+SIGNOFF_CONFIG = signoff/$(TOP).toml
+SIGNOFF_HOME = /opt/signoff
+
+# kit
+FLOW_HOME ?= /opt/orfs/flow
+PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+VTS = LVT RVT SLVT
+SS_LIBS = $(foreach vt,$(VTS),\
+  $(LIB_DIR)/asap7sc7p5t_AO_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_INVBUF_$(vt)_SS_nldm_220122.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_OA_$(vt)_SS_nldm_211120.lib.gz \
+  $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_220123.lib \
+  $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(vt)_SS_nldm_211120.lib.gz)
+MACRO_LIBS = $(LIB_DIR)/fakeregfile_128x64.lib $(LIB_DIR)/fakeregfile_64x64.lib
+TECH_LEF = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+CELL_LEFS = $(foreach tag,L R SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef)
+MACRO_LEFS = $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef $(PLATFORM_DIR)/lef/fakeregfile_64x64.lef
+
+# synthesis
+SYNTH_DIR = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(TOP).v
+SYNTH_SDC = constraints/func.sdc
+SYNTH_LIBS = $(SS_LIBS) $(MACRO_LIBS)
+SYNTH_LEFS = $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+# The kit's scan flip-flops have QN only, so registers map to DFFHQN and DFFLQN, which have scan twins.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
+SLVT_MAX = 0.25
+SYNTH_EFFORT = medium
+SYNTH_SETTINGS = $(TOP) $(DONT_USE) $(SLVT_MAX) $(SYNTH_EFFORT) $(THREADS) $(TOOL_VERSIONS)
+
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_DIR)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ '$(SYNTH_SETTINGS)' $(RTL) $(SDC) $(SYNTH_SCRIPT) $(SYNTH_LIBS) $(SYNTH_LEFS)
+
+$(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
+	rm -rf $(SYNTH_DIR)/stages
+	env SYNTH_DIR=$(SYNTH_DIR) SYNTH_TOP=$(TOP) THREADS=$(THREADS) \
+	  SYNTH_RTL='$(RTL)' SYNTH_SDC=$(SYNTH_SDC) SYNTH_SDC_DIR=$(SIGNOFF_HOME) \
+	  SYNTH_LIBS='$(SYNTH_LIBS)' SYNTH_LEFS='$(SYNTH_LEFS)' \
+	  SYNTH_DONT_USE='$(DONT_USE)' SYNTH_SLVT_MAX=$(SLVT_MAX) SYNTH_EFFORT=$(SYNTH_EFFORT) \
+	  $(SYNTH) $(SYNTH_SCRIPT) > $(SYNTH_DIR)/synth.log 2>&1 || { tail -n 30 $(SYNTH_DIR)/synth.log; exit 1; }
+	cat $(SYNTH_DIR)/counts.txt
+
+# physical stages through global placement
+include flow/flow.mk
+PLACE_NETLIST = $(BUILD)/place/$(TOP).v
+PLACE_DEF = $(BUILD)/place/$(TOP).def
+
+# equivalence
+EQUIV_DIR = $(BUILD)/equiv
+EQUIV_CLOCKS = clk hclk tck
+EQUIV_BUDGET = 1200
+EQUIV_SETTINGS = $(TOP) $(EQUIV_CLOCKS) $(EQUIV_BUDGET) $(THREADS) $(TOOL_VERSIONS)
+
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs.sha256: FORCE $(PLACE_NETLIST) $(SYNTH_NETLIST)
+	@scripts/stamp.sh $@ '$(EQUIV_SETTINGS)' $(RTL) $(PLACE_NETLIST) $(SYNTH_NETLIST) $(EQUIV_JOB) \
+	  scripts/drop_output.tcl $(SYNTH_LIBS)
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs.sha256
+	$(equiv_run)
+
+empty =
+comma = ,
+yaml_list = $(subst $(empty) $(empty),$(comma) ,$(strip $(foreach item,$(1),'$(item)')))
+
+# sign-off of constraints and taps before routing
+EARLY_DIR = $(BUILD)/signoff-early
+EARLY_SETTINGS = $(THREADS) $(TOOL_VERSIONS)
+
+early: $(EARLY_DIR)/pass
+
+$(EARLY_DIR)/inputs.sha256: FORCE $(PLACE_DEF)
+	@scripts/stamp.sh $@ '$(EARLY_SETTINGS)' $(PLACE_DEF) $(SDC) $(wildcard signoff/*.toml) design.json
+
+$(EARLY_DIR)/pass: $(EARLY_DIR)/inputs.sha256
+	rm -f $@
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DEF) --out $(EARLY_DIR)/out -j $(THREADS)
+	touch $@
+
+# protocol models, outside CI
+model:
+	$(MAKE) -C model
+
+# The testbench of design.json in Verilator, every run. Lines that start with a dash are the simulator's own report.
+BENCH_DIR = $(BUILD)/bench
+DESIGN = python3 -c 'import json, sys; design = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+BENCH_TOP = $(shell $(DESIGN) '[design["bench"]["top"]]')
+BENCH_FILES = $(shell $(DESIGN) 'design["files"] + design["bench"]["files"]')
+BENCH_INCLUDES = $(shell $(DESIGN) 'design["inc"] + design["bench"]["inc"]')
+BENCH_PERIOD = $(shell $(DESIGN) '[design["clocks"][0]["period_ns"]]')
+BENCH_MODELS = $(sort $(wildcard sim/*.v))
+BENCH_SETTINGS = $(THREADS) $(shell verilator --version)
+
+$(BENCH_DIR)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ '$(BENCH_SETTINGS)' design.json $(BENCH_MODELS) $(BENCH_FILES)
+
+$(BENCH_DIR)/bench: $(BENCH_DIR)/inputs.sha256
+	rm -rf $(BENCH_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module $(BENCH_TOP) -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o ../bench \
+	  $(addprefix -I,$(BENCH_INCLUDES)) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
+
+bench: deps $(BENCH_DIR)/bench
+	@$(DESIGN) 'design["bench"]["plusargs"]' | { \
+	  passed=0; failed=0; run=0; \
+	  while read -r words; do \
+	    run=$$((run + 1)); log=$(BENCH_DIR)/run$$run.log; \
+	    $(BENCH_DIR)/bench $$words +period_ns=$(BENCH_PERIOD) > $$log 2>&1; status=$$?; \
+	    last=$$(grep -v '^- ' $$log | tail -n 1); \
+	    if [ $$status -eq 0 ] && [ "$$last" = "BENCH PASS" ] && ! grep -q "BENCH FAIL\|^%Error" $$log; then \
+	      passed=$$((passed + 1)); echo "pass  $$words"; \
+	    else \
+	      failed=$$((failed + 1)); echo "FAIL  $$words  ($$log)"; \
+	    fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  [ $$failed -eq 0 ]; }
+
+# Everything CI runs, in order. Mutants join SIGNOFF_CI once the testbench passes.
+SIGNOFF_CI = lock,design,bench
+
+ci: deps
+	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
+	$(MAKE) place
+	$(MAKE) equiv
+	$(MAKE) early
+	$(MAKE) check-floorplan
+
+# from a clean checkout to GDS
+FINAL_DEF = $(BUILD)/final/$(TOP).def
+FINAL_GDS = $(BUILD)/final/$(TOP).gds
+
+signoff: $(FINAL_DEF) $(FINAL_GDS) equiv
+	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+
+# CI starts on a fresh machine as root with an empty HOME.
+DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator
+
+deps:
+	@missing=""; \
+	for pair in $(DEPS); do \
+	  command -v $${pair%%:*} > /dev/null || missing="$$missing $${pair#*:}"; \
+	done; \
+	if [ -n "$$missing" ]; then \
+	  apt-get update && apt-get install -y --no-install-recommends $$missing; \
+	fi
+
+clean:
+	rm -rf $(SYNTH_DIR) $(EQUIV_DIR) $(EARLY_DIR) $(BENCH_DIR)
