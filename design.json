@@ -82,14 +82,15 @@
     "plusargs": [
       "+test=virus",
       "+test=random +seed=1",
-      "+test=latency",
+      "+test=random +seed=2",
+      "+test=skew",
       "+test=alert",
       "+test=reissue",
       "+test=fence",
       "+test=lockstep",
       "+test=resets",
       "+test=regs",
-      "+test=tap"
+      "+test=tap_bist"
     ]
   },
   "spec": "doc/interface.rst",

@@ -1,0 +1,176 @@
+Verification
+============
+
+The top-level testbench drives ``penpont_dmc`` through its ports alone and checks every cycle against a reference model written from :doc:`interface`. The design is instantiated once, as ``dut``, at its default ``HISTORY_DEPTH``. The bench does not look inside it, uses no DPI and writes no file. A second bench top runs the power-virus traffic at ``HISTORY_DEPTH`` = 16, and a short four-state bench checks that no control output is unknown after reset.
+
+Bench structure
+---------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``tb/penpont_tb_pkg.sv``
+     - Command codes, register offsets, the SEC-DED encoder and decoder, CA encoding and decoding, and a seeded xorshift generator
+   * - ``tb/penpont_dram.sv``
+     - One DRAM and PHY per channel: open rows, stored lines by bank, row and column, read returns at the configured latency, and fault injection
+   * - ``tb/penpont_model.sv``
+     - The reference model and scoreboard
+   * - ``tb/penpont_bench.sv``
+     - Clocks, resets, the scheduler, AHB-Lite and TAP drivers, the per-cycle monitor, the runs and the watchdog
+   * - ``tb/penpont_dmc_tb.sv``
+     - Bench top (``penpont_dmc_tb``)
+   * - ``tests/depth16_tb.sv``
+     - Bench top (``depth16_tb``) with ``HISTORY_DEPTH`` = 16, running the power virus
+   * - ``tests/xcheck_tb.sv``
+     - Four-state reset bench (``xcheck_tb``)
+
+The files are compiled in the order of the table, after the RTL and the memory and clock-gate models in ``sim/``. The bench reads ``+period_ns`` and drives ``clk`` at that period, ``hclk`` at 2.5 ns and ``tck`` at 20 ns, each with its own phase offset, in every run. Every run ends with ``BENCH PASS`` as its last line, or prints ``BENCH FAIL`` with the cycle and the mismatch and raises ``$error``. A watchdog ends a run after 30,000 ``clk`` cycles.
+
+Cycle numbers in messages count rising edges of ``clk``. Values sampled at an edge belong to that cycle, so a word on ``rddata_w0`` sampled at edge n arrived in cycle n, and a command whose first UI is sampled at edge n was issued in cycle n.
+
+Reference model
+---------------
+
+The model takes the accepted commands and write beats, the pins of both DFI channels and the host read port, and predicts the following in every cycle:
+
+* the CA bus of both channels, in acceptance order, at least two cycles after acceptance, identical on both unfenced channels and idle on a fenced one, with CA parity;
+* the write data of every WR, encoded, on ``wrdata_p0`` and ``wrdata_p1`` in cycles t + WRLAT to t + WRLAT + 3, and zero without its enable;
+* the read-data enables of every RD at t + RDEN of each channel;
+* the words each RD expects at t + RDLAT + k, the missing and the dropped ones;
+* the select result for every host beat from the words that the DRAM model returned, the line withheld, re-issued or returned with ``sch_rd_err``;
+* the host beats in RD order, their data, ``sch_rd_last`` and ``sch_rd_err``, held while ``sch_rd_ready`` is low and zero while ``sch_rd_valid`` is low;
+* the replay and re-issue sequences, command by command, SEQ_GAP apart, starting no earlier than SEQ_QUIET after the last scheduler command, TRFC after the last REF and after every issued write's data has left;
+* the error counts, fence, stop, ``err_degraded``, ``err_fatal`` and ``err_lockstep``;
+* the registers: configuration, ``STATUS``, ``LSFC``, ``INJECT``, ``ERRLOG``, ``ERRADDR`` and the thirteen counters.
+
+A selected line is also compared with the data last written to that line by the scheduler, so a write that the block failed to replay is found even where both channels agree. The model rejects a RD issued while a WR to its line is unretired, a WR issued while an older RD of its line has not completed, a RD issued with all 16 return slots held, and a RD or WR issued with ``HISTORY_DEPTH`` entries live. The bench cannot read the design's parameter, so the main bench holds the block to 32 entries, its default and the largest accepted depth, and the depth-16 bench to 16.
+
+A write is taken as retired in the cycle after its window, so an alert in cycle L + ALERT_WIN, where L is the cycle of the last data beat, still finds the write unretired.
+
+Where the specification leaves a reaction time open, the model allows a margin:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - Margin
+   * - Scheduler commands still issued after an alert or a withheld line, before the sequencer takes the bus
+     - 8 cycles
+   * - Commands, write data and enables still on a channel after it is fenced, and ``err_degraded`` and ``err_fatal`` after a fence or stop
+     - 16 cycles
+   * - ``err_lockstep`` after the injected compare or a register write
+     - 40 cycles
+   * - ``sch_seq_busy`` after the last command of a sequence
+     - 3 cycles
+
+DRAM and PHY model
+------------------
+
+Each channel has its own model. It decodes the CA bus, keeps the open row of every bank and reports an ACT to an open bank, a RD or WR to a closed bank and a REF with a bank open. Write data is stored as the raw 160-bit words, so a check bit written wrongly is returned as written. A read returns the line as it stood when the RD was issued, at the latency in the ``RDLAT`` register.
+
+A fault is attached to the next read of a given line on one channel and can flip any returned bits (one bit for a corrected word, two for an uncorrectable one), replace the data with a different clean word, or drop all four words. A run can also flip one bit in every DRAM beat of every read. The model can discard the next write it receives, to stand for a write that failed its CRC, drive ``alert_n`` low for one cycle, and send words that no read expects.
+
+Runs
+----
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 52 30
+
+   * - Plusargs
+     - What it checks
+     - Findings
+   * - ``+test=virus``
+     - WR and RD alternating on both channels at one line every four cycles, data inverting every beat, one corrected bit in every DRAM beat of both channels. Measures the issue interval over 256 lines after the first 64 and prints ``FIGURE cycles_per_line``, failing above 4.0. Every read beat must count as corrected on both channels
+     - R2, R3, R14 (activity for power)
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns)
+     - R1, R6, S2
+   * - ``+test=skew``
+     - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back
+     - R1, R2, R12
+   * - ``+test=alert``
+     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0
+     - R4, R5, S1, S3, S4
+   * - ``+test=reissue``
+     - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Checks ``ERRLOG``, ``ERRADDR`` and every counter
+     - R6, S2, S4
+   * - ``+test=fence``
+     - Channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
+     - R5, R7, S5
+   * - ``+test=lockstep``
+     - An injected compare sets ``LSFC`` to cause 2, injected, beat 0 and raises ``err_lockstep``, and ``LSCLR`` clears it. A second injected compare before the clear sets ``later`` and the clear is refused until the core reset. With the lock set, arming is ignored and no mismatch follows
+     - R10
+   * - ``+test=resets``
+     - Core reset in mid-traffic, an AHB access during it answered ERROR, the ready signals rising two or three cycles after ``rst_n``, and a PREA and a write beat accepted in the first cycle they are high. Fabric reset in mid-traffic with an access in the first cycle after it. Fabric reset in the data phase of a write to ``ALERT``, after which ``ALERT`` holds the old or the new value and the other registers are unchanged. TAP reset in mid-traffic during a DR shift, then BYPASS loaded from the first ``tck`` cycle and IDCODE after Test-Logic-Reset
+     - R8, S6
+   * - ``+test=regs``
+     - Reset values, field widths, the stored minimums of WRLAT and SEQ_GAP, read-only and unlisted addresses, ERROR responses to byte and halfword accesses, register reset by the core reset, counters, ``ERRLOG`` and their clears
+     -
+   * - ``+test=tap_bist``
+     - IDCODE after Test-Logic-Reset and by instruction, IR capture 0001, BYPASS for 1111 and for unused codes, a BIST request during traffic refused with traffic unaffected, a BIST run on an idle block with every macro passing and the ready signals low until the core reset, and a TAP reset that stops a run
+     - R11, R15
+
+Every run is also checked against the pin rules above in every cycle, so the latency of R1 is checked wherever a line meets the conditions, and R15 is covered because every run uses the project's memory models. The depth-16 bench (``depth16_tb``, no plusargs) runs the virus traffic and fails above 4.0 cycles a line (R3). R9 and R13 are covered by the clock-tree skew script and the first synthesis, not by the bench.
+
+Four-state reset check
+----------------------
+
+``xcheck_tb`` holds every input at a known idle value, asserts the three resets, releases them and checks for 40 cycles that every output except the data buses (``sch_rd_data``, ``wrdata_p0``, ``wrdata_p1``, ``ahb_hrdata`` and ``scan_out``) is neither X nor Z. It was seen to fail with the core reset left out.
+
+Results on the current RTL
+--------------------------
+
+The bench was run on the RTL with the two-state simulator (Verilator 5.046, 3 threads for the build). All eleven runs together take under one second of simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles
+     - Result
+   * - ``+test=virus``
+     - 2,050
+     - pass, 4.000 cycles a line
+   * - ``+test=random +seed=1``, ``+seed=2``
+     - 2,460
+     - pass (seeds 3 to 24 also pass)
+   * - ``+test=skew``
+     - 3,440
+     - pass
+   * - ``+test=alert``
+     - 1,990
+     - fail: an alert in the last cycle of a write's window does not replay the write
+   * - ``+test=reissue``
+     - 1,670
+     - pass
+   * - ``+test=fence``
+     - 1,270
+     - fail: a read still outstanding at the stop is returned with good status
+   * - ``+test=lockstep``
+     - 1,410
+     - pass
+   * - ``+test=resets``
+     - 4,460
+     - pass
+   * - ``+test=regs``
+     - 2,430
+     - pass
+   * - ``+test=tap_bist``
+     - 8,500
+     - pass
+   * - ``depth16_tb``
+     - 2,050
+     - pass, 4.000 cycles a line
+   * - ``xcheck_tb``
+     - 300
+     - pass
+
+Each check of the main bench was seen to fail once on a bad input, by a bench top outside the repository that corrupted one output of the design at a time: a read data bit, the read return one cycle late, a write data bit, a missing chip select on one channel, a pulse on ``err_lockstep``, an AHB read data bit, ``sch_seq_busy`` held low, channel 1's CA bus one cycle late, its CA parity, one read-data enable phase, ``sch_cmd_ready`` held low, ``tdo``, ``err_degraded`` and ``ahb_hresp``.
+
+Not checked
+-----------
+
+Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so only the passing result is seen. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one. An alert arriving while a replayed write's window is open, outside its last cycle, is not tried, and the random runs contain no alerts. The write-buffer full condition (``sch_wr_ready`` low with 64 lines held) is not reached.
