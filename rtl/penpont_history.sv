@@ -228,13 +228,13 @@ module penpont_history
     end
   end
 
-  // The window restarts at ALERT_WIN - 1 so that a line retires at the end of
-  // the ALERT_WIN-th cycle after its last beat was on the pins.
+  // A line retires at the end of the cycle after the ALERT_WIN-th cycle past its
+  // last beat, so an alert at the pins in that ALERT_WIN-th cycle still freezes it.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       window_load <= 7'd0;
     end else begin
-      window_load <= (alert_win == 7'd0) ? 7'd0 : alert_win - 7'd1;
+      window_load <= alert_win;
     end
   end
 
