@@ -286,7 +286,7 @@ Write beats are accepted on the write-data port independently of commands. The b
 
 For a WR issued in cycle t, the block drives ``wrdata_en_p0`` and ``wrdata_en_p1`` high on both unfenced channels in cycles t + WRLAT to t + WRLAT + 3, with host beat k, encoded as above, on ``wrdata_p0`` and ``wrdata_p1`` in cycle t + WRLAT + k. WRLAT is the ``WRLAT`` register, at least 4.
 
-A channel retires a line when ALERT_WIN cycles have passed after its last data beat left without an alert, or when that channel is fenced. The line is free once both channels have retired it.
+A line's alert window is the ALERT_WIN cycles that follow the cycle in which its last data beat left (cycles L + 1 to L + ALERT_WIN for a last beat in cycle L). A channel retires the line when the window has passed without an alert, or when that channel is fenced. An alert at the pins in the last cycle of the window still puts the line in the replay set. The line is free once both channels have retired it.
 
 Read path
 ~~~~~~~~~
@@ -350,7 +350,7 @@ Fence and stop
 
 Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running (from the sequence's first PREA to its end) or while a replayed write's window is still open. ``ERR_THRESH`` = 0 turns the count-based fence off. An alert while a replay waits to start is counted and logged, and starts no second replay. An alert during a read re-issue queues a replay. A replay with an empty set still runs its two PREAs and the row restore. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
-The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
@@ -479,12 +479,12 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - ``CNT_RDERR``
      - lines returned with an error status
 
-The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
+The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it. Reads returned with an error status after a stop are logged after the stop entry, so the register may end on either code. A withheld line that stops the block is not counted as a re-issue. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
 
 AHB-Lite
 ~~~~~~~~
 
-The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake, about five wait states. ``ahb_hrdata`` is zero except in the last cycle of a read. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset: the slave waits up to eight ``hclk`` cycles for the core to leave reset, then answers ERROR. An access that is waiting for the acknowledge when the core reset asserts answers ERROR at once.
+The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake, about five wait states. ``ahb_hrdata`` is zero except in the last cycle of a read. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset: the slave waits up to eight ``hclk`` cycles for the core to leave reset, then answers ERROR. An access that is waiting for the acknowledge when the core reset asserts answers ERROR at once. The fabric side learns of the core reset's release through a two-flop synchronizer, so an access that starts within a few ``hclk`` cycles of the release can still answer ERROR.
 
 Test access port
 ~~~~~~~~~~~~~~~~

@@ -132,9 +132,9 @@ module penpont_line_buffer
   assign last_beat = write && (result_beat == 2'd3);
   assign line_withheld = (|withheld[write_entry][2:0]) || (result_select == 2'b00) || result_missing;
   assign retry_allowed = result_below_max && !stopped;
-  assign verdict_clean = last_beat && !line_withheld;
+  assign verdict_clean = last_beat && !line_withheld && !stopped;
   assign verdict_retry = last_beat && line_withheld && retry_allowed;
-  assign verdict_error = last_beat && line_withheld && !retry_allowed;
+  assign verdict_error = last_beat && (stopped || (line_withheld && !retry_allowed));
 
   assign retry = verdict_retry;
   assign retry_slot = result_slot;
