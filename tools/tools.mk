@@ -37,3 +37,6 @@ define equiv_run
 	tail -n 3 $(EQUIV_DIR)/run.log
 	touch $@
 endef
+
+# four-state run of one bench top: $(1) file list, $(2) top, $(3) seed
+sim_run = $(SIM) -f $(1) --top $(2) --seed $(3)
