@@ -3,7 +3,7 @@ TOP = penpont_dmc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early model bench ci signoff deps clean FORCE
+.PHONY: all synth equiv early model bench xcheck ci signoff deps clean readme-picture FORCE
 
 all: synth equiv early
 
@@ -138,6 +138,23 @@ bench: deps $(BENCH_DIR)/bench
 	  echo "$$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]; }
 
+# four-state reset check: no control output unknown after reset, two seeds
+XCHECK_DIR = $(BUILD)/xcheck
+
+xcheck: $(XCHECK_DIR)/pass
+
+$(XCHECK_DIR)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ '$(TOOL_VERSIONS)' $(RTL) $(BENCH_MODELS) tests/xcheck_tb.sv
+
+$(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
+	rm -f $@
+	printf '%s\n' $(BENCH_MODELS) $(RTL) tests/xcheck_tb.sv > $(XCHECK_DIR)/files.f
+	for seed in 1 2; do \
+	  $(call sim_run,$(XCHECK_DIR)/files.f,xcheck_tb,$$seed) > $(XCHECK_DIR)/seed$$seed.log 2>&1 \
+	  || { tail -n 20 $(XCHECK_DIR)/seed$$seed.log; exit 1; }; \
+	done
+	touch $@
+
 # Everything CI runs, in order. Mutants join SIGNOFF_CI once the testbench passes.
 SIGNOFF_CI = lock,design,bench
 
@@ -147,6 +164,15 @@ ci: deps
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
+	$(MAKE) xcheck
+
+# the README's picture, drawn from the newest layout
+LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(PLACE_DEF))
+
+readme-picture: $(LAYOUT_DEF) flow/picture.tcl
+	PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=doc/layout.png PICTURE_HEIGHT=560 QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/readme-picture.log 2>&1 \
+	  || { tail -n 20 $(BUILD)/readme-picture.log; exit 1; }
 
 # from a clean checkout to GDS
 FINAL_DEF = $(BUILD)/final/$(TOP).def

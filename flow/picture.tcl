@@ -7,7 +7,8 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 set die [[ord::get_db_block] getDieArea]
-set resolution [expr {[$die dy] / 1000.0 / 700.0}]
+set height [expr {[info exists ::env(PICTURE_HEIGHT)] ? $::env(PICTURE_HEIGHT) : 700}]
+set resolution [expr {[$die dy] / 1000.0 / $height}]
 
 # The image can only be saved from the viewer's own event loop.
 gui::show [subst {
