@@ -3,7 +3,7 @@ TOP = penpont_dmc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early model bench xcheck ci signoff deps clean readme-picture FORCE
+.PHONY: all synth equiv early model bench bench-depth16 xcheck ci signoff deps clean readme-picture FORCE
 
 all: synth equiv early
 
@@ -137,6 +137,25 @@ bench: deps $(BENCH_DIR)/bench
 	  done; \
 	  echo "$$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]; }
+
+# the power virus at the smallest accepted history depth, a bench top of its own
+DEPTH16_DIR = $(BUILD)/bench-depth16
+DEPTH16_FILES = $(filter-out tb/penpont_dmc_tb.sv,$(BENCH_FILES)) tests/depth16_tb.sv
+
+$(DEPTH16_DIR)/inputs.sha256: FORCE
+	@scripts/stamp.sh $@ '$(BENCH_SETTINGS)' design.json $(BENCH_MODELS) $(DEPTH16_FILES)
+
+$(DEPTH16_DIR)/bench: $(DEPTH16_DIR)/inputs.sha256
+	rm -rf $(DEPTH16_DIR)/obj
+	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
+	  --top-module depth16_tb -j $(THREADS) --Mdir $(DEPTH16_DIR)/obj -o ../bench \
+	  $(BENCH_MODELS) $(DEPTH16_FILES) > $(DEPTH16_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(DEPTH16_DIR)/build.log; exit 1; }
+
+bench-depth16: $(DEPTH16_DIR)/bench
+	$(DEPTH16_DIR)/bench +period_ns=$(BENCH_PERIOD) > $(DEPTH16_DIR)/run.log 2>&1; \
+	  grep FIGURE $(DEPTH16_DIR)/run.log; \
+	  [ "$$(grep -v '^- ' $(DEPTH16_DIR)/run.log | tail -n 1)" = "BENCH PASS" ]
 
 # four-state reset check: no control output unknown after reset, two seeds
 XCHECK_DIR = $(BUILD)/xcheck
