@@ -329,7 +329,7 @@ Lines are returned in the order of their RD commands, four beats in consecutive 
 
 A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. Lines behind it wait, so order is kept. A re-issue waits, as a new RD does, for any unretired WR to its line.
 
-A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data.
+A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data. Slots are taken in RD order, starting from slot 0 after a core reset and counting modulo 16, and a re-issue keeps its read's slot. The slot is the one that ``ERRLOG`` reports.
 
 Alerts, replay and re-issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~

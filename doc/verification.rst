@@ -45,6 +45,8 @@ The model takes the accepted commands and write beats, the pins of both DFI chan
 * the error counts, fence, stop, ``err_degraded``, ``err_fatal`` and ``err_lockstep``;
 * the registers: configuration, ``STATUS``, ``LSFC``, ``INJECT``, ``ERRLOG``, ``ERRADDR`` and the thirteen counters.
 
+The slot field of ``ERRLOG`` is checked for every log code. The model numbers return-buffer slots in RD order, from slot 0 after the core reset and modulo 16, and a re-issue keeps the slot of its RD. The specification does not state this numbering, so it is an assumption of the bench.
+
 A selected line is also compared with the data last written to that line by the scheduler, so a write that the block failed to replay is found even where both channels agree. The model rejects a RD issued while a WR to its line is unretired, a WR issued while an older RD of its line has not completed, a RD issued with all 16 return slots held, and a RD or WR issued with ``HISTORY_DEPTH`` entries live. The bench cannot read the design's parameter, so the main bench holds the block to 32 entries, its default and the largest accepted depth, and the depth-16 bench to 16.
 
 A write is taken as retired in the cycle after its window, so an alert in cycle L + ALERT_WIN, where L is the cycle of the last data beat, still finds the write unretired.
@@ -89,13 +91,13 @@ Runs
      - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns)
      - R1, R6, S2
    * - ``+test=skew``
-     - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back
-     - R1, R2, R12
+     - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back. Then the history is filled with writes at ALERT_WIN 127 and WRLAT 40: the first 32 must issue four cycles apart and the 33rd within eight cycles of the first write's retirement. A read withheld in history entry 26 is re-issued, and an alert with all 32 entries holding writes replays every one
+     - R1, R2, R3, R12
    * - ``+test=alert``
      - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0
      - R4, R5, S1, S3, S4
    * - ``+test=reissue``
-     - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Checks ``ERRLOG``, ``ERRADDR`` and every counter
+     - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Then, with ``ERR_THRESH`` = 0, a single-bit error at every bit position of every DRAM beat on both channels, and double errors one and seventeen bits apart at every position on each channel in turn. Checks ``ERRLOG``, ``ERRADDR`` and every counter
      - R6, S2, S4
    * - ``+test=fence``
      - Channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
@@ -107,8 +109,8 @@ Runs
      - Core reset in mid-traffic, an AHB access during it answered ERROR, the ready signals rising two or three cycles after ``rst_n``, and a PREA and a write beat accepted in the first cycle they are high. Fabric reset in mid-traffic with an access in the first cycle after it. Fabric reset in the data phase of a write to ``ALERT``, after which ``ALERT`` holds the old or the new value and the other registers are unchanged. TAP reset in mid-traffic during a DR shift, then BYPASS loaded from the first ``tck`` cycle and IDCODE after Test-Logic-Reset
      - R8, S6
    * - ``+test=regs``
-     - Reset values, field widths, the stored minimums of WRLAT and SEQ_GAP, read-only and unlisted addresses, ERROR responses to byte and halfword accesses, register reset by the core reset, counters, ``ERRLOG`` and their clears
-     -
+     - Reset values, field widths, the stored minimums of WRLAT and SEQ_GAP, read-only and unlisted addresses, ERROR responses to byte and halfword accesses, register reset by the core reset, counters, ``ERRLOG`` and their clears. Then every RDEN from 0 to 63 on both channels, a re-issue held back by TRFC = 600 after a REF, a read right behind its write at ALERT_WIN = 0, and an alert while that write's last beats leave, which must replay it
+     - R4
    * - ``+test=tap_bist``
      - IDCODE after Test-Logic-Reset and by instruction, IR capture 0001, BYPASS for 1111 and for unused codes, a BIST request during traffic refused with traffic unaffected, a BIST run on an idle block with every macro passing and the ready signals low until the core reset, and a TAP reset that stops a run
      - R11, R15
@@ -123,7 +125,7 @@ Four-state reset check
 Results on the current RTL
 --------------------------
 
-The bench was run on the RTL with the two-state simulator (Verilator 5.046, 3 threads for the build). All eleven runs together take under one second of simulation.
+The main bench was run by the sign-off bench check, on the RTL with the two-state simulator (Verilator 5.046). All eleven runs together take 1.0 s of simulation. The depth-16 and four-state rows are from the bench's first release and were not rerun after the changes below.
 
 .. list-table::
    :header-rows: 1
@@ -132,34 +134,34 @@ The bench was run on the RTL with the two-state simulator (Verilator 5.046, 3 th
      - Cycles
      - Result
    * - ``+test=virus``
-     - 2,050
+     - 2,056
      - pass, 4.000 cycles a line
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 2,460
-     - pass (seeds 3 to 24 also pass)
-   * - ``+test=skew``
-     - 3,440
+     - 2,462 and 2,408
      - pass
+   * - ``+test=skew``
+     - 5,513
+     - pass. With the history full, the 33rd write issues four cycles after the first write retires
    * - ``+test=alert``
-     - 1,990
-     - fail: an alert in the last cycle of a write's window does not replay the write
+     - 2,635
+     - pass
    * - ``+test=reissue``
-     - 1,670
+     - 2,877
      - pass
    * - ``+test=fence``
-     - 1,270
-     - fail: a read still outstanding at the stop is returned with good status
+     - 2,382
+     - pass
    * - ``+test=lockstep``
-     - 1,410
+     - 1,342
      - pass
    * - ``+test=resets``
-     - 4,460
+     - 4,453
      - pass
    * - ``+test=regs``
-     - 2,430
+     - 10,074
      - pass
    * - ``+test=tap_bist``
-     - 8,500
+     - 8,498
      - pass
    * - ``depth16_tb``
      - 2,050
@@ -168,7 +170,30 @@ The bench was run on the RTL with the two-state simulator (Verilator 5.046, 3 th
      - 300
      - pass
 
-Each check of the main bench was seen to fail once on a bad input, by a bench top outside the repository that corrupted one output of the design at a time: a read data bit, the read return one cycle late, a write data bit, a missing chip select on one channel, a pulse on ``err_lockstep``, an AHB read data bit, ``sch_seq_busy`` held low, channel 1's CA bus one cycle late, its CA parity, one read-data enable phase, ``sch_cmd_ready`` held low, ``tdo``, ``err_degraded`` and ``ahb_hresp``.
+Each check of the main bench was seen to fail once on a bad input, by a bench top outside the repository that corrupted one output of the design at a time: a read data bit, the read return one cycle late, a write data bit, a missing chip select on one channel, a pulse on ``err_lockstep``, an AHB read data bit, ``sch_seq_busy`` held low, channel 1's CA bus one cycle late, its CA parity, one read-data enable phase, ``sch_cmd_ready`` held low, ``tdo``, ``err_degraded`` and ``ahb_hresp``. Each check added for a mutant below was seen to fail on that mutant in the sign-off mutant check.
+
+Mutants
+-------
+
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The bench catches 27 of the 30 (bar 26) and 17 of the 20 (bar 14). Lines and branches are covered at 98.4% and 95.5% (bar 90%).
+
+.. list-table:: Remaining survivors
+   :header-rows: 1
+
+   * - Mutant
+     - Reason
+   * - ``wait_slot`` bit 1 stuck at 0 in the candidate lookup of the slots (``penpont_slots``)
+     - Not observable. A slot is marked as awaiting its re-issue only while its line is held in the two-entry line buffer, so the only other slot that can be awaiting at the same time is the next one. The lookup with bit 1 cleared reads the slot two below, which is never awaiting while a line waits.
+   * - The BIST drain flag held high after its count ends (``penpont_mbist``)
+     - Not observable. The flag is read only by its own counter. Done is set at the same cycle as without the mutant, and every way out of a run (run written 0, TAP reset, core reset) clears the flag.
+   * - Read clock of write-buffer macro 3 inverted (``penpont_mem128x64``)
+     - Not observable. The macro is read at most every other cycle in function, because writes issue at least four cycles apart and alternate the macro pairs, and its output holds between reads. A read clocked half a cycle early therefore gives the same word at the next capture. In the BIST read-only element every word read is zero.
+   * - ``head_pop`` stuck at 1 as the load of the decode stage's column (``penpont_mirror``)
+     - Observable but not caught. The column of a command held in the decode stage is overwritten by the command at the head of the host queue. This needs a command waiting in the issue stage with two more commands behind it on different columns, which no run sends.
+   * - ``!access`` stuck at 1 in the start of the register bank
+     - Observable but not caught. Every AHB access is carried out twice, in consecutive cycles. This is seen only when a counter event, a log event or an injected compare falls in the cycle of the second copy, and the bench cannot place an event to the cycle across the AHB crossing.
+   * - ``!load_issue`` stuck at 1 in the arrival queue write (``penpont_arrival``)
+     - Not observable. The queue entry is written only when the read goes straight to the head, which needs an empty queue, so the entry written is free and is written again by the next read that is queued.
 
 Not checked
 -----------
