@@ -174,8 +174,8 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 	done
 	touch $@
 
-# Everything CI runs, in order. Mutants join SIGNOFF_CI once the testbench passes.
-SIGNOFF_CI = lock,design,bench
+# Everything CI runs, in order. Coverage joins SIGNOFF_CI at RTL freeze.
+SIGNOFF_CI = lock,design,bench,mutants
 
 ci: deps
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
