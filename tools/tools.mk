@@ -1,6 +1,6 @@
 # SYNTH      synthesis, runs a Tcl script (tools/synth.tcl)
 # SYNTH_REF  word-level reference of the RTL, read by the equivalence checker
-# PNR        place and route in batch, runs one stage script and exits
+# PNR        place and route in batch, runs one stage script and exits, with the tool's hooks in PNR_HOOKS
 # SIM        four-state simulator, compiles and runs in one call
 # EQUIV      equivalence checker, runs a job file given after --config
 # THREADS    thread count of every command above
@@ -9,7 +9,7 @@ THREADS = 4
 
 SYNTH     = gatesyn
 SYNTH_REF = gatesyn ref --threads $(THREADS)
-PNR       = laypnr -exit -no_init -no_splash -threads $(THREADS)
+PNR       = PNR_HOOKS=tools/hooks laypnr -exit -no_init -no_splash -threads $(THREADS)
 SIM       = poppy sim --threads $(THREADS)
 EQUIV     = eqcheck
 
