@@ -128,10 +128,20 @@ set placements {}
 # write buffer: two pairs, each facing a shared channel, backs together in the middle
 set row_width [expr {4.0 * $write_width + 2.0 * $write_buffer_channel}]
 set x [on_grid [expr {($core_left + $core_right - $row_width) / 2.0}] $site_width $core_left]
-set y [on_grid [expr {$core_bottom + $write_buffer_centre * $core_height - $write_height / 2.0}] $row_height $core_bottom]
+# The macros' M4 pins sit on the track grid only when the row is on a 2.16 um
+# (eight-row) grid, and their pins reach the M5 tracks only at some site offsets
+# modulo 8 from the core edge: 5 for a west-facing macro and 4 for an east-facing
+# one (west-facing at 0, 4 or 6 and east-facing at 2 left the router without
+# access points). Backs closer than the metal spacing inside the macros break it
+# on M1 to M3, so the pairs also keep a small gap.
+set y [on_grid [expr {$core_bottom + $write_buffer_centre * $core_height - $write_height / 2.0}] [expr {8 * $row_height}] $core_bottom]
 foreach name $write_macros orient {MY R0 MY R0} {
+  set residue [expr {$orient eq "R0" ? 5 : 4}]
+  set site [expr {round(($x - $core_left) / $site_width)}]
+  set site [expr {$site + ($residue - $site % 8 + 8) % 8}]
+  set x [expr {$core_left + $site * $site_width}]
   lappend placements [list $name $x $y $orient]
-  set step [expr {$orient eq "MY" ? $write_width + $write_buffer_channel : $write_width}]
+  set step [expr {$orient eq "MY" ? $write_width + $write_buffer_channel : $write_width + $macro_back_gap}]
   set x [on_grid [expr {$x + $step + $site_width / 2.0}] $site_width $core_left]
 }
 
@@ -214,6 +224,8 @@ foreach name [ports_like $pins_south_west] {
   set bterm [$block findBTerm $name]
   set box [$bterm getBBox]
   set x [expr {$die_width - [microns [expr {[$box xMin] + [$box xMax]}]] / 2.0}]
+  set tracks_x [[$block findTrackGrid [[ord::get_db_tech] findLayer $pin_layer_vertical]] getGridX]
+  set x [microns [lindex [lsort -real -index 1 [lmap t $tracks_x {list $t [expr {abs($t - $x * $dbu)}]}]] 0 0]]
   set y [expr {[microns [expr {[$box yMin] + [$box yMax]}]] / 2.0}]
   set width [microns [expr {[$box xMax] - [$box xMin]}]]
   set height [microns [expr {[$box yMax] - [$box yMin]}]]

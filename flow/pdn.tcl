@@ -99,6 +99,7 @@ check_power_grid -net VSS
 # five feed points along every such strap, spread over the landing.
 set layer [[ord::get_db_tech] findLayer M9]
 set file [open build/pdn/power_sources.toml w]
+puts $file "# written by flow/pdn.tcl from the bump lattice; signoff/power_sources.toml is its committed copy"
 puts $file "\[power\]"
 foreach net {VDD VSS} {
   set points {}

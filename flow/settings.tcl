@@ -37,6 +37,7 @@ set outline_ratio 1.3
 set die_margin 2.16
 set write_buffer_centre 0.60
 set write_buffer_channel 15.12
+set macro_back_gap 0.1
 set return_buffer_channel 15.12
 set macro_pin_keepout 2.16
 set macro_halo 0.54

@@ -18,7 +18,7 @@ set target_chains {clk 15 hclk 1}
 set chain_spread 2
 set mirror_tolerance 0.05
 set centre_tolerance 0.05
-set abutment_gap 0.1
+set abutment_gap 0.25
 set target_sides {
   north {sch_* ahb_* hclk hresetn err_*}
   south {dfi0_* dfi1_* clk rst_n}

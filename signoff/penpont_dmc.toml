@@ -1,4 +1,5 @@
-include = "signoff/penpont_dmc.limits.toml"
+# the bump feed points are written by the power-grid stage from the die it builds
+include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml"]
 design = "design.json"
 
 [files]
@@ -63,3 +64,7 @@ output_ns = [0.0, 0.1876]
 name = "*"
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5
+
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/pdn/power_sources.toml"
