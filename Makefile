@@ -62,6 +62,10 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 
 # physical stages through global placement
 include flow/flow.mk
+include flow/back.mk
+
+# the scan shift simulation of the final netlist runs in Verilator
+SCAN_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS)
 PLACE_NETLIST = $(BUILD)/place/$(TOP).v
 PLACE_DEF = $(BUILD)/place/$(TOP).def
 
@@ -197,7 +201,7 @@ readme-picture: $(LAYOUT_DEF) flow/picture.tcl
 FINAL_DEF = $(BUILD)/final/$(TOP).def
 FINAL_GDS = $(BUILD)/final/$(TOP).gds
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) equiv
+signoff: $(FINAL_DEF) $(FINAL_GDS) equiv checks xcheck bench-depth16
 	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
 
 # CI starts on a fresh machine as root with an empty HOME.

@@ -1,0 +1,166 @@
+CTS_DIR = $(BUILD)/cts
+ROUTE_DIR = $(BUILD)/route
+FINAL_DIR = $(BUILD)/final
+CHECKS_DIR = $(BUILD)/checks
+BACK_COMMON = flow/settings.tcl flow/back_settings.tcl
+BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS)) \
+  $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+
+.PHONY: cts route eco final gds checks check-skew check-skew-cts check-skew-cases check-layout check-layout-cases \
+  check-scan check-scan-cases
+
+cts: $(CTS_DIR)/$(TOP).odb
+route: $(ROUTE_DIR)/$(TOP).odb
+eco: $(ROUTE_DIR)/$(TOP)_eco.odb
+final: $(FINAL_DIR)/$(TOP).odb
+gds: $(FINAL_DIR)/$(TOP).gds
+
+# One stage script in the router, its log kept in the stage's folder.
+define back_stage
+	@mkdir -p $(BUILD)/$(1)
+	@start=$$(date +%s); \
+	$(PNR) flow/$(2).tcl > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -n 40 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	echo "$(2): $$(( $$(date +%s) - start )) s"
+endef
+
+# clock tree and repair
+$(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/$(TOP).odb
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(PLACE_DIR)/$(TOP).odb $(BACK_COMMON) flow/cts.tcl $(SDC) $(BACK_KIT)
+
+$(CTS_DIR)/$(TOP).odb $(CTS_DIR)/$(TOP).def &: $(CTS_DIR)/inputs.sha256
+	$(call back_stage,cts,cts)
+	@cat $(CTS_DIR)/figures.txt
+
+# global and detailed routing
+$(ROUTE_DIR)/inputs.sha256: FORCE $(CTS_DIR)/$(TOP).odb
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(CTS_DIR)/$(TOP).odb $(BACK_COMMON) flow/route.tcl $(SDC) $(BACK_KIT)
+
+$(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def &: $(ROUTE_DIR)/inputs.sha256
+	$(call back_stage,route,route)
+	@cat $(ROUTE_DIR)/figures.txt
+
+# ECO on the routed database
+$(ROUTE_DIR)/eco.sha256: FORCE $(ROUTE_DIR)/$(TOP).odb
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ROUTE_DIR)/$(TOP).odb $(ROUTE_DIR)/$(TOP).def $(BACK_COMMON) flow/eco.tcl $(SDC) $(BACK_KIT)
+
+$(ROUTE_DIR)/$(TOP)_eco.odb $(ROUTE_DIR)/$(TOP)_eco.def &: $(ROUTE_DIR)/eco.sha256
+	$(call back_stage,route,eco)
+	@cat $(ROUTE_DIR)/eco_figures.txt
+
+# fill, final database, DEF and netlist
+$(FINAL_DIR)/inputs.sha256: FORCE $(ROUTE_DIR)/$(TOP)_eco.odb
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(ROUTE_DIR)/$(TOP)_eco.odb $(BACK_COMMON) flow/scan.tcl flow/finish.tcl $(SDC) $(BACK_KIT)
+
+$(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).v $(FINAL_DIR)/scan_chains.txt &: $(FINAL_DIR)/inputs.sha256
+	$(call back_stage,final,finish)
+	@cat $(FINAL_DIR)/figures.txt
+
+# GDS: the cells' own layouts merged under the final DEF, register files left as empty
+# cells because the kit ships none for them
+GDS_TECH = $(PLATFORM_DIR)/KLayout/asap7.lyt
+CELL_GDS = $(foreach tag,L R SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+GDS_ALLOW_EMPTY = fakeregfile_.*
+
+$(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TECH) $(CELL_GDS)
+	klayout -b -r scripts/stream_gds.py -rd tech=$(GDS_TECH) -rd design=$< -rd gds=$@ \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
+	@tail -n 1 $(FINAL_DIR)/stream.log
+
+# The project's own checks. Each is first run on kept bad inputs, where it must fail
+# for the reason named beside each.
+checks: check-skew check-layout check-scan
+
+# clock arrivals, one session a corner
+ARRIVAL_CORNERS = SS TT FF
+ARRIVAL_INPUTS = scripts/clock_arrivals.tcl $(BACK_COMMON) $(SDC)
+
+define arrivals
+	@mkdir -p $(CHECKS_DIR)
+	ARRIVALS_DB=$(1) ARRIVALS_CORNER=$(2) ARRIVALS_TABLE=$(3) \
+	  $(PNR) scripts/clock_arrivals.tcl > $(3:.txt=.log) 2>&1 || { tail -n 20 $(3:.txt=.log); exit 1; }
+endef
+
+$(CHECKS_DIR)/cts_arrivals_%.txt: $(CTS_DIR)/$(TOP).odb $(ARRIVAL_INPUTS)
+	$(call arrivals,$<,$*,$@)
+
+$(CHECKS_DIR)/final_arrivals_%.txt: $(FINAL_DIR)/$(TOP).odb $(ARRIVAL_INPUTS)
+	$(call arrivals,$<,$*,$@)
+
+SKEW_CHECK = tclsh scripts/check_skew.tcl
+SKEW_CASES = \
+  tests/cases/skew_late_register.txt:'SS clk: skew' \
+  tests/cases/skew_port_register.txt:'FF clk: 1 port registers lie outside'
+
+check-skew-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(SKEW_CASES); do \
+	  input=$${case%%:*}; reason=$${case#*:}; \
+	  $(SKEW_CHECK) $(CHECKS_DIR)/case_skew.txt $$input > $(CHECKS_DIR)/case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $(CHECKS_DIR)/case.log; then \
+	    echo "skew check fails on $$input as it must"; \
+	  else \
+	    echo "skew check did not fail on $$input with '$$reason' (exit $$status)"; cat $(CHECKS_DIR)/case.log; exit 1; \
+	  fi; \
+	done
+
+check-skew-cts: check-skew-cases $(foreach corner,$(ARRIVAL_CORNERS),$(CHECKS_DIR)/cts_arrivals_$(corner).txt)
+	$(SKEW_CHECK) $(CHECKS_DIR)/cts_skew.txt $(filter %.txt,$^)
+
+check-skew: check-skew-cases $(foreach corner,$(ARRIVAL_CORNERS),$(CHECKS_DIR)/final_arrivals_$(corner).txt)
+	$(SKEW_CHECK) $(CHECKS_DIR)/final_skew.txt $(filter %.txt,$^)
+
+# final layout against the floorplan targets and the SLVT share
+LAYOUT_CHECK = tclsh scripts/check_layout.tcl
+LAYOUT_CASES = tests/cases/layout_slvt_heavy.def:'layout: SLVT cells are'
+
+check-layout-cases:
+	@mkdir -p $(CHECKS_DIR)
+	@for case in $(LAYOUT_CASES); do \
+	  input=$${case%%:*}; reason=$${case#*:}; \
+	  $(LAYOUT_CHECK) flow/settings.tcl $$input $$input /dev/null > $(CHECKS_DIR)/case.log 2>&1; status=$$?; \
+	  if [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $(CHECKS_DIR)/case.log; then \
+	    echo "layout check fails on $$input as it must"; \
+	  else \
+	    echo "layout check did not fail on $$input with '$$reason' (exit $$status)"; cat $(CHECKS_DIR)/case.log; exit 1; \
+	  fi; \
+	done
+
+check-layout: check-layout-cases $(FLOORPLAN_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt
+	$(LAYOUT_CHECK) flow/settings.tcl $(FLOORPLAN_DIR)/$(TOP).def $(FINAL_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt
+
+# Scan shift through every chain of the final netlist. Cell models come from the
+# typical Liberty, the clock gate and register files from sim/.
+SCAN_DIR = $(CHECKS_DIR)/scan
+SCAN_LIBS = $(subst _SS_,_TT_,$(SS_LIBS))
+SCAN_MODELS = sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+SCAN_CASES = \
+  tests/cases/scan_chain_short.sed:'chain  2' \
+  tests/cases/scan_chain_parity.sed:'chain  3'
+
+$(SCAN_DIR)/cells.v: $(SCAN_LIBS)
+	@mkdir -p $(SCAN_DIR)
+	yosys -q -l $(SCAN_DIR)/cells.log -p '$(foreach lib,$(SCAN_LIBS),read_liberty -ignore_miss_func $(lib);) write_verilog -noattr $@'
+
+$(SCAN_DIR)/shift: $(SCAN_DIR)/cells.v $(SCAN_MODELS) scripts/scan_shift_tb.sv $(FINAL_DIR)/$(TOP).v
+	@test -n '$(SCAN_SIM)' || { echo "SCAN_SIM, the simulator's build command, is not set"; exit 1; }
+	rm -rf $(SCAN_DIR)/obj
+	$(SCAN_SIM) --top-module scan_shift_tb --Mdir $(SCAN_DIR)/obj -o ../shift \
+	  scripts/scan_shift_tb.sv $(SCAN_DIR)/cells.v $(SCAN_MODELS) $(FINAL_DIR)/$(TOP).v > $(SCAN_DIR)/build.log 2>&1 \
+	  || { tail -n 30 $(SCAN_DIR)/build.log; exit 1; }
+
+check-scan-cases: $(SCAN_DIR)/shift $(PLACE_DIR)/scan_chains.txt
+	@for case in $(SCAN_CASES); do \
+	  input=$${case%%:*}; reason=$${case#*:}; \
+	  sed -E -f $$input $(PLACE_DIR)/scan_chains.txt > $(SCAN_DIR)/case_chains.txt; \
+	  $(SCAN_DIR)/shift +chains=$(SCAN_DIR)/case_chains.txt > $(SCAN_DIR)/case.log 2>&1; \
+	  if grep -q "^SCAN FAIL$$" $(SCAN_DIR)/case.log && grep -q "^$$reason: .*, [1-9][0-9]* wrong" $(SCAN_DIR)/case.log; then \
+	    echo "scan shift fails with $$input as it must"; \
+	  else \
+	    echo "scan shift did not fail with $$input on '$$reason'"; cat $(SCAN_DIR)/case.log; exit 1; \
+	  fi; \
+	done
+
+check-scan: check-scan-cases $(SCAN_DIR)/shift $(PLACE_DIR)/scan_chains.txt
+	$(SCAN_DIR)/shift +chains=$(PLACE_DIR)/scan_chains.txt > $(SCAN_DIR)/shift.log 2>&1; \
+	  grep -E "^(chain|[0-9]+ passed|SCAN)" $(SCAN_DIR)/shift.log; grep -q "^SCAN PASS$$" $(SCAN_DIR)/shift.log
