@@ -507,7 +507,7 @@ The instruction register is four bits. Capture-IR loads 0001.
      - 1111 and every unused code
      - 1 bit
 
-Test-Logic-Reset selects IDCODE. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The scheduler must be quiet when a run is requested. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
+Test-Logic-Reset selects IDCODE. ``tms`` must be high while ``trst_n`` is released, so the controller stays in Test-Logic-Reset whichever ``tck`` edge sees the release. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The scheduler must be quiet when a run is requested. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
 
 Resets
 ------

@@ -1,0 +1,107 @@
+Runs
+====
+
+Every run that decided something is listed here, failed ones too, with a record of its cause and outcome where it changed the design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty. Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the standard-cell area without taps and macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - Cells
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Area (um2)
+     - Record
+   * - r01 synthesis, depth 24
+     - 84094c8
+     - synthesis
+     - 34,957
+     - -10.9 (no wires)
+     -
+     -
+     -
+     -
+     - 5,381
+     - :doc:`r01_sizing`
+   * - r01 synthesis, depth 16 / 32
+     - 84094c8
+     - synthesis
+     - 32,990 / 37,135
+     -
+     -
+     -
+     -
+     -
+     - / 5,704
+     - :doc:`r01_sizing`
+   * - r02 placement, depth 24
+     - 84094c8
+     - placement
+     - 38,823
+     - +53.9
+     - 0
+     - +25.3
+     -
+     -
+     - 6,365
+     - :doc:`r02_placement`
+   * - r03 placement, depth 32
+     - 9699a18
+     - placement
+     - 40,947
+     - +36.1
+     - 0
+     - +27.0
+     -
+     -
+     - 6,705
+     - :doc:`r02_placement`
+   * - r04 route, 1st try
+     - before e6f0097
+     - detailed route (failed)
+     - 41,329
+     - +34.8 (tree)
+     - 0
+     - +10.0 (FF)
+     - 0
+     - DRT-0073, 840 pins
+     -
+     - :doc:`r04_routing`
+   * - r04 route, 2nd try
+     - before e6f0097
+     - detailed route (failed)
+     - 41,329
+     -
+     -
+     -
+     - 0
+     - 3
+     -
+     - :doc:`r04_routing`
+   * - r04 route, 3rd try
+     - before e6f0097
+     - detailed route (failed)
+     - 41,329
+     -
+     -
+     -
+     - 0
+     - 466
+     -
+     - :doc:`r04_routing`
+   * - r04 route
+     - e6f0097
+     - GDS
+     - 44,531
+     - +47.1
+     - 0
+     - +9.2 (FF)
+     - 0
+     - 0
+     - 7,076
+     - :doc:`r04_routing`
