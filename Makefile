@@ -178,8 +178,8 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 	done
 	touch $@
 
-# Everything CI runs, in order. Coverage joins SIGNOFF_CI at RTL freeze.
-SIGNOFF_CI = lock,design,bench,mutants
+# Everything CI runs, in order. Coverage runs from RTL freeze on.
+SIGNOFF_CI = lock,design,bench,coverage,mutants
 
 ci: deps
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
