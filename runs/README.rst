@@ -105,3 +105,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,076
      - :doc:`r04_routing`
+   * - r05 whole sign-off
+     - e6f0097
+     - sign-off (FAIL: structure, crossings, ir, record)
+     - 44,531
+     - +54.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,076
+     - :doc:`r05_first_signoff`

@@ -1,0 +1,60 @@
+# Penpont-DMC
+
+Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros.
+
+![Layout](doc/layout.png)
+
+The picture shows the routed and filled layout of run r04 (commit e6f0097): the write buffer's four macros in two back-to-back pairs in the upper middle, each channel's three return-buffer macros in its south corner, and the decode, compare and checker logic between them.
+
+## Status
+
+The design is **not signed off**. The whole flow runs from RTL to GDS, and the first whole sign-off run (r05) passed every check but the static IR drop, the record of figures, and two configuration omissions that were mended after it. RTL freeze was declared at commit 99d1119. Figures below come from r05 (commit e6f0097) unless a row says otherwise.
+
+| Target | Limit | Measured | Source |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +54.9 ps worst setup slack (func, shift, mbist at SS, TT, FF) | sign-off, r05 |
+| Hold at SS and FF | 0 ps | +9.0 ps worst | sign-off, r05 |
+| Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`), and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
+| Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 | bench assertion, `+test=skew` |
+| Compare and select | one cycle | one cycle | bench assertion |
+| Core-clock skew | 80 ps | 21.2 ps (20.9 ps at SS by the project's script) | sign-off, r05, r04 |
+| Port registers about their mean arrival | 30 ps | 11.4 ps | sign-off, r05 |
+| Static IR drop at the virus load, TT | 2.4% per rail | VDD 10.1%, VSS 11.4% (**open**) | sign-off, r05 |
+| SLVT share | at most 25% | 4.45% | `make checks`, r04 |
+| Utilization | 54% | 54.0% at the floorplan, 58.4% after repair, tree and fill | r04 |
+| Outline | 1.3 : 1 | 1.30 : 1 (die 151.8 x 116.9 um) | r04 |
+| Placed cells | about 50,000 | 44,531 at `HISTORY_DEPTH` 32, the largest accepted | r04, runs/r01_sizing.rst |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0, pass | sign-off, r05 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r05 |
+| Netlist equal to RTL | proved | equivalent (placed netlist in CI; final netlist in sign-off) | `make equiv`, sign-off |
+
+What is open is listed in `signoff/pending` with its figure and in the records under `runs/`.
+
+## Tools
+
+The project needs the `signoff` command, which is the sign-off: only its SIGNOFF PASS counts. Synthesis, place and route, four-state simulation and equivalence use the team's tools, whose command lines and versions are in `tools/` (see `tools/README.rst`). Verilator builds the testbench, OpenROAD draws the pictures, and the rumur model checker runs `make model`. The ASAP7 PDK comes from the flow installation (`$FLOW_HOME/platforms/asap7`).
+
+## Use
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check |
+| `make bench` | Every testbench run in Verilator, with a pass count |
+| `make place` | Synthesis, floorplan, power grid, scan and placement into `build/` |
+| `make model` | The Murphi models of the replay and ordering rules (outside CI) |
+| `make gds` | The back end: clock tree, routing, ECO stage, fill and GDS |
+| `make checks` | The project's own checks of skew, layout targets and scan shift |
+| `make signoff` | Everything from a clean checkout to GDS, the project's checks, then the whole sign-off |
+
+`build/` holds every result and is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
+
+## Documents
+
+- `doc/plan.rst`: the plan, with units, clocks, latency, budgets and sizes
+- `doc/interface.rst`: ports, formats, rules, registers and resets
+- `doc/floorplan.rst`: floorplan, power grid and bump alignment
+- `doc/clock_tree.rst`: the clock tree as built
+- `doc/model_checking.rst`: the replay and ordering models and what they found
+- `doc/verification.rst`: the test plan
+- `doc/design_review.rst`: the review findings and the tests that cover them
+- `runs/README.rst`: the run table and the record of each run that decided something
