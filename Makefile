@@ -201,8 +201,12 @@ readme-picture: $(LAYOUT_DEF) flow/picture.tcl
 FINAL_DEF = $(BUILD)/final/$(TOP).def
 FINAL_GDS = $(BUILD)/final/$(TOP).gds
 
+# A whole run takes about 25 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS = 10
+RECORD =
+
 signoff: $(FINAL_DEF) $(FINAL_GDS) equiv checks xcheck bench-depth16
-	signoff run $(SIGNOFF_CONFIG) -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 # CI starts on a fresh machine as root with an empty HOME.
 DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator
