@@ -133,14 +133,14 @@ Pins are placed by pattern and side. North and south pins are on M5, west pins o
 Power grid
 ----------
 
-The grid follows the stock ASAP7 grid up to M6 and adds M7 straps and an M8 and M9 mesh for the bumps. The block's supply pins are its M9 straps.
+The grid follows the stock ASAP7 rails and adds straps on every layer from M5 to M9. M8 and M9 carry only the supply mesh, and the block's supply pins are its M9 straps. The register files draw most of the power at the virus load, so each macro also gets its own grid over its body.
 
 .. list-table::
    :header-rows: 1
 
    * - Layer
      - Width (um)
-     - Pitch (um)
+     - Pitch for each net (um)
      - Notes
    * - M1, M2
      - 0.018
@@ -148,52 +148,70 @@ The grid follows the stock ASAP7 grid up to M6 and adds M7 straps and an M8 and 
      - rails along the rows
    * - M5
      - 0.12
-     - 5.4
-     - vertical, offset 0.300, also over the macros
+     - 2.7
+     - vertical, VDD and VSS 0.192 um apart
    * - M6
      - 0.288
      - 5.4
-     - horizontal, offset 0.513
+     - horizontal, cut over the macros
    * - M7
      - 0.544
-     - 10.8
-     - vertical, offset 2.0
+     - 1.62
+     - vertical, VDD and VSS 0.81 um apart, 0.266 um gaps
    * - M8
-     - 1.6
-     - 10.0
-     - horizontal, VDD and VSS 5 um apart
+     - 2.0
+     - 6.0
+     - horizontal, 1.0 um gaps
    * - M9
-     - 1.6
-     - 10.0
-     - vertical, VDD and VSS 5 um apart
+     - 2.0
+     - 6.0
+     - vertical, 1.0 um gaps, a VDD strap centred on the first VDD bump
+   * - M5 over a macro
+     - 0.12
+     - 0.96
+     - from 0.36 um inside the macro edge, one strap across every M4 supply stripe
+   * - M6 over a macro
+     - 0.288
+     - 1.536
+     - the M4 stripe pitch of the macro
 
-Vias join M1 to M2, M2 to M5, M5 to M6, M6 to M7 with a cut pitch of 0.078 um, M7 to M8 with 0.078 um and M8 to M9 with 0.114 um. The default via arrays above M6 break the spacing rules of the deck, which is why these pitches are given. The macros' supply pins are horizontal M4 stripes, joined to every M5 strap that crosses the macro.
+Vias join every pair of straps that cross. M6 to M7 and M7 to M8 use a cut pitch of 0.078 um and M8 to M9 uses 0.114 um, in the macro grids too, because the default via arrays break the spacing rules of the deck. The macro grid has the 0.54 um halo on the east and west edges only. On the north and south edges the core straps run up to the macro, so the rails just below the write-buffer row keep their vias.
+
+M7 is also a signal layer. Its straps alternate VDD and VSS every 0.81 um and leave gaps of 0.266 um, each of which holds one or two routing tracks. This is enough because the router put only 3% of the signal wire on M7 before the dense straps were added.
 
 Bumps
 ~~~~~
 
-VDD and VSS bumps alternate in both directions on a 50 um pitch. Each is a 20 um square landing, and only landings wholly inside the die are used. The lattice is aligned so that the decode, compare and checker logic lies midway between a VDD and a VSS bump. Its centre is taken as the middle of the area between the two return-buffer groups' inner keep-outs and between the core's south edge and the write-buffer row. The M8 and M9 straps are offset so that each landing covers two straps of its own net, a quarter pitch to either side of its centre.
+VDD and VSS bumps alternate in both directions on a 50 um pitch. Each is a 20 um square landing, and only landings wholly inside the die are used. The lattice has a column through the hot spot, which is taken as the middle of the band that holds the decode, compare and checker logic: between the two return-buffer groups' inner keep-outs, and between the tops of those groups and the write-buffer row. The lowest row is as close to the south edge as the landings allow, because six of the ten register files stand there. The hot spot then lies between the VSS bump below it and the VDD bump above it, and the power-grid stage stops if it does not. The die (151.85 x 116.91 um) holds three columns and two rows.
 
 .. list-table:: Bumps of the current netlist, from the die's lower left corner
    :header-rows: 1
 
    * - Net
-     - Centre (um)
+     - Centres (um)
    * - VDD
-     - 49.488, 26.865
+     - (25.92, 10.00), (125.92, 10.00), (75.92, 60.00)
    * - VSS
-     - 99.488, 26.865
-   * - VSS
-     - 49.488, 76.865
-   * - VDD
-     - 99.488, 76.865
+     - (75.92, 10.00), (25.92, 60.00), (125.92, 60.00)
 
-The hot spot is then at 74.49, 26.87 um, 25 um from each bump of the lower row. The power-grid stage writes ``build/pdn/power_sources.toml`` with a ``[power]`` table for the sign-off configuration to include. It gives five feed points along each M9 strap under every landing, spread over the landing's height.
+The hot spot is at 75.92, 41.00 um. The power-grid stage writes ``build/pdn/power_sources.toml`` with a ``[power]`` table for the sign-off configuration to include, and ``signoff/power_sources.toml`` is its committed copy. Each landing feeds the M9 straps of its own net whose centre lies under it (three or four straps). Every such strap gets a feed point for each 2 um of landing height that lies on the strap, so the feed covers the landing as the bump does.
 
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The M8 and M9 straps start at the width that passed sign-off on other ASAP7 blocks, 1.6 um at a 10 um pitch. Their final width and pitch follow from the IR analysis at the virus load, along the longest run from a VDD bump to the hot spot (25 um along M9, then up to 50 um along M8 to the far corners).
+The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The virus power is 110 mW at TT, so each rail carries 157 mA, or 52 mA for each of its three bumps.
+
+The upper mesh spreads the current of a bump over the die. In a sheet of resistance R, the drop from a feed of radius r0 out to a distance r1 is about
+
+.. code-block:: text
+
+   V = I R / (2 pi) ln(r1 / r0)
+
+With I = 52 mA, r0 = 11.3 um (the radius of a circle of the landing's area) and r1 = 55 um (from the bumps of one net to the outer return-buffer macros), V = 13.1 mV for each ohm per square. A set of straps of width w and pitch p for each net, on a metal of 0.401 ohm per square (M7, M8 and M9 in the sign-off analysis), conducts like a sheet of 0.401 p / w along the straps.
+
+M8 and M9 are limited to 2.0 um straps, and straps 1 um wide or more must be 1.0 um apart. The densest mesh is therefore 2.0 um straps at 6.0 um for each net, which gives 1.20 ohm per square in each direction, or 15.7 mV. That alone uses the whole budget. M7 straps of 0.544 um at 1.62 um give another 1.19 ohm per square along M9, so the vertical direction has 0.60 and the horizontal 1.20 ohm per square. A sheet that differs by direction spreads like one of the geometric mean, here 0.85 ohm per square, which gives 11.1 mV. The layers below M7 and the vias take the remaining 5.7 mV of the budget. The router's own drop analysis, with M7 to M9 made ideal, puts their share at about 4 mV.
+
+The core M5 straps are at 2.7 um rather than the stock 5.4 um. The macro clock leaf buffers stand just outside the keep-out at each macro's pin edge, where the macro grid's halo holds the core straps back, and at 5.4 um their rails ran up to 4.6 um to the next via.
 
 Clock plan
 ----------

@@ -18,16 +18,19 @@ set die_height [microns [$die yMax]]
 set core_left [microns [$core xMin]]
 set core_bottom [microns [$core yMin]]
 
-# The decode, compare and checker logic sits between the two return-buffer groups
-# and below the write-buffer row. Its centre sets the bump lattice.
+# The decode, compare and checker logic fills the gap between the two return-buffer
+# groups and the band above them up to the write-buffer row. The middle of that band
+# is the hot spot, and a bump column runs through it.
 set middle [expr {$die_width / 2.0}]
 set west_edge 0.0
 set east_edge $die_width
+set group_top 0.0
 set row_bottom $die_height
 foreach inst [$block getInsts] {
   set name [[$inst getMaster] getName]
   set box [$inst getBBox]
   if {$name eq $return_buffer_master} {
+    set group_top [expr {max($group_top, [microns [$box yMax]])}]
     if {[microns [$box xMax]] < $middle} {
       set west_edge [expr {max($west_edge, [microns [$box xMax]] + $macro_pin_keepout)}]
     } else {
@@ -38,34 +41,31 @@ foreach inst [$block getInsts] {
   }
 }
 set hot_x [expr {($west_edge + $east_edge) / 2.0}]
-set hot_y [expr {($core_bottom + $row_bottom) / 2.0}]
+set hot_y [expr {($group_top + $row_bottom) / 2.0}]
 
 # bumps, VDD and VSS alternating in both directions, landings inside the die
+# The lowest row sits as far south as its landings allow, because the return buffers
+# there draw most of the power. The hot spot must then fall between the two rows.
 set half [expr {$bump_size / 2.0}]
-set first_x [expr {$hot_x - $bump_pitch / 2.0}]
 set bumps {}
-for {set i [expr {-int(ceil($first_x / $bump_pitch))}]} {$first_x + $i * $bump_pitch + $half <= $die_width} {incr i} {
-  set x [expr {$first_x + $i * $bump_pitch}]
-  for {set j [expr {-int(ceil($hot_y / $bump_pitch))}]} {$hot_y + $j * $bump_pitch + $half <= $die_height} {incr j} {
-    set y [expr {$hot_y + $j * $bump_pitch}]
-    if {$x - $half < 0 || $y - $half < 0} {
-      continue
-    }
-    lappend bumps [list [expr {($i + $j) % 2 == 0 ? "VDD" : "VSS"}] $x $y]
+for {set i [expr {-int(floor(($hot_x - $half) / $bump_pitch))}]} {$hot_x + $i * $bump_pitch + $half <= $die_width} {incr i} {
+  set x [expr {$hot_x + $i * $bump_pitch}]
+  for {set j 0} {$half + $j * $bump_pitch + $half <= $die_height} {incr j} {
+    set y [expr {$half + $j * $bump_pitch}]
+    lappend bumps [list [expr {($i + $j) % 2 == 0 ? "VSS" : "VDD"}] $x $y]
   }
+}
+if {$hot_y <= $half || $hot_y >= $half + $bump_pitch} {
+  error "pdn: hot spot at y $hot_y is not between the first two bump rows"
 }
 puts [format "pdn: hot spot at %.2f %.2f um, %d bumps" $hot_x $hot_y [llength $bumps]]
 
-# Each landing covers two straps of its own net on M8 and M9: VDD straps run a quarter
-# strap pitch to one side of the VDD bump centres and VSS straps to the other side.
-set anchor [lindex [lsearch -inline -index 0 $bumps VDD] 1]
-set anchor_y [lindex [lsearch -inline -index 0 $bumps VDD] 2]
+# M8 and M9 straps alternate VDD and VSS, and a VDD strap is centred on the first VDD bump.
+set anchor [lsearch -inline -index 0 $bumps VDD]
 lassign $m8_strap m8_width m8_pitch
 lassign $m9_strap m9_width m9_pitch
-set m9_offset [modulo [expr {$anchor - $m9_pitch / 4.0 - $core_left}] $m9_pitch]
-set m8_offset [modulo [expr {$anchor_y - $m8_pitch / 4.0 - $core_bottom}] $m8_pitch]
-set m8_spacing [expr {$m8_pitch / 2.0 - $m8_width}]
-set m9_spacing [expr {$m9_pitch / 2.0 - $m9_width}]
+set m9_offset [modulo [expr {[lindex $anchor 1] - $m9_width / 2.0 - $core_left}] $m9_pitch]
+set m8_offset [modulo [expr {[lindex $anchor 2] - $m8_width / 2.0 - $core_bottom}] $m8_pitch]
 
 # core grid
 define_pdn_grid -name core -voltage_domains CORE -pins M9 -starts_with POWER
@@ -77,8 +77,8 @@ lassign $m6_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m7_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M7 -width $width -spacing $spacing -pitch $pitch -offset $offset
-add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $m8_spacing -pitch $m8_pitch -offset $m8_offset
-add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $m9_spacing -pitch $m9_pitch -offset $m9_offset
+add_pdn_stripe -grid core -layer M8 -width $m8_width -spacing $upper_spacing -pitch $m8_pitch -offset $m8_offset
+add_pdn_stripe -grid core -layer M9 -width $m9_width -spacing $upper_spacing -pitch $m9_pitch -offset $m9_offset
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
@@ -86,17 +86,27 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 add_pdn_connect -grid core -layers {M7 M8} -cut_pitch $m7_m8_cut_pitch
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch $m8_m9_cut_pitch
 
-# macro supply pins on M4 meet the M5 straps
-define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo $macro_halo
+# macro grids
+# The macros draw most of the power, and their M4 supply stripes are too thin to carry
+# it sideways, so dense M5 straps lift every stripe to M6 straps over the macro. The
+# halo is left off the north and south edges so that the core straps still reach the
+# rails next to those edges.
+define_pdn_grid -name macros -voltage_domains CORE -macro -default -halo [list $macro_halo 0 $macro_halo 0]
+lassign $macro_m5_strap width spacing pitch offset
+add_pdn_stripe -grid macros -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+lassign $macro_m6_strap width spacing pitch offset
+add_pdn_stripe -grid macros -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}
+add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch $m6_m7_cut_pitch
 
 pdngen
 
 check_power_grid -net VDD
 check_power_grid -net VSS
 
-# Each landing feeds the M9 straps under it, so the sign-off power analysis gets
-# five feed points along every such strap, spread over the landing.
+# Each landing feeds the M9 straps of its own net under it. The sign-off power analysis
+# gets feed points along every such strap, one for each strap width of landing height.
 set layer [[ord::get_db_tech] findLayer M9]
 set file [open build/pdn/power_sources.toml w]
 puts $file "# written by flow/pdn.tcl from the bump lattice; signoff/power_sources.toml is its committed copy"
@@ -109,18 +119,22 @@ foreach net {VDD VSS} {
       if {[$wire isVia] || [$wire getTechLayer] ne $layer} {
         continue
       }
-      lappend straps [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}]
+      lappend straps [list [expr {([$wire xMin] + [$wire xMax]) / 2.0 / $dbu}] \
+        [microns [$wire yMin]] [microns [$wire yMax]]]
     }
   }
   foreach bump [lsearch -all -inline -index 0 $bumps $net] {
     lassign $bump name x y
     set under 0
-    foreach strap [lsort -unique -real $straps] {
-      if {abs($strap - $x) > $half} {
+    foreach strap [lsort -unique -real -index 0 $straps] {
+      lassign $strap strap_x strap_bottom strap_top
+      if {abs($strap_x - $x) > $half} {
         continue
       }
-      foreach step {-0.4 -0.2 0.0 0.2 0.4} {
-        lappend points [format {["M9", %.3f, %.3f]} $strap [expr {$y + $step * $bump_size}]]
+      for {set feed [expr {$y - $half + $m9_width / 2.0}]} {$feed < $y + $half} {set feed [expr {$feed + $m9_width}]} {
+        if {$feed - $m9_width / 2.0 >= $strap_bottom && $feed + $m9_width / 2.0 <= $strap_top} {
+          lappend points [format {["M9", %.3f, %.3f]} $strap_x $feed]
+        }
       }
       incr under
     }

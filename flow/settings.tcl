@@ -60,11 +60,14 @@ set pins_west {tck trst_n tms tdi tdo scan_en scan_in* scan_out*}
 
 # power grid
 set rail_width 0.018
-set m5_strap {0.12 0.072 5.4 0.300}
+set m5_strap {0.12 0.072 2.7 0.300}
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.544 10.8 2.0}
-set m8_strap {1.6 10.0}
-set m9_strap {1.6 10.0}
+set m7_strap {0.544 0.266 1.62 1.0}
+set macro_m5_strap {0.12 0.36 0.96 0.42}
+set macro_m6_strap {0.288 0.48 1.536 0.2}
+set m8_strap {2.0 6.0}
+set m9_strap {2.0 6.0}
+set upper_spacing 1.0
 set m6_m7_cut_pitch 0.078
 set m7_m8_cut_pitch 0.078
 set m8_m9_cut_pitch 0.114
