@@ -3,7 +3,7 @@ Penpont-DMC design plan
 
 Penpont-DMC is the lockstep data path between the SoC's DDR5 scheduler and the two DFI 5.0 PHYs of one mirrored channel pair. Every command leaves on both channels in the same core cycle, every write line is held until both channels have retired it, and every read line is decoded on both channels, compared and returned from the channel that is right. A second copy of the decode, compare and select logic runs two cycles behind the first and reports any disagreement to the safety manager. The SoC carries four of these blocks. This one is hardened flat in the ASAP7 PDK and closes at 1.066 GHz at the slow corner.
 
-The ports, registers and rules seen from outside are in :doc:`interface`. The floorplan, power grid and clock tree are in :doc:`floorplan`. Model checking of the replay and ordering rules is in :doc:`model_checking`, and the test plan in :doc:`verification`.
+The ports, registers and rules seen from outside are in :doc:`interface`. The floorplan and power grid are in :doc:`floorplan`, the clock tree in :doc:`clock_tree` and the static drop in :doc:`ir_drop`. Model checking of the replay and ordering rules is in :doc:`model_checking`, and the test plan in :doc:`verification`.
 
 Units
 -----

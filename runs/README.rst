@@ -116,3 +116,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,076
      - :doc:`r05_first_signoff`
+   * - r05 whole sign-off, clean checkout
+     - 7290e02
+     - sign-off (OPEN: ir)
+     - 44,531
+     - +54.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,076
+     - :doc:`r05_first_signoff`
+   * - r06 IR drop
+     - a8f575e
+     - sign-off power, ir, slack, routing
+     - 44,699
+     - +23.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     -
+     - :doc:`r06_ir_drop`

@@ -42,3 +42,8 @@ The structure and crossing failures were omissions in the configuration. The unr
 The IR drop is a real fault of the power grid, and it is open. The register files draw 92.7 mW of the 110 mW, because the sign-off adds the specification's 3 and 4 mW a macro to their Liberty clock-pin energy, which alone gives 58.7 mW. Their M4 supply stripes are fed only where the core's 0.12 um M5 straps (5.4 um pitch) cross them, and the corner return buffers are 45 um from the nearest bump. Cells away from the macros also see a median drop of 31 mV, so the upper grid (1.6 um M8 and M9 straps at 10 um, four bumps) is too resistive as well.
 
 Not run: the scan shift and skew checks of the project were run separately on the same layout (both pass, r04).
+
+Whole run from a clean checkout
+-------------------------------
+
+After the configuration was mended, ``make signoff`` ran from a fresh clone of commit 7290e02, with a build folder of its own, through synthesis, the whole flow, the project's own checks (skew, layout targets, the scan shift through all 16 chains, the four-state reset check, the depth-16 virus) and the whole sign-off in every mode. It took 40 minutes and ended ``SIGNOFF OPEN penpont_dmc (not signed off): 27 passed; open: ir``, with structure (7 of 7) and crossings (9 of 9) now passing and the IR drop, at the same 10.1% and 11.4%, the one open item.
