@@ -81,7 +81,7 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - The bump grid put the hot spot on a VSS bump, far from every VDD bump, and one landing off the die
      - minor
      - The grid is aligned so every landing is inside the die and the hot spot lies between a VDD and a VSS bump, with strap widths derived from the drop budget
-     - the sign-off ir check at the virus load, still open (run r05)
+     - the sign-off ir check at the virus load: VDD 1.14%, VSS 2.07% (run r07)
    * - R15
      - The kit's register-file models are single-port with OR-writes, unlike their LEF and Liberty, and the credit loop was not derived
      - minor

@@ -138,3 +138,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      -
      - :doc:`r06_ir_drop`
+   * - r07 whole sign-off
+     - bb20476
+     - sign-off (PASS)
+     - 44,699
+     - +23.0
+     - 0
+     - +8.2
+     - 0
+     - 0
+     - 7,099
+     - :doc:`r07_signoff_pass`

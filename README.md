@@ -4,31 +4,31 @@ Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed and filled layout of run r04 (commit e6f0097): the write buffer's four macros in two back-to-back pairs in the upper middle, each channel's three return-buffer macros in its south corner, and the decode, compare and checker logic between them.
+The picture shows the routed and filled layout of run r07 (commit bb20476): the write buffer's four macros in two back-to-back pairs in the upper middle, each channel's three return-buffer macros in its south corner, and the decode, compare and checker logic between them.
 
 ## Status
 
-The design is **not signed off**. The whole flow runs from RTL to GDS, and the first whole sign-off run (r05) passed every check but the static IR drop, the record of figures, and two configuration omissions that were mended after it. RTL freeze was declared at commit 99d1119. Figures below come from r05 (commit e6f0097) unless a row says otherwise.
+The design is **signed off**: the whole sign-off run r07 on the layout of commit bb20476 ended `SIGNOFF PASS penpont_dmc: 29 passed`, in the func, shift and mbist modes at SS, TT and FF, and the project's own checks passed on the same layout. RTL freeze was declared at commit 99d1119. The figures below come from r07 unless a row says otherwise, and the register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +54.9 ps worst setup slack (func, shift, mbist at SS, TT, FF) | sign-off, r05 |
-| Hold at SS and FF | 0 ps | +9.0 ps worst | sign-off, r05 |
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +23.0 ps worst setup slack (func, shift, mbist at SS, TT, FF) | sign-off, r07 |
+| Hold at SS and FF | 0 ps | +8.2 ps worst | sign-off, r07 |
 | Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`), and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
 | Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 | bench assertion, `+test=skew` |
 | Compare and select | one cycle | one cycle | bench assertion |
-| Core-clock skew | 80 ps | 21.2 ps (20.9 ps at SS by the project's script) | sign-off, r05, r04 |
-| Port registers about their mean arrival | 30 ps | 11.4 ps | sign-off, r05 |
-| Static IR drop at the virus load, TT | 2.4% per rail | VDD 10.1%, VSS 11.4% (**open**) | sign-off, r05 |
-| SLVT share | at most 25% | 4.45% | `make checks`, r04 |
-| Utilization | 54% | 54.0% at the floorplan, 58.4% after repair, tree and fill | r04 |
-| Outline | 1.3 : 1 | 1.30 : 1 (die 151.8 x 116.9 um) | r04 |
-| Placed cells | about 50,000 | 44,531 at `HISTORY_DEPTH` 32, the largest accepted | r04, runs/r01_sizing.rst |
-| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0, pass | sign-off, r05 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r05 |
+| Core-clock skew | 80 ps | 26.4 ps (26.8 ps at SS by the project's script) | sign-off, `make check-skew`, r07 |
+| Port registers about their mean arrival | 30 ps | 16.8 ps | sign-off, r07 |
+| Static IR drop at the virus load (110 mW), TT | 2.4% per rail | VDD 1.14%, VSS 2.07% | sign-off, r06 and r07 |
+| SLVT share | at most 25% | 3.1% | `make checks`, r07 |
+| Utilization | 54% | 54.0% at the floorplan, 58.5% after repair, tree and fill | r07 |
+| Outline | 1.3 : 1 | 1.30 : 1 (die 151.8 x 116.9 um) | r07 |
+| Placed cells | about 50,000 | 44,699 at `HISTORY_DEPTH` 32, the largest accepted | r07, runs/r01_sizing.rst |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0, pass | sign-off, r07 |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r07 |
 | Netlist equal to RTL | proved | equivalent (placed netlist in CI; final netlist in sign-off) | `make equiv`, sign-off |
 
-What is open is listed in `signoff/pending` with its figure and in the records under `runs/`.
+Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the hand-off views other than GDS (LEF, Liberty, SPEF, SDC, netlist) and the BIST and TAP simulations on the final netlist are not built yet.
 
 ## Tools
 
