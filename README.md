@@ -28,7 +28,7 @@ The design is **signed off**: the whole sign-off run r07 on the layout of commit
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r07 |
 | Netlist equal to RTL | proved | equivalent (placed netlist in CI; final netlist in sign-off) | `make equiv`, sign-off |
 
-Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the hand-off views other than GDS (LEF, Liberty, SPEF, SDC, netlist) and the BIST and TAP simulations on the final netlist are not built yet.
+Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the hand-off views other than GDS (LEF, Liberty, SPEF, SDC, netlist) and the BIST and TAP simulations on the final netlist are not built yet. The CA opcodes have not been compared with a DRAM data sheet. The locked `[power] macro_mw` is added by the sign-off to the register files' own Liberty clock-pin energy, so the run counts 92.7 mW for the ten macros where the requirements say 34 mW; the grid meets 2.4% at the larger figure, but the limit as written counts the macros twice.
 
 ## Tools
 
