@@ -7,10 +7,10 @@ include tools/tools.mk
 
 all: synth equiv early
 
-# A fresh clone may hold the build link without its target, or no link at all.
-BUILD_CACHE = /var/cache/penpont/build
+# A clean checkout builds in a plain build/ folder of its own. A working checkout
+# may link build/ to a cache folder by hand.
 BUILD = build
-$(shell [ -e $(BUILD) ] || mkdir -p $(BUILD_CACHE); [ -e $(BUILD) ] || ln -s $(BUILD_CACHE) $(BUILD))
+$(shell mkdir -p $(BUILD))
 
 # sources
 RTL = rtl/penpont_pkg.sv $(filter-out rtl/penpont_pkg.sv,$(sort $(wildcard rtl/*.sv)))

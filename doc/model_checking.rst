@@ -1,7 +1,7 @@
 Model checking of the replay and ordering rules
 ===============================================
 
-The retry and fence controller decides when a write-buffer line is freed, which writes are replayed after an alert, which word belongs to which read, and when a channel is fenced. These rules are checked with two Murphi models in ``model/``, run by ``make model`` with the rumur model checker (Debian package ``rumur``). Each model is generated to C, compiled with ``cc -O2 -mcx16`` and run, and the build products are placed in ``/var/cache/penpont/model``. The target fails when a model reports an error or a deadlock, or when rumur is not installed. The run is outside CI.
+The retry and fence controller decides when a write-buffer line is freed, which writes are replayed after an alert, which word belongs to which read, and when a channel is fenced. These rules are checked with two Murphi models in ``model/``, run by ``make model`` with the rumur model checker (Debian package ``rumur``). Each model is generated to C, compiled with ``cc -O2 -mcx16`` and run, and the build products are placed in ``build/model``. The target fails when a model reports an error or a deadlock, or when rumur is not installed. The run is outside CI.
 
 Both models are at the smallest size at which commands collide: two addresses, two write-buffer lines, two channels, and alerts, dropped words, uncorrectable words and fences at any time. Data is represented by its age, the number of writes to the same address accepted after it (0, 1, or 2 and older), so every write carries new data and any stale word can be told from the right one.
 

@@ -1,4 +1,4 @@
-BUILD ?= /var/cache/penpont/model
+BUILD ?= ../build/model
 RUMUR ?= rumur
 CC = cc
 CFLAGS = -O2 -mcx16
