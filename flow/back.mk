@@ -6,7 +6,7 @@ BACK_COMMON = flow/settings.tcl flow/back_settings.tcl
 BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS)) \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
-.PHONY: cts route eco final gds checks check-skew check-skew-cts check-skew-cases check-layout check-layout-cases \
+.PHONY: cts route eco final gds checks check-floorplan-tree check-skew check-skew-cts check-skew-cases check-layout check-layout-cases \
   check-scan check-scan-cases
 
 cts: $(CTS_DIR)/$(TOP).odb
@@ -45,6 +45,7 @@ $(ROUTE_DIR)/eco.sha256: FORCE $(ROUTE_DIR)/$(TOP).odb
 
 $(ROUTE_DIR)/$(TOP)_eco.odb $(ROUTE_DIR)/$(TOP)_eco.def &: $(ROUTE_DIR)/eco.sha256
 	$(call back_stage,route,eco)
+	@touch $(ROUTE_DIR)/$(TOP)_eco.odb $(ROUTE_DIR)/$(TOP)_eco.def
 	@cat $(ROUTE_DIR)/eco_figures.txt
 
 # fill, final database, DEF and netlist
@@ -69,7 +70,12 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
-checks: check-skew check-layout check-scan
+checks: check-skew check-layout check-scan check-floorplan-tree
+
+# the floorplan targets again, with the utilization after the clock tree and its repair
+check-floorplan-tree: check-floorplan $(CTS_DIR)/$(TOP).def
+	$(FLOORPLAN_CHECK) flow/settings.tcl $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt \
+	  $(CTS_DIR)/$(TOP).def
 
 # clock arrivals, one session a corner
 ARRIVAL_CORNERS = SS TT FF

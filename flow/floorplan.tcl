@@ -5,7 +5,10 @@ proc on_grid {value pitch {origin 0.0}} {
   return [expr {$origin + round(($value - $origin) / $pitch) * $pitch}]
 }
 
-# core size from the cell area after scan swap
+# The outline is fixed at RTL freeze and given to chip integration, so it is not
+# derived from the netlist and a buffer added in closure cannot move it.
+lassign $die_area die_left die_bottom die_right die_top
+lassign $core_area core_left core_bottom core_right core_top
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -21,29 +24,14 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set core_size [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
+puts [format "floorplan: cells %.1f um2 after scan swap, macros %.1f um2, die %.3f x %.3f um, utilization %.2f%%" \
+  $cell_area $macro_area [expr {$die_right - $die_left}] [expr {$die_top - $die_bottom}] \
+  [expr {100.0 * ($cell_area + $macro_area) / $core_size}]]
 
-# The outline ratio holds for the die, so the height solves
-# (ratio * h - 2 * margin) * (h - 2 * margin) = core area.
-set sum [expr {2.0 * $die_margin * ($outline_ratio + 1.0)}]
-set product [expr {4.0 * $die_margin * $die_margin - $core_area}]
-set die_height [expr {($sum + sqrt($sum * $sum - 4.0 * $outline_ratio * $product)) / (2.0 * $outline_ratio)}]
-set rows [expr {round(($die_height - 2.0 * $die_margin) / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set sites [expr {round($core_area / $core_height / $site_width)}]
-set core_width [expr {$sites * $site_width}]
-set die_width [expr {$core_width + 2.0 * $die_margin}]
-set die_height [expr {$core_height + 2.0 * $die_margin}]
-puts [format "floorplan: cells %.1f um2 after scan swap, macros %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $macro_area $core_width $core_height $die_width $die_height]
-
-set core_left $die_margin
-set core_bottom $die_margin
-set core_right [expr {$die_margin + $core_width}]
-set core_top [expr {$die_margin + $core_height}]
-initialize_floorplan -site $site \
-  -die_area [list 0 0 $die_width $die_height] \
-  -core_area [list $core_left $core_bottom $core_right $core_top]
+initialize_floorplan -site $site -die_area $die_area -core_area $core_area
+set die_width [expr {$die_right - $die_left}]
+set core_height [expr {$core_top - $core_bottom}]
 source $platform_dir/openRoad/make_tracks.tcl
 
 # macro groups

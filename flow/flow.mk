@@ -52,7 +52,9 @@ $(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
 FLOORPLAN_CHECK = tclsh scripts/check_floorplan.tcl
 FLOORPLAN_CASES = \
   tests/cases/floorplan_error_pins_south.tcl:'settings: err_\* is in pins_south_centre' \
-  tests/cases/floorplan_pin_north.def:'pins: dfi0_cs_n_p0 is on the north edge'
+  tests/cases/floorplan_pin_north.def:'pins: dfi0_cs_n_p0 is on the north edge' \
+  tests/cases/floorplan_outline_moved.tcl:'settings: die_area is' \
+  tests/cases/floorplan_overfilled.def:'utilization: 60.00% of the core at the floorplan'
 
 check-floorplan: check-floorplan-cases $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt
 	$(FLOORPLAN_CHECK) flow/settings.tcl $(FLOORPLAN_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/scan_chains.txt

@@ -32,9 +32,8 @@ set netlist build/synth/penpont_dmc.v
 set func_sdc constraints/func.sdc
 
 # floorplan
-set utilization 0.54
-set outline_ratio 1.3
-set die_margin 2.16
+set die_area {0 0 151.848 116.910}
+set core_area {2.160 2.160 149.688 114.750}
 set write_buffer_centre 0.60
 set write_buffer_channel 15.12
 set macro_back_gap 0.1

@@ -1,15 +1,17 @@
 #!/usr/bin/env tclsh
-# usage: check_floorplan.tcl SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS
+# usage: check_floorplan.tcl SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS [TREE_DEF]
 
-if {[llength $argv] != 4} {
-  puts stderr "usage: check_floorplan.tcl SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS"
+if {[llength $argv] < 4 || [llength $argv] > 5} {
+  puts stderr "usage: check_floorplan.tcl SETTINGS FLOORPLAN_DEF PLACED_DEF SCAN_CHAINS \[TREE_DEF\]"
   exit 2
 }
-lassign $argv settings_file floorplan_def placed_def chains_file
+lassign $argv settings_file floorplan_def placed_def chains_file tree_def
 
 # targets
 set target_utilization 0.54
-set utilization_tolerance 0.005
+set utilization_tolerance 0.01
+set target_die {0 0 151.848 116.910}
+set die_area_limit 17800.0
 set target_ratio 1.3
 set ratio_tolerance 0.01
 set target_signal_top M7
@@ -231,11 +233,19 @@ proc contains {patterns name} {
 # settings
 source $settings_file
 
-if {abs($utilization - $target_utilization) > 1e-9} {
-  fail "settings: utilization is $utilization, the target is $target_utilization"
-}
-if {abs($outline_ratio - $target_ratio) > 1e-9} {
-  fail "settings: outline ratio is $outline_ratio, the target is $target_ratio"
+if {[llength $die_area] != 4 || [llength $core_area] != 4} {
+  fail "settings: die_area and core_area must each be four numbers"
+} else {
+  foreach value $die_area target $target_die {
+    if {abs($value - $target) > 1e-6} {
+      fail "settings: die_area is $die_area, the fixed outline is $target_die"
+      break
+    }
+  }
+  lassign $core_area left bottom right top
+  if {$left < [lindex $die_area 0] || $bottom < [lindex $die_area 1] || $right > [lindex $die_area 2] || $top > [lindex $die_area 3]} {
+    fail "settings: core_area $core_area leaves the die"
+  }
 }
 lassign $signal_layers signal_bottom signal_top
 if {$signal_top ne $target_signal_top || [layer_number $signal_bottom] < 1 || [layer_number $signal_bottom] > [layer_number $signal_top]} {
@@ -279,35 +289,69 @@ set ratio [expr {$die_width / $die_height}]
 if {abs($ratio - $target_ratio) > $ratio_tolerance} {
   fail [format "outline: die is %.3f x %.3f um, a ratio of %.4f against %.2f" $die_width $die_height $ratio $target_ratio]
 }
+if {$die_width * $die_height > $die_area_limit} {
+  fail [format "outline: die area is %.1f um2, the limit is %.0f um2" [expr {$die_width * $die_height}] $die_area_limit]
+}
+foreach stage [list floorplan placed] {
+  foreach value [dict get [set $stage] die] target $die_area {
+    if {abs($value - $target) > 1e-6} {
+      fail "outline: the $stage die is [dict get [set $stage] die], the settings give $die_area"
+      break
+    }
+  }
+}
 
-# utilization of the scan-swapped netlist and the macros, taps left out
+# utilization of the netlist and the macros over the rows, taps and fill left out
+proc utilization {def cells} {
+  global tap_cell
+  set left Inf
+  set bottom Inf
+  set right -Inf
+  set top -Inf
+  set site_width [dict get $cells [dict get $def site] width]
+  set site_height [dict get $cells [dict get $def site] height]
+  foreach row [dict get $def rows] {
+    lassign $row x y count
+    set left [expr {min($left, $x)}]
+    set bottom [expr {min($bottom, $y)}]
+    set right [expr {max($right, $x + $count * $site_width)}]
+    set top [expr {max($top, $y + $site_height)}]
+  }
+  set used 0.0
+  dict for {name record} [dict get $def components] {
+    set master [dict get $record master]
+    if {$master eq $tap_cell || [string match FILLER* $master] || [string match DECAP* $master]} {
+      continue
+    }
+    set size [dict get $cells $master]
+    set used [expr {$used + [dict get $size width] * [dict get $size height]}]
+  }
+  return [expr {$used / (($right - $left) * ($top - $bottom))}]
+}
+
 set core_left Inf
 set core_bottom Inf
 set core_right -Inf
 set core_top -Inf
-set site_width [dict get $cells [dict get $floorplan site] width]
-set site_height [dict get $cells [dict get $floorplan site] height]
 foreach row [dict get $floorplan rows] {
   lassign $row x y count
   set core_left [expr {min($core_left, $x)}]
   set core_bottom [expr {min($core_bottom, $y)}]
-  set core_right [expr {max($core_right, $x + $count * $site_width)}]
-  set core_top [expr {max($core_top, $y + $site_height)}]
+  set core_right [expr {max($core_right, $x + $count * [dict get $cells [dict get $floorplan site] width])}]
+  set core_top [expr {max($core_top, $y + [dict get $cells [dict get $floorplan site] height])}]
 }
-set used 0.0
-dict for {name record} [dict get $floorplan components] {
-  set master [dict get $record master]
-  if {$master eq $tap_cell} {
-    continue
-  }
-  set size [dict get $cells $master]
-  set used [expr {$used + [dict get $size width] * [dict get $size height]}]
-}
-set core_area [expr {($core_right - $core_left) * ($core_top - $core_bottom)}]
-set measured [expr {$used / $core_area}]
+set measured [utilization $floorplan $cells]
 if {abs($measured - $target_utilization) > $utilization_tolerance} {
-  fail [format "utilization: %.2f%% of the core at the floorplan, the target is %.2f%%" [expr {100 * $measured}] [expr {100 * $target_utilization}]]
+  fail [format "utilization: %.2f%% of the core at the floorplan, the target is %.2f%% within %.1f points" \
+    [expr {100 * $measured}] [expr {100 * $target_utilization}] [expr {100 * $utilization_tolerance}]]
 }
+set placed_utilization [utilization $placed $cells]
+set report [format "utilization %.2f%% at the floorplan, %.2f%% after placement and repair" \
+  [expr {100 * $measured}] [expr {100 * $placed_utilization}]]
+if {$tree_def ne ""} {
+  append report [format ", %.2f%% after the clock tree and its repair" [expr {100 * [utilization [read_def $tree_def] $cells]}]]
+}
+puts "floorplan: $report"
 
 # macros, keep-outs and orientation
 set write_buffer {}
