@@ -40,3 +40,9 @@ endef
 
 # four-state run of one bench top: $(1) file list, $(2) top, $(3) seed
 sim_run = $(SIM) -f $(1) --top $(2) --seed $(3)
+
+# Four-state run of a gate-level netlist: $(1) sources, $(2) cell libraries, $(3) top, $(4) seed, $(5) defines,
+# $(6) plusargs. Paths and timing checks are off, so every cell has zero delay. A module in the sources replaces
+# a library cell of the same name, and a source without a time unit gets 1ns/1ps.
+netlist_sim_run = $(SIM) -nospecify --timescale 1ns/1ps $(foreach library,$(2),-v $(library)) $(addprefix +define+,$(5)) \
+  --top $(3) --seed $(4) $(1) $(6)
