@@ -122,6 +122,28 @@ Four-state reset check
 
 ``xcheck_tb`` holds every input at a known idle value, asserts the three resets, releases them and checks for 40 cycles that every output except the data buses (``sch_rd_data``, ``wrdata_p0``, ``wrdata_p1``, ``ahb_hrdata`` and ``scan_out``) is neither X nor Z. It was seen to fail with the core reset left out.
 
+Netlist runs
+------------
+
+``make check-netlist`` simulates the final netlist (``build/final/penpont_dmc.v``, after the ECO stage) in the four-state simulator with its own bench, ``tests/netlist/netlist_tb.sv``, written from :doc:`interface` and driving the block through its ports. The PDK's Verilog models stand for the standard cells, with renamed copies of the RVT models for the LVT and SLVT cells, and the clock gate and the register files come from ``sim/``. No SDF is read and the models' specify blocks are turned off, so every cell, wire and clock buffer has zero delay. The runs therefore check function after synthesis, scan insertion, the clock tree and the ECO stage, and leave timing to static analysis. Every register starts at X. The clocks run at the periods in ``design.json`` (0.938, 2.5 and 20 ns), and ``scan_en`` and ``scan_in`` are held at 0. A run passes only when it exits with 0 and prints ``NETLIST PASS`` as its last line within 300 s.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - What it checks
+   * - ``tap``
+     - IDCODE 0x15dc_1001 after ``trst_n`` with no instruction loaded and by the IDCODE instruction, Capture-IR 0001, the lengths of the instruction, IDCODE and MBIST registers, BYPASS as a one-cycle delay for 1111 and every unused code, reset by five TMS-high cycles from Run-Test/Idle, Shift-DR and Pause-DR and by ``trst_n`` in Shift-DR and Run-Test/Idle, and ``tdo`` low outside the shift states
+   * - ``bist``
+     - A run requested through the TAP on an idle block. ``sch_cmd_ready`` and ``sch_wr_ready`` fall within 12 cycles of Update-DR and stay low until the core reset. At the register-file ports every word of all ten macros sees March C- (w0, then r0 w1 and r1 w0 in ascending order, r0 w1 and r1 w0 in descending order, then r0) with complementary full-word data, one element after the other. ``BIST``, ``STATUS`` and the TAP capture show done with no fail bit. After the core reset ``BIST`` reads zero, the TAP capture still holds the result, the ready signals stay high with run still 1, and lines written and read back are correct
+   * - ``refuse``
+     - A request while four write lines are held (ALERT_WIN = 127). The ready signals drop for 8 to 16 cycles, ``BIST`` shows refused alone and ``STATUS`` shows no run. The CA buses, write data, read enables and returned lines of both channels match the accepted commands throughout, and no error output, log entry or counter is raised. Writing run as 0 clears refused
+   * - ``stuck``
+     - The ``bist`` run with bit 21 of word 37 of macro 8 (channel 1's second return-buffer macro) held at 0 under the bench define ``NETLIST_STUCK_AT``. It passes only when ``BIST`` and the TAP capture show macro 8 failing and no other
+
+Before the runs, each is made to fail on an edited copy of the netlist kept in ``tests/cases/``: ``tdi`` taken from ``tms`` (``tap``), ``sch_cmd_ready`` tied to ``rst_n`` (``bist``), two read-address bits of macro 4 swapped (``bist``, which the march check reports and the BIST also finds), two write-data bits of channel 1 swapped (``refuse``), and the instance names of macros 8 and 9 exchanged, so that the stuck cell lies in macro 9 (``stuck``). On the layout of run r07 the four runs pass in 2 to 5 s each, and the march is done about 1,300 core cycles after Update-DR. The netlist runs do not stop a run midway.
+
 Results on the current RTL
 --------------------------
 
@@ -198,4 +220,4 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
 Not checked
 -----------
 
-Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so only the passing result is seen. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one. An alert arriving while a replayed write's window is open, outside its last cycle, is not tried, and the random runs contain no alerts. The write-buffer full condition (``sch_wr_ready`` low with 64 lines held) is not reached.
+Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so the main bench sees only the passing result, and the netlist runs plant one in the register-file model. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one. An alert arriving while a replayed write's window is open, outside its last cycle, is not tried, and the random runs contain no alerts. The write-buffer full condition (``sch_wr_ready`` low with 64 lines held) is not reached.

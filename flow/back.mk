@@ -7,7 +7,7 @@ BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: cts route eco final gds checks check-skew check-skew-cts check-skew-cases check-layout check-layout-cases \
-  check-scan check-scan-cases
+  check-scan check-scan-cases check-netlist check-netlist-cases
 
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
@@ -69,7 +69,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
-checks: check-skew check-layout check-scan
+checks: check-skew check-layout check-scan check-netlist
 
 # clock arrivals, one session a corner
 ARRIVAL_CORNERS = SS TT FF
@@ -164,3 +164,67 @@ check-scan-cases: $(SCAN_DIR)/shift $(PLACE_DIR)/scan_chains.txt
 check-scan: check-scan-cases $(SCAN_DIR)/shift $(PLACE_DIR)/scan_chains.txt
 	$(SCAN_DIR)/shift +chains=$(PLACE_DIR)/scan_chains.txt > $(SCAN_DIR)/shift.log 2>&1; \
 	  grep -E "^(chain|[0-9]+ passed|SCAN)" $(SCAN_DIR)/shift.log; grep -q "^SCAN PASS$$" $(SCAN_DIR)/shift.log
+
+# TAP and memory BIST runs on the final netlist, four-state and with zero delay. The kit has Verilog models
+# of its RVT cells only, so the LVT and SLVT cells, which share their functions, get renamed copies.
+NETLIST_DIR = $(CHECKS_DIR)/netlist
+NETLIST_BENCH = tests/netlist/netlist_tb.sv
+NETLIST_MODELS = sim/ICGx1_ASAP7_75t_R.v sim/fakeregfile_128x64.v sim/fakeregfile_64x64.v
+NETLIST_KIT_CELLS = $(sort $(wildcard $(PLATFORM_DIR)/verilog/stdcell/asap7sc7p5t_*_RVT_*.v))
+NETLIST_CELLS = $(NETLIST_KIT_CELLS) \
+  $(foreach vt,L SL,$(patsubst %.v,$(NETLIST_DIR)/cells/%_$(vt).v,$(notdir $(NETLIST_KIT_CELLS))))
+NETLIST_CLOCKS = $(shell $(DESIGN) '["+%s_ns=%s" % (clock["port"], clock["period_ns"]) for clock in design["clocks"]]')
+NETLIST_INPUTS = $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_BENCH) design.json
+NETLIST_SECONDS = 300
+
+# log name:bench run:define
+NETLIST_RUNS = tap:tap: bist:bist: refuse:refuse: stuck:bist:NETLIST_STUCK_AT
+
+# netlist edit:log name of the run. The first line of an edit names the message that the run must fail with.
+NETLIST_CASES = \
+  tests/cases/netlist_tdi_from_tms.sed:tap \
+  tests/cases/netlist_cmd_ready_from_rst_n.sed:bist \
+  tests/cases/netlist_read_address_swapped.sed:bist \
+  tests/cases/netlist_wrdata_swapped.sed:refuse \
+  tests/cases/netlist_macros_swapped.sed:stuck
+
+$(NETLIST_DIR)/cells/%_L.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $< > $@
+
+$(NETLIST_DIR)/cells/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
+	@mkdir -p $(@D)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_SL/g' $< > $@
+
+# one run: $(1) log name:bench run:define, $(2) netlist, $(3) log
+netlist_run = timeout $(NETLIST_SECONDS) $(call netlist_sim_run,$(NETLIST_MODELS) $(2) $(NETLIST_BENCH),$(NETLIST_CELLS),\
+  netlist_tb,1,$(word 3,$(subst :, ,$(1))),+test=$(word 2,$(subst :, ,$(1))) $(NETLIST_CLOCKS)) > $(3) 2>&1
+
+check-netlist-cases: $(NETLIST_INPUTS) $(FINAL_DIR)/$(TOP).v
+	@mkdir -p $(NETLIST_DIR)
+	@$(foreach case,$(NETLIST_CASES), \
+	  input=$(firstword $(subst :, ,$(case))); log=$(NETLIST_DIR)/$$(basename $$input .sed).log; \
+	  reason=$$(sed -n '1s/^# fails with: //p' $$input); \
+	  sed -E -f $$input $(FINAL_DIR)/$(TOP).v > $(NETLIST_DIR)/case.v; \
+	  if [ -z "$$reason" ] || cmp -s $(NETLIST_DIR)/case.v $(FINAL_DIR)/$(TOP).v; then \
+	    echo "$$input names no message or changes nothing"; exit 1; \
+	  fi; \
+	  $(call netlist_run,$(filter $(lastword $(subst :, ,$(case))):%,$(NETLIST_RUNS)),$(NETLIST_DIR)/case.v,$$log); \
+	  status=$$?; \
+	  if [ $$status -ne 0 ] && grep -q '^NETLIST FAIL$$' $$log && grep -qF "$$reason" $$log; then \
+	    echo "netlist run fails with $$input as it must"; \
+	  else \
+	    echo "netlist run did not fail with $$input on '$$reason' (exit $$status)"; tail -n 20 $$log; exit 1; \
+	  fi;)
+
+check-netlist: check-netlist-cases $(NETLIST_INPUTS) $(FINAL_DIR)/$(TOP).v
+	@failed=0; \
+	$(foreach run,$(NETLIST_RUNS), \
+	  log=$(NETLIST_DIR)/$(firstword $(subst :, ,$(run))).log; start=$$(date +%s); \
+	  $(call netlist_run,$(run),$(FINAL_DIR)/$(TOP).v,$$log); status=$$?; \
+	  if [ $$status -eq 0 ] && [ "$$(tail -n 1 $$log)" = "NETLIST PASS" ]; then result=pass; \
+	  else result="FAIL (exit $$status)"; failed=$$((failed + 1)); fi; \
+	  echo "$$result  $(firstword $(subst :, ,$(run)))  $$(( $$(date +%s) - start )) s  $$(grep -m 1 '^BIST done' $$log)"; \
+	  [ "$$result" = pass ] || tail -n 20 $$log;) \
+	echo "$$(( $(words $(NETLIST_RUNS)) - failed )) passed, $$failed failed"; \
+	[ $$failed -eq 0 ]
