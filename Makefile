@@ -189,13 +189,11 @@ ci: deps
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
 
-# the README's picture, drawn from the newest layout
-LAYOUT_DEF = $(firstword $(wildcard $(BUILD)/final/$(TOP).def) $(PLACE_DEF))
-
-readme-picture: $(LAYOUT_DEF) flow/picture.tcl
-	PICTURE_DEF=$(LAYOUT_DEF) PICTURE_PNG=doc/layout.png PICTURE_HEIGHT=560 QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(BUILD)/readme-picture.log 2>&1 \
+# the README's picture of the routed layout, which also lists each unit's cells and extent
+readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
+	$(PICTURE) -rd design=$< -rd png=doc/layout.png > $(BUILD)/readme-picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/readme-picture.log; exit 1; }
+	@cat $(BUILD)/readme-picture.log
 
 # from a clean checkout to GDS
 FINAL_DEF = $(BUILD)/final/$(TOP).def

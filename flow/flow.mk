@@ -4,7 +4,6 @@ PLACE_DIR = $(BUILD)/place
 FLOW_KIT = $(SS_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOW_SETTINGS = $(TOP) $(THREADS) $(TOOL_VERSIONS)
 FLOW_COMMON = flow/settings.tcl flow/setup.tcl
-OPENROAD = openroad
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases
 
@@ -42,9 +41,11 @@ $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DI
 
 picture: $(PLACE_DIR)/$(TOP).png
 
-$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.tcl
-	PICTURE_DEF=$< PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  $(OPENROAD) -no_init -no_splash -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 \
+# a layout drawn with its cells coloured by unit, in KLayout
+PICTURE = klayout -zz -r flow/picture.py -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd image_width=900
+
+$(PLACE_DIR)/$(TOP).png: $(PLACE_DIR)/$(TOP).def flow/picture.py
+	$(PICTURE) -rd design=$< -rd png=$@ > $(PLACE_DIR)/picture.log 2>&1 \
 	  || { tail -n 20 $(PLACE_DIR)/picture.log; exit 1; }
 
 # The floorplan check is first run on kept bad inputs, where it must fail for the

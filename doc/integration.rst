@@ -1,0 +1,322 @@
+Integration notes
+=================
+
+Penpont-DMC is delivered as a hard block, and the SoC places four copies of the same layout, one for each mirrored channel pair. The block is hardened flat in the ASAP7 PDK with ten register-file macros and timed at 1.066 GHz at the slow corner. It has one supply pair and three asynchronous clocks, and each output is driven from a register. The ports and registers are specified in :doc:`interface`, and the layout in :doc:`floorplan`. Figures taken from the layout are those of the layout signed off in run r07, and each figure that the release run must still give is marked RELEASE-FIGURE.
+
+Outline
+-------
+
+The outline is a fixed rectangle of 151.848 x 116.910 um with its origin at the lower left corner. The core is inset 2.16 um on each side. The block has been laid out, timed and analysed for drop in the R0 orientation only.
+
+Signals inside the block are routed on M1 to M7. M8 and M9 carry the supply mesh over the whole die, as 2.0 um straps with 1.0 um gaps, so the SoC cannot route across the block on M1 to M9. The LEF view obstructs M1 to M7 over the whole outline.
+
+Pins
+----
+
+Signal pins are 0.024 x 0.084 um rectangles on the die edge, on M5 on the north and south edges and on M4 on the west edge. The east edge has no pin. The LEF view gives the exact place of each pin, and the table gives the spans in the layout of run r07.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Layer
+     - Span (um from the lower left corner)
+     - Ports
+   * - north
+     - M5
+     - x 39.180 to 91.020
+     - ``sch_*`` (302 pins)
+   * - north
+     - M5
+     - x 91.116 to 151.020
+     - ``ahb_*`` (86 pins), with ``err_*`` at x 111.660 to 114.828, ``hclk`` at x 123.948 and ``hresetn`` at x 127.692 among them
+   * - south
+     - M5
+     - x 0.780 to 71.532
+     - ``dfi0_*`` (359 pins)
+   * - south
+     - M5
+     - x 71.628 and 76.620
+     - ``rst_n`` and ``clk``
+   * - south
+     - M5
+     - x 80.316 to 151.068
+     - ``dfi1_*`` (359 pins), the mirror image of ``dfi0_*`` about x = 75.924
+   * - west
+     - M4
+     - y 111.852 to 97.452
+     - ``tck``, ``trst_n``, ``tms``, ``tdi``, ``tdo``, ``scan_en``, from north to south
+   * - west
+     - M4
+     - y 94.524 to 51.228
+     - ``scan_in[15:0]``
+   * - west
+     - M4
+     - y 48.348 to 5.052
+     - ``scan_out[15:0]``
+
+The DFI budgets below assume that each PHY sits at the die edge beside its channel's pins.
+
+Supply
+------
+
+The block has one power domain with the supply pins ``VDD`` and ``VSS``, at 0.70 V nominal. Both are delivered through bumps. VDD and VSS bumps alternate in both directions on a 50 um pitch, and each bump is taken as a 20 um square landing that feeds the M9 straps under it. Six landings lie wholly inside the die. The LEF view gives VDD and VSS pins on M9 and M8 at these landings.
+
+.. list-table:: Bump landings, centres from the lower left corner of the die
+   :header-rows: 1
+
+   * - Net
+     - Centres (um)
+   * - VDD
+     - (25.919, 10.000), (125.919, 10.000), (75.919, 60.000)
+   * - VSS
+     - (75.919, 10.000), (25.919, 60.000), (125.919, 60.000)
+
+The lattice is offset from the die by 25.919 um in x and 10.000 um in y, with a VDD landing at that point. A copy must be placed so that its VDD landings fall on VDD bumps of the SoC lattice and its VSS landings on VSS bumps. A shift of 50 um along one axis swaps the two nets, so the origins of the four copies must differ by (50 i, 50 j) um with i + j even. The offset was chosen so that the decode, compare and checker logic, the hot spot at (75.92, 41.00), lies between a VSS and a VDD bump (Floorplan, Bumps).
+
+At the power-virus load the block draws 110.1 mW at TT, of which 92.7 mW is counted in the register files (r07: whole sign-off, SIGNOFF PASS). That is 157 mA on each rail, or 52 mA for each of its three bumps (Floorplan, Drop budget). The static drop at that load is 1.14% on VDD and 2.07% on VSS, measured from ideal sources at the landings against a limit of 2.4% (IR drop, Result). The drop in the SoC grid, the bumps and the package adds to it, so the SoC limit must be shared between the two levels.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+     - Insertion delay at SS
+     - Setup and hold uncertainty
+   * - ``clk``
+     - south edge centre
+     - 0.938 ns (1.066 GHz)
+     - core, the DFI clock of both channels
+     - 217 to 242 ps
+     - 28.1 ps, 8 ps
+   * - ``hclk``
+     - north edge, east
+     - 2.5 ns (400 MHz)
+     - AHB-Lite slave
+     - 120 to 122 ps
+     - 75 ps, 8 ps
+   * - ``tck``
+     - west edge
+     - 20 ns (50 MHz)
+     - TAP controller
+     - 107 to 111 ps
+     - 600 ps, 8 ps
+
+The insertion delays are those of the clock tree at the slow corner (Clock tree, Clocks). ``clk`` must be the clock that both PHYs use for their DFI, because the DFI ports are timed against it. The three clocks are asynchronous to one another, and the SoC may drive them from unrelated sources. Two crossings join them, each a request and acknowledge handshake with two-flop synchronizers and held data: the AHB slave and the register bank (``hclk`` and ``clk``), and the TAP and the memory BIST controller (``tck`` and ``clk``). The constraints bound each crossing path to the shorter of the two periods, without clock latency, and check no hold across it.
+
+In the shift mode each clock port runs at 10 ns (100 MHz) with 300 ps of setup uncertainty. The ``mbist`` mode uses the functional periods.
+
+Resets
+------
+
+All resets are active low. Each port refuses transfers while the logic behind it is in reset, so the three resets can be asserted and released in any order.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Assertion and release
+     - Effect
+     - First cycle after release
+   * - ``rst_n``
+     - Asserted at any time. Released inside the block by a two-flop synchronizer on ``clk``. The wire to the synchronizer is bounded to one ``clk`` period and has no hold check
+     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and its lock, the registers and the BIST result in the core domain. Meanwhile ``sch_cmd_ready`` and ``sch_wr_ready`` are low, ``sch_rd_valid`` is low, the DFI outputs are idle and each AHB access completes with an ERROR response
+     - The ready signals rise two or three ``clk`` cycles after ``rst_n`` rises. A command or write beat is accepted in the first cycle in which they are high
+   * - ``hresetn``
+     - Asserted and released on a rising edge of ``hclk``, as AHB-Lite requires, and used as delivered
+     - Returns the AHB slave to idle and aborts the access in flight. Core traffic and configuration are untouched
+     - ``ahb_hreadyout`` is high, and an access in the first cycle is accepted
+   * - ``trst_n``
+     - Asserted at any time, also while ``tck`` is stopped. ``tms`` must be high while it is released
+     - Returns the TAP controller to Test-Logic-Reset with IDCODE selected, and stops a BIST run
+     - A TMS sequence from the first ``tck`` cycle is followed
+
+An AHB access that starts within a few ``hclk`` cycles of the core reset's release can still answer ERROR, so firmware should read ``ID`` until it completes without ERROR before it configures the block. A core reset must follow every memory BIST run that has started. After a core reset that follows a fence, software must write each line on both channels before reading it.
+
+Port budgets
+------------
+
+Port budgets count from the mean clock arrival at the block's registers, not from the clock pin. In the constraints each input and output delay refers to the register nearest that mean, at each corner, once the clock tree is built. The registers on port paths lie within 16.8 ps of the mean (r07: whole sign-off, SIGNOFF PASS), inside the sign-off window of 46.9 ps for ``clk`` (Clock tree, Targets). An input delay is the time that the outside takes from the launching edge to the pin, and an output delay the time that it needs from the pin to the capturing edge.
+
+.. list-table:: Budgets in the func and mbist modes
+   :header-rows: 1
+
+   * - Ports
+     - Clock
+     - Input delay, max (min)
+     - Output delay, max (min)
+   * - ``sch_*``
+     - ``clk``
+     - 375 ps (0)
+     - 420 ps (0)
+   * - ``dfi0_*``, ``dfi1_*``
+     - ``clk``
+     - 470 ps (0)
+     - 420 ps (0)
+   * - ``err_*``
+     - ``clk``
+     -
+     - 515 ps (0)
+   * - ``ahb_*``, ``hresetn``
+     - ``hclk``
+     - 1.25 ns (0)
+     - 1.25 ns (0)
+   * - ``scan_in[14:0]``, ``scan_out[14:0]``
+     - ``clk``
+     - 187.6 ps (0)
+     - 187.6 ps (0)
+   * - ``scan_in[15]``, ``scan_out[15]``
+     - ``hclk``
+     - 500 ps (0)
+     - 500 ps (0)
+   * - ``tdo``
+     - ``tck``
+     -
+     - 4 ns (0)
+   * - ``rst_n``
+     - ``clk``
+     - 0, path bounded to 0.938 ns, no hold check
+     -
+   * - ``trst_n``, ``tms``, ``tdi``
+     - ``tck``
+     - path bounded to 5 ns, no hold check
+     -
+
+The sign-off holds each budget at least at the figure of its configuration, which equals the one above except for ``tdo`` (2.0 ns) and the ends of the ``hclk`` chain (187.6 ps), where the constraints give the outside more. The board launches ``tms`` and ``tdi`` on the falling edge of ``tck``, half a period before the TAP samples them. In the shift mode the delays of the functional ports are the same in absolute terms, and the scan ports and ``tdo`` get 2 ns, a fifth of the shift period.
+
+The constraints drive each input with ``BUFx4_ASAP7_75t_R`` and load each port with 5 fF. The SoC must keep its drivers, loads and wires within these budgets at each corner.
+
+Timing model
+------------
+
+The Liberty model is written from the routed database with extracted parasitics, in the func mode, one router session for each corner, so that no corner's delays leak into another's view. It is written from the functional constraints without the ``set_driving_cell`` line, because the model would otherwise count that cell into each arc, and the SoC would then count its driver twice.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - Conditions
+     - Use at the SoC
+   * - SS
+     - 0.63 V, 100 C
+     - setup
+   * - FF
+     - 0.77 V, 0 C, as the kit's FF Liberty gives them
+     - hold
+   * - TT
+     - 0.70 V, 25 C
+     - typical timing and power
+
+The sign-off of run r07 found +23.0 ps of setup slack and +8.2 ps of hold slack, the worst of the func, shift and mbist modes at SS, TT and FF. The port arcs of the release views are RELEASE-FIGURE.
+
+Test
+----
+
+Scan
+~~~~
+
+Scan flip-flops replace the plain ones after the floorplan and are stitched by location into 16 chains. Each chain stays on one clock, so no chain needs a lockup latch. The TAP's flip-flops are on ``tck`` or have an asynchronous reset, and are left out of scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chains
+     - Clock
+     - Flip-flops each (layout of run r07)
+   * - 0 to 14, ``scan_in[i]`` to ``scan_out[i]``
+     - ``clk``
+     - 660 or 661
+   * - 15
+     - ``hclk``
+     - 95
+
+The kit's scan flip-flops have an inverted output only, and repair may put inverters into a chain, so a chain's stages are not all of one polarity. The chain table that the place and final stages write (``scan_chains.txt``) lists each chain's flip-flops from ``scan_in`` to ``scan_out`` with the polarity of each stage, and pattern generation must use it. During shift ``scan_en`` is held at 1 and every clock port runs at up to 100 MHz. The clock gates' test enables are tied to ``scan_en``, so gated registers shift too. ``scan_en`` must be low in functional operation. A shift through all 16 chains of the final netlist passed on the layout of run r07 (``make check-scan``).
+
+Memory BIST
+~~~~~~~~~~~
+
+The memory BIST applies March C- to all ten register files at the core clock. It is started from the TAP with the MBIST instruction (code 1000), whose 14-bit data register captures {refused, busy, done, fail[9:0], run} and takes bit 0 as run. A run starts only when the block is idle and is refused otherwise. It holds ``sch_cmd_ready`` and ``sch_wr_ready`` low until the next core reset, because the march overwrites the buffers. The result can also be read from the ``BIST`` register over AHB-Lite. Fail bits 0 to 3 are the write buffer's macros, 4 to 6 channel 0's return buffer and 7 to 9 channel 1's. The ``mbist`` mode times the controller and the memory wrappers' multiplexers at 0.938 ns with the BIST select held by case analysis.
+
+The memory BIST and TAP simulations on the final netlist are RELEASE-FIGURE.
+
+Safety outputs
+--------------
+
+The three safety outputs are registered on ``clk``, have an output budget of 515 ps and are low after the core reset. Each is a level that holds until it is cleared, so a safety manager on another clock can take it through a synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Output
+     - Driven by
+     - High while
+     - Cleared by
+   * - ``err_lockstep``
+     - the first-cause latch of the lockstep checker (``u_read_path.u_lockstep``)
+     - the latch holds a cause. The first disagreement between the main and the checker copy of the decode, compare and select logic sets it three cycles after the main copy compared the beat, and so does an injected one (``INJECT``)
+     - the core reset, or a write of 1 to ``LSCLR`` while the cause is injected and no later disagreement has been seen
+   * - ``err_degraded``
+     - a register of the retry and fence controller (``u_cmd_path.u_retry``)
+     - one channel is fenced
+     - the core reset
+   * - ``err_fatal``
+     - the stop register of the retry and fence controller
+     - the block has stopped
+     - the core reset
+
+Firmware can prove the ``err_lockstep`` path at power-up by arming ``INJECT``, seeing the output rise with cause 2, clearing it with ``LSCLR`` and then setting the lock bit, as :doc:`interface` describes under Lockstep checker.
+
+Settings left to integration
+----------------------------
+
+* The IDCODE manufacturer field is zero. It is a constant of the RTL, so another value needs a change of that constant and a new build of the block.
+* The CA opcodes follow the DDR5 command truth table but have not been compared with a DRAM data sheet, which integration must do.
+* ``RDLAT0``, ``RDLAT1`` and ``WRLAT`` must be set from the PHYs' trained latencies while the block is idle.
+* The alert window (``ALERT``, 40 cycles after reset) rests on assumed PHY and DRAM delays (Design plan, Alert window) and must be set from the real ones.
+* The block reads ``rddata_valid_w0`` only, so each PHY must drive both word valids equal.
+
+Views
+-----
+
+``make handoff`` builds the views below into ``build/handoff/`` from the final layout. The LEF and Liberty views are also committed under ``views/``, and the sign-off's rebuilt check compares each committed view with the one that the build writes, so a layout change that has not been carried into ``views/`` fails the sign-off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - Content
+     - Committed
+   * - GDS
+     - the routed layout with the standard cells' layouts and the register files merged in
+     - no
+   * - LEF
+     - abstract of the outline, the signal pins, ``VDD`` and ``VSS`` pins on M9 and M8 at the bump landings, and obstructions on M1 to M7
+     - ``views/``
+   * - Liberty
+     - one file for each of SS, FF and TT, in the func mode
+     - ``views/``
+   * - Netlist
+     - the final Verilog netlist, without fill and tap cells
+     - no
+   * - SPEF
+     - one file for each extraction corner
+     - no
+   * - SDC
+     - one file for each mode: func, shift and mbist
+     - no
+
+The sizes and dates of the release views are RELEASE-FIGURE.
+
+Estimates
+---------
+
+The register files have a typical Liberty view only (0.70 V, 25 C). The constraints derate them by 10% instead of 5%, and their clock-to-output, setup and hold at SS and FF are estimates, as is every path through them. The decode stage starts at a register file's output, so the timing of the read path rests on that estimate.
+
+The register files have no measured power model either. The sign-off adds the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro to their Liberty clock-pin energy, so the 110.1 mW at the virus load and the drop figures above count the macros twice and are estimates on the high side.
+
+The kit ships no layout for the register files. Whatever stands in their cells in the GDS must be replaced by the real memories' layout at integration, and their timing and power views with the real ones.

@@ -4,7 +4,7 @@ Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed and filled layout of run r07 (commit bb20476): the write buffer's four macros in two back-to-back pairs in the upper middle, each channel's three return-buffer macros in its south corner, and the decode, compare and checker logic between them.
+The picture shows the routed layout of run r07 (commit bb20476) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
 
 ## Status
 
@@ -32,7 +32,7 @@ Still open, though no check fails on them: two mutants that the ports can show a
 
 ## Tools
 
-The project needs the `signoff` command, which is the sign-off: only its SIGNOFF PASS counts. Synthesis, place and route, four-state simulation and equivalence use the team's tools, whose command lines and versions are in `tools/` (see `tools/README.rst`). Verilator builds the testbench, OpenROAD draws the pictures, and the rumur model checker runs `make model`. The ASAP7 PDK comes from the flow installation (`$FLOW_HOME/platforms/asap7`).
+The project needs the `signoff` command, which is the sign-off: only its SIGNOFF PASS counts. Synthesis, place and route, four-state simulation and equivalence use the team's tools, whose command lines and versions are in `tools/` (see `tools/README.rst`). Verilator builds the testbench, KLayout draws the layout picture, and the rumur model checker runs `make model`. The ASAP7 PDK comes from the flow installation (`$FLOW_HOME/platforms/asap7`).
 
 ## Use
 
@@ -54,6 +54,7 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 - `doc/interface.rst`: ports, formats, rules, registers and resets
 - `doc/floorplan.rst`: floorplan, power grid and bump alignment
 - `doc/clock_tree.rst`: the clock tree as built
+- `doc/integration.rst`: outline, pins, bumps, clocks, resets, port budgets, test modes and views for the chip integrator
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan
 - `doc/design_review.rst`: the review findings and the tests that cover them
