@@ -63,6 +63,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 # physical stages through global placement
 include flow/flow.mk
 include flow/back.mk
+include flow/handoff.mk
 
 # the scan shift simulation of the final netlist runs in Verilator
 SCAN_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS)
@@ -205,7 +206,7 @@ FINAL_GDS = $(BUILD)/final/$(TOP).gds
 SIGNOFF_JOBS = 10
 RECORD =
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) equiv checks xcheck bench-depth16
+signoff: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 # CI starts on a fresh machine as root with an empty HOME.

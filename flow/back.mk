@@ -69,7 +69,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
-checks: check-skew check-layout check-scan
+checks: check-skew check-layout check-scan check-model
 
 # clock arrivals, one session a corner
 ARRIVAL_CORNERS = SS TT FF

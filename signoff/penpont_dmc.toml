@@ -99,3 +99,20 @@ reason = "the board launches TMS and TDI on the falling edge of TCK, half a peri
 scheme = "other"
 from = ["trst_n"]
 reason = "IEEE 1149.1 asynchronous reset of the TAP flip-flops, which are left out of scan; TMS is held high while it is released, so every flip-flop stays in Test-Logic-Reset whichever edge takes the release"
+
+# hand-off views, written by make handoff
+[[rebuilt]]
+committed = "views/penpont_dmc.lef"
+built = "build/handoff/penpont_dmc.lef"
+
+[[rebuilt]]
+committed = "views/penpont_dmc_ss.lib"
+built = "build/handoff/penpont_dmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/penpont_dmc_tt.lib"
+built = "build/handoff/penpont_dmc_tt.lib"
+
+[[rebuilt]]
+committed = "views/penpont_dmc_ff.lib"
+built = "build/handoff/penpont_dmc_ff.lib"

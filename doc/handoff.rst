@@ -1,0 +1,78 @@
+Hand-off views
+==============
+
+Penpont-DMC is handed to chip integration as a hard block. ``make handoff`` writes its views into ``build/handoff/`` from the final database, after the ECO stage and fill, and ``make views`` copies the abstract and the timing models into ``views/``, where they are committed. The sign-off holds each committed view equal to a fresh build, with Liberty figures within 1%. Layout, netlist, parasitics and constraints stay build products.
+
+.. list-table::
+   :header-rows: 1
+
+   * - View
+     - File
+     - Contents
+   * - Layout
+     - ``penpont_dmc.gds``
+     - the final layout merged with the kit's cell layouts, register files as empty cells
+   * - Abstract
+     - ``penpont_dmc.lef``
+     - outline, signal pins as placed, supply pins at the bump landings, obstructions
+   * - Timing models
+     - ``penpont_dmc_ss.lib``, ``penpont_dmc_tt.lib``, ``penpont_dmc_ff.lib``
+     - the func mode at SS, TT and FF
+   * - Netlist
+     - ``penpont_dmc.v``
+     - the final netlist, without fill and tap cells
+   * - Parasitics
+     - ``penpont_dmc.spef``
+     - the final layout extracted with the kit's rules, which have one set for every corner
+   * - Constraints
+     - ``penpont_dmc_func.sdc``, ``penpont_dmc_shift.sdc``, ``penpont_dmc_mbist.sdc``
+     - each mode as read on the final layout, with its port budgets tied to a reference register of this tree
+
+Abstract
+--------
+
+The block is a ``CLASS BLOCK`` macro of 151.848 x 116.910 um. Its 1,151 signal pins are the placed pin shapes. ``sch_*``, ``ahb_*``, ``hclk``, ``hresetn`` and ``err_*`` are on M5 at the north edge, ``dfi0_*``, ``dfi1_*``, ``clk`` and ``rst_n`` on M5 at the south edge, and the TAP and scan ports on M4 at the west edge.
+
+Each supply pin has one port for each bump landing of its net (three each, 20 um squares, listed under Bumps in :doc:`floorplan`). A port holds the pieces of the net's M9 and M8 straps that lie under the landing. Obstructions cover M1 to M7 over the whole block, and the M8 and M9 straps of both nets outside the landings. Every shape on M8 and M9 is therefore either a pin or an obstruction. The abstract carries no antenna figures.
+
+The router's abstract writer gives each supply net its whole M9 straps as one pin and no M8 pin, and it obstructs every layer over the block, the supply pins included. ``flow/abstract.tcl`` keeps the writer's signal pins and writes the supply pins and obstructions again from the database and from ``build/pdn/power_sources.toml``.
+
+Timing models
+-------------
+
+Each corner's model is written in a router session of its own with that corner's Liberty, because with several corners loaded a model can take another corner's clock-to-output times. The session reads the hand-off parasitics and a copy of the func constraints without ``set_driving_cell``, because the writer would count the clock port's driver into every arc and the top adds its own driver. The router's timing of gate inputs that carry one signal as switching together is turned off, so that the models agree with the sign-off timer (see ``tools/README.rst``).
+
+A model has setup and hold checks from every timed input to its clock, clock-to-output arcs with a late and an early table, the clock tree's shortest and longest paths, and the minimum period and pulse width of each clock. Its delay arcs are nominal, so the top's own derates (5% late and early, as the specification's OCV) apply to them. Its checks already hold the block's derates, which the top does not apply to checks. The register files have a typical view only, so figures through them are estimates. The model's area attribute (9,575 um2) is smaller than the outline (17,753 um2), and a floorplan at the top takes the abstract's size.
+
+``rst_n``, ``tms``, ``tdi`` and ``trst_n`` are bounded in the block by ``set_max_delay -ignore_clock_latency``. The model folds the capture clock latency into its checks, so at the top such a bound reads optimistic by that latency (175 ps for ``rst_n`` and 60 ps for the TAP inputs at SS). The top must bound these ports on the flat netlist or leave that margin.
+
+Model check
+-----------
+
+``scripts/check_model.py`` times each corner's model alone in sta, in a wrapper that instantiates it, and compares every port group's worst setup and hold slack with flat timing of the hand-off netlist and parasitics under the same constraints. The wrapper gets the flat session's clocks, uncertainty, loads, case analysis, exceptions and global derates. Each port delay that counts from the reference register becomes a delay at the ideal clock port, plus that register's late clock arrival for setup and its early one for hold, as the flat timer takes it. A group fails when its model and flat slacks differ by more than 2 ps, or when one of the two leaves it untimed.
+
+The tolerance covers the model's clock-to-output tables, whose load steps around the 5 fF port load reach 40 fF. Read linearly, they leave an output up to about 1 ps off the flat figure. ``make check-model`` runs the check at SS, TT and FF after running it on ``tests/cases/model_ff_at_ss.txt``, the FF model against SS flat timing, where it must fail.
+
+.. list-table:: Largest model and flat differences on the current layout
+   :header-rows: 1
+
+   * - Corner
+     - Groups
+     - Largest difference
+     - Where
+   * - SS
+     - 13, setup and hold
+     - 0.9 ps
+     - ``scan_out`` setup, model 318.3 ps, flat 319.2 ps
+   * - TT
+     - 13, setup and hold
+     - 0.4 ps
+     - ``sch_*``, ``dfi1_*``, ``err_*`` and ``scan_out`` outputs, setup
+   * - FF
+     - 13, setup and hold
+     - 0.3 ps
+     - ``sch_*`` and ``scan_out`` outputs, setup
+   * - FF model at SS
+     - 13, setup and hold
+     - 285.7 ps
+     - ``scan_out`` setup. All 26 checks fail, the closest ``hresetn`` hold at 4.3 ps

@@ -28,7 +28,7 @@ The design is **signed off**: the whole sign-off run r07 on the layout of commit
 | Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r07 |
 | Netlist equal to RTL | proved | equivalent (placed netlist in CI; final netlist in sign-off) | `make equiv`, sign-off |
 
-Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the hand-off views other than GDS (LEF, Liberty, SPEF, SDC, netlist) and the BIST and TAP simulations on the final netlist are not built yet. The CA opcodes have not been compared with a DRAM data sheet. The locked `[power] macro_mw` is added by the sign-off to the register files' own Liberty clock-pin energy, so the run counts 92.7 mW for the ten macros where the requirements say 34 mW; the grid meets 2.4% at the larger figure, but the limit as written counts the macros twice.
+Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the BIST and TAP simulations on the final netlist are not built yet. The CA opcodes have not been compared with a DRAM data sheet. The locked `[power] macro_mw` is added by the sign-off to the register files' own Liberty clock-pin energy, so the run counts 92.7 mW for the ten macros where the requirements say 34 mW; the grid meets 2.4% at the larger figure, but the limit as written counts the macros twice.
 
 ## Tools
 
@@ -43,8 +43,9 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 | `make place` | Synthesis, floorplan, power grid, scan and placement into `build/` |
 | `make model` | The Murphi models of the replay and ordering rules (outside CI) |
 | `make gds` | The back end: clock tree, routing, ECO stage, fill and GDS |
-| `make checks` | The project's own checks of skew, layout targets and scan shift |
-| `make signoff` | Everything from a clean checkout to GDS, the project's checks, then the whole sign-off |
+| `make handoff` | The hand-off views of the final layout into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC (`make views` copies the LEF and Liberty into `views/`) |
+| `make checks` | The project's own checks of skew, layout targets, scan shift and the Liberty models against flat timing |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the project's checks, then the whole sign-off |
 
 `build/` holds every result and is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
 
@@ -54,6 +55,7 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 - `doc/interface.rst`: ports, formats, rules, registers and resets
 - `doc/floorplan.rst`: floorplan, power grid and bump alignment
 - `doc/clock_tree.rst`: the clock tree as built
+- `doc/handoff.rst`: the hand-off views and the check of the Liberty models
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan
 - `doc/design_review.rst`: the review findings and the tests that cover them
