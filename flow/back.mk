@@ -70,7 +70,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
-checks: check-skew check-layout check-scan check-netlist check-floorplan-tree
+checks: check-skew check-layout check-scan check-netlist check-floorplan-tree check-model
 
 # the floorplan targets again, with the utilization after the clock tree and its repair
 check-floorplan-tree: check-floorplan $(CTS_DIR)/$(TOP).def
