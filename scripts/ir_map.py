@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Static IR drop map of both rails, from the sign-off's ir/VDD.voltage.csv and VSS.voltage.csv.
+"""Static IR drop map of both rails, from the drop analysis's VDD.voltage.csv and VSS.voltage.csv.
 
 usage: ir_map.py IR_DIR POWER_SOURCES_TOML OUT_PNG [FULL_SCALE_MV]
 """
