@@ -1,38 +1,38 @@
 Floorplan
 =========
 
-Penpont-DMC is hardened flat in ASAP7 as a rectangle 1.3 times as wide as tall. The four write-buffer macros stand in one row above the middle of the die, and each channel's three return-buffer macros stand in its own south corner. The scheduler and AHB-Lite pins are on the north edge and the two DFI channels on the south edge, so read data flows north from the return buffers through the decode, compare and checker logic between them, and write data flows south from the write-buffer row to the encoders above each channel's pins. The flow scripts in ``flow/`` find every macro and pin by query and derive the outline from the synthesized netlist, so the figures below follow the netlist.
+Penpont-DMC is hardened flat in ASAP7 as a rectangle 1.3 times as wide as tall. The four write-buffer macros stand in one row above the middle of the die, and each channel's three return-buffer macros stand in its own south corner. The scheduler and AHB-Lite pins are on the north edge and the two DFI channels on the south edge, so read data flows north from the return buffers through the decode, compare and checker logic between them, and write data flows south from the write-buffer row to the encoders above each channel's pins. The flow scripts in ``flow/`` find every macro and pin by query.
 
 Outline
 -------
 
-The core holds the standard cells of the synthesized netlist after scan swap, and the macros, at 54% utilization. Tap cells and the buffers that placement adds are not counted. The die ratio is held at 1.3, with a margin of 2.16 um (8 rows, 40 sites) between core and die, so the die height h solves
+The outline was fixed at RTL freeze and is given to chip integration, so it is a pair of fixed numbers in ``flow/settings.tcl`` (``die_area`` and ``core_area``) and is not derived from the netlist again. A buffer added in closure or in an ECO therefore changes the utilization and never the outline. The die area limit is 17,800 um2.
+
+The outline was sized for the frozen netlist: the standard cells after scan swap and the macros at 54% of the core, a die ratio of 1.3, and a margin of 2.16 um (8 rows, 40 sites) between core and die, so that the die height h solved
 
 .. code-block:: text
 
    (1.3 h - 2 m) (h - 2 m) = (cell area + macro area) / 0.54,   m = 2.16 um
 
-The core height is then rounded to whole rows of 0.270 um, and the core width to the whole number of 0.054 um sites that gives the area. This keeps the utilization within 0.02 points of 54% and moves the die ratio by a few tenths of a percent at most.
+with the core rounded to whole rows of 0.270 um and whole sites of 0.054 um.
 
-.. list-table:: Outline of the current netlist (35,017 synthesized cells)
+.. list-table:: Fixed outline, and the frozen netlist in it
    :header-rows: 1
 
    * - Quantity
      - Value
+   * - Die
+     - 151.848 x 116.910 um, 17,752.5 um2, ratio 1.2988
+   * - Core
+     - 2.160, 2.160 to 149.688, 114.750 um (2,732 sites, 417 rows)
    * - Standard cells after scan swap
-     - 6,078.6 um2
+     - 6,441.4 um2
    * - Macros (four 8.36 x 33.6 um, six 8.36 x 28.0 um)
      - 2,528.1 um2
-   * - Core area at 54%
-     - 15,938 um2
-   * - Core
-     - 144.666 x 110.160 um (2,679 sites, 408 rows)
-   * - Die
-     - 148.986 x 114.480 um
-   * - Die ratio
-     - 1.3014
-   * - Utilization at the floorplan
-     - 54.01%
+   * - Utilization at the floorplan, taps left out
+     - 54.00%
+
+``make check-floorplan`` fails when the die differs from these numbers or exceeds 17,800 um2, or when the utilization at the floorplan lies more than one point from 54%. It also reports the utilization after placement and repair, and ``make check-floorplan-tree`` after the clock tree and its repair (55.7% and 57.5% for the layout of run r07).
 
 Signal routing uses M1 to M7, with M2 to M7 for the router's signal wires and M4 to M7 for clocks. M8 and M9 carry only the power mesh.
 
@@ -48,7 +48,7 @@ Beat b of a line is written to macros 2(b mod 2) and 2(b mod 2) + 1, so macros 0
 
 The channel is 15.12 um wide. A keep-out of 2.16 um on each side leaves 10.8 um of rows (363 um2 beside the 33.6 um macros) for the two memory wrappers' multiplexers, the write-data register and the hold buffers that the macro inputs will need after the clock tree.
 
-.. list-table:: Write-buffer row of the current netlist
+.. list-table:: Write-buffer row
    :header-rows: 1
 
    * - Macro
@@ -56,28 +56,28 @@ The channel is 15.12 um wide. A keep-out of 2.16 um on each side leaves 10.8 um 
      - Orientation
      - Pins face
    * - ``g_macro[0]``
-     - 42.660, 51.570
+     - 44.280, 51.840
      - MY
      - east, into channel 0
    * - ``g_macro[1]``
-     - 66.150, 51.570
+     - 68.094, 51.840
      - R0
      - west, into channel 0
    * - ``g_macro[2]``
-     - 74.520, 51.570
+     - 76.680, 51.840
      - MY
      - east, into channel 1
    * - ``g_macro[3]``
-     - 98.010, 51.570
+     - 100.494, 51.840
      - R0
      - west, into channel 1
 
 Return buffers
 ~~~~~~~~~~~~~~
 
-Each channel's three macros stand on the south core edge, the outermost flush with its side of the core, and all face the die centre. A channel of 15.12 um follows each pin edge, so every macro has its own wrapper logic beside its pins. The channel of a return-buffer macro is found from the data flow. The script walks back from the macro's write-data pins through up to four cells and counts the ``dfi0_`` and ``dfi1_`` read-data ports it reaches. Each group is 57.48 um wide with its inner keep-out, which leaves 29.7 um between the groups for the decode, compare and checker logic. That logic also takes the full width between the groups' tops (30.16 um) and the write-buffer row (51.57 um).
+Each channel's three macros stand on the south core edge, the outermost flush with its side of the core, and all face the die centre. A channel of 15.12 um follows each pin edge, so every macro has its own wrapper logic beside its pins. The channel of a return-buffer macro is found from the data flow. The script walks back from the macro's write-data pins through up to four cells and counts the ``dfi0_`` and ``dfi1_`` read-data ports it reaches. Each group is 57.48 um wide with its inner keep-out, which leaves 32.5 um between the groups for the decode, compare and checker logic. That logic also takes the full width between the groups' tops (30.16 um) and the write-buffer row (51.84 um).
 
-.. list-table:: Return buffers of the current netlist
+.. list-table:: Return buffers
    :header-rows: 1
 
    * - Macro
@@ -87,7 +87,7 @@ Each channel's three macros stand on the south core edge, the outermost flush wi
      - 2.160, 25.650 and 49.140 at y = 2.160
      - MY
    * - channel 1, ``g_macro[0]`` to ``[2]``
-     - 138.466, 114.966 and 91.476 at y = 2.160
+     - 141.328, 117.828 and 94.338 at y = 2.160
      - R0
 
 Keep-outs
@@ -150,14 +150,18 @@ The grid follows the stock ASAP7 rails and adds straps on every layer from M5 to
      - 0.12
      - 2.7
      - vertical, VDD and VSS 0.192 um apart
+   * - M5 over the hot spot
+     - 0.12
+     - 2.7
+     - a second set midway between the core straps, over a band 24 um wide centred on the hot spot
    * - M6
      - 0.288
      - 5.4
      - horizontal, cut over the macros
    * - M7
      - 0.544
-     - 1.62
-     - vertical, VDD and VSS 0.81 um apart, 0.266 um gaps
+     - 3.24
+     - vertical, VDD and VSS 1.62 um apart, 1.076 um gaps
    * - M8
      - 2.0
      - 6.0
@@ -177,7 +181,7 @@ The grid follows the stock ASAP7 rails and adds straps on every layer from M5 to
 
 Vias join every pair of straps that cross. M6 to M7 and M7 to M8 use a cut pitch of 0.078 um and M8 to M9 uses 0.114 um, in the macro grids too, because the default via arrays break the spacing rules of the deck. The macro grid has the 0.54 um halo on the east and west edges only. On the north and south edges the core straps run up to the macro, so the rails just below the write-buffer row keep their vias.
 
-M7 is also a signal layer. Its straps alternate VDD and VSS every 0.81 um and leave gaps of 0.266 um, each of which holds one or two routing tracks. This is enough because the router put only 3% of the signal wire on M7 before the dense straps were added.
+M7 is also a signal layer. Its straps alternate VDD and VSS every 1.62 um and take a third of it, and the gaps of 1.076 um each hold several routing tracks. The router puts 11,400 um of signal wire there, 3.6% of the total.
 
 Bumps
 ~~~~~
@@ -199,7 +203,7 @@ The hot spot is at 75.92, 41.00 um. The power-grid stage writes ``build/pdn/powe
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The virus power is 110 mW at TT, so each rail carries 157 mA, or 52 mA for each of its three bumps.
+The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The virus power is 76.1 mW at TT with the register files at their own Liberty power (:doc:`ir_drop`), so each rail carries 109 mA, or 36.2 mA for each of its three bumps. The grid is sized for 80% of the limit, 13.4 mV, in the router's drop analysis. The other 20% covers the difference between that analysis and the sign-off's (0.6 mV on the layout of run r06) and the register files' power, which is an estimate.
 
 The upper mesh spreads the current of a bump over the die. In a sheet of resistance R, the drop from a feed of radius r0 out to a distance r1 is about
 
@@ -207,11 +211,37 @@ The upper mesh spreads the current of a bump over the die. In a sheet of resista
 
    V = I R / (2 pi) ln(r1 / r0)
 
-With I = 52 mA, r0 = 11.3 um (the radius of a circle of the landing's area) and r1 = 55 um (from the bumps of one net to the outer return-buffer macros), V = 13.1 mV for each ohm per square. A set of straps of width w and pitch p for each net, on a metal of 0.401 ohm per square (M7, M8 and M9 in the sign-off analysis), conducts like a sheet of 0.401 p / w along the straps.
+With I = 36.2 mA, r0 = 11.3 um (the radius of a circle of the landing's area) and r1 = 55 um (from the bumps of one net to the outer return-buffer macros), V = 9.1 mV for each ohm per square. A set of straps of width w and pitch p for each net, on a metal of 0.401 ohm per square (M7, M8 and M9), conducts like a sheet of 0.401 p / w along the straps.
 
-M8 and M9 are limited to 2.0 um straps, and straps 1 um wide or more must be 1.0 um apart. The densest mesh is therefore 2.0 um straps at 6.0 um for each net, which gives 1.20 ohm per square in each direction, or 15.7 mV. That alone uses the whole budget. M7 straps of 0.544 um at 1.62 um give another 1.19 ohm per square along M9, so the vertical direction has 0.60 and the horizontal 1.20 ohm per square. A sheet that differs by direction spreads like one of the geometric mean, here 0.85 ohm per square, which gives 11.1 mV. The layers below M7 and the vias take the remaining 5.7 mV of the budget. The router's own drop analysis, with M7 to M9 made ideal, puts their share at about 4 mV.
+M8 and M9 are limited to 2.0 um straps, and straps 1 um wide or more must be 1.0 um apart. The densest mesh is therefore 2.0 um straps at 6.0 um for each net, which gives 1.20 ohm per square in each direction, or 11.0 mV. The layers below M7 and the vias added about 4 mV at 110 mW in the router's analysis, 2.8 mV at this load, so M8 and M9 alone would give about 13.8 mV and miss the 13.4 mV aim. M7 makes up the difference along M9. The sheet estimate asks for little of it, but the worst point lies at a macro corner, where the M7 straps also carry the current down to the macro grids, so the M7 pitch was set by the router's analysis of routed layouts (runs/r08):
 
-The core M5 straps are at 2.7 um rather than the stock 5.4 um. The macro clock leaf buffers stand just outside the keep-out at each macro's pin edge, where the macro grid's halo holds the core straps back, and at 5.4 um their rails ran up to 4.6 um to the next via.
+.. list-table:: Drop at 76 mW in the router's analysis, M5 at 2.7 um
+   :header-rows: 1
+
+   * - M7 straps of 0.544 um, pitch for each net
+     - Share of M7
+     - VDD
+     - VSS
+     - M7 signal wire
+   * - 1.62 um (run r06)
+     - 67%
+     - 6.95 mV
+     - 9.61 mV
+     - 5,107 um
+   * - 3.24 um
+     - 34%
+     - 7.34 mV
+     - 11.91 mV
+     - 9,743 um
+   * - 5.4 um
+     - 20%
+     - 7.89 mV
+     - 14.12 mV
+     - 12,610 um
+
+A pitch of 3.24 um is the sparsest of these within 13.4 mV, and it frees a third of M7 for signals.
+
+The core M5 straps stay at 2.7 um rather than the stock 5.4 um. At 5.4 um, with M7 at 3.24 um, VDD rose from 7.3 to 10.9 mV and VSS from 11.9 to 13.5 mV, and the worst points moved to standard cells: the macro clock leaf buffers stand just outside the keep-out at each macro's pin edge, where the macro grid's halo holds the core straps back, and their rails ran up to 4.6 um to the next via. The M5 straps take 9% of M5. Over the hot spot a second set of M5 straps halves the pitch (:doc:`ir_drop`).
 
 Clock plan
 ----------
@@ -245,7 +275,7 @@ ASAP7 scan flip-flops have only QN, so every stage inverts, and repair may also 
    * - ``inverted``
      - 1 where the flip-flop (or port) takes the complement of the bit held before it, or of ``scan_in`` at position 0
 
-.. list-table:: Chains of the current netlist
+.. list-table:: Chains of the layout of run r07
    :header-rows: 1
 
    * - Chains
@@ -253,7 +283,7 @@ ASAP7 scan flip-flops have only QN, so every stage inverts, and repair may also 
      - Flip-flops each
    * - 0 to 14
      - ``clk``
-     - 628 or 629
+     - 660 or 661
    * - 15
      - ``hclk``
      - 95
@@ -282,8 +312,10 @@ Floorplan check
 
    * - Target
      - Tolerance
+   * - die and core as in the settings, die 151.848 x 116.910 um, at most 17,800 um2
+     - none
    * - utilization 54% at the floorplan, taps left out
-     - 0.5 points
+     - 1 point
    * - die ratio 1.3
      - 0.01
    * - keep-out blockage along every macro's pin edge, halo on its east and west edges

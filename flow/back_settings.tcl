@@ -45,6 +45,7 @@ set clock_wire_layer M5
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_root_buffer BUFx16f_ASAP7_75t_L
 set clock_cluster_size 20
+set clock_cluster_diameter 20
 set clock_build_skew 40
 set macro_clock_pins {rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_L

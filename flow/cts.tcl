@@ -28,7 +28,8 @@ foreach inst [$block getInsts] {
 
 source $::env(PNR_HOOKS)/cts.tcl
 clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -sink_clustering_size $clock_cluster_size {*}[tree_skew_options $clock_build_skew]
+  -sink_clustering_size $clock_cluster_size -sink_clustering_max_diameter $clock_cluster_diameter \
+  {*}[tree_skew_options $clock_build_skew]
 
 # nets of the ungated clk tree that feed register leaves, by the place of their driver
 set feeders {}

@@ -73,6 +73,17 @@ add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 lassign $m5_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $offset
+
+# The decode, compare and checker band draws the most power for its area and holds the
+# core clock's trunk buffers, so it gets M5 straps at half the pitch.
+if {$hot_m5_band > 0} {
+  set first [expr {ceil(($hot_x - $hot_m5_band / 2.0 - $core_left - $offset - $pitch / 2.0) / $pitch)}]
+  set hot_offset [expr {$offset + $pitch / 2.0 + $first * $pitch}]
+  set pairs [expr {int($hot_m5_band / $pitch)}]
+  add_pdn_stripe -grid core -layer M5 -width $width -spacing $spacing -pitch $pitch -offset $hot_offset \
+    -number_of_straps $pairs
+  puts [format "pdn: %d M5 strap pairs from %.3f um over the hot spot" $pairs [expr {$core_left + $hot_offset}]]
+}
 lassign $m6_strap width spacing pitch offset
 add_pdn_stripe -grid core -layer M6 -width $width -spacing $spacing -pitch $pitch -offset $offset
 lassign $m7_strap width spacing pitch offset

@@ -60,8 +60,9 @@ set pins_west {tck trst_n tms tdi tdo scan_en scan_in* scan_out*}
 # power grid
 set rail_width 0.018
 set m5_strap {0.12 0.072 2.7 0.300}
+set hot_m5_band 24.0
 set m6_strap {0.288 0.096 5.4 0.513}
-set m7_strap {0.544 0.266 1.62 1.0}
+set m7_strap {0.544 1.076 3.24 1.0}
 set macro_m5_strap {0.12 0.36 0.96 0.42}
 set macro_m6_strap {0.288 0.48 1.536 0.2}
 set m8_strap {2.0 6.0}
