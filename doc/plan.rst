@@ -156,7 +156,7 @@ The compare and select stage holds a 128-bit compare, the select decision and a 
 Size
 ----
 
-The planned size is about 50,000 placed cells, with ten macros of 2,528 um2 in all (four of 8.36 x 33.6 um and six of 8.36 x 28.0 um). The only size parameter is ``HISTORY_DEPTH`` (accepted 16 to 32). Its value is set from the first synthesis and recorded in the run table under runs/.
+The size was estimated at about 50,000 placed cells, with ten macros of 2,528 um2 in all (four of 8.36 x 33.6 um and six of 8.36 x 28.0 um). The only size parameter is ``HISTORY_DEPTH`` (accepted 16 to 32). It is set to 32, the top of the accepted range, and the block has about 45,000 placed cells (44,699 in run r07), below the estimate. The estimate assumed more combinational logic for each register than the wide data paths need, and nothing was added to reach it (runs/r01_sizing).
 
 Test
 ----
