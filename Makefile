@@ -3,7 +3,7 @@ TOP = penpont_dmc
 include tools/tools.mk
 
 .DELETE_ON_ERROR:
-.PHONY: all synth equiv early model bench bench-depth16 xcheck ci signoff deps clean readme-picture FORCE
+.PHONY: all synth equiv early model bench bench-cases bench-depth16 xcheck ci signoff deps clean readme-picture FORCE
 
 all: synth equiv early
 
@@ -141,6 +141,11 @@ bench: deps $(BENCH_DIR)/bench
 	  done; \
 	  echo "$$passed passed, $$failed failed"; \
 	  [ $$failed -eq 0 ]; }
+
+# Each bench check added for a survivor or a gap, run on the edited copy of the RTL or
+# bench that it must fail on, outside CI (about ten minutes).
+bench-cases: deps
+	THREADS=$(THREADS) tests/bench_cases.sh $(BUILD)/bench-cases
 
 # the power virus at the smallest accepted history depth, a bench top of its own
 DEPTH16_DIR = $(BUILD)/bench-depth16

@@ -90,7 +90,8 @@
       "+test=lockstep",
       "+test=resets",
       "+test=regs",
-      "+test=tap_bist"
+      "+test=tap_bist",
+      "+test=buffer"
     ]
   },
   "spec": "doc/interface.rst",

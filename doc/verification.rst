@@ -42,6 +42,7 @@ The model takes the accepted commands and write beats, the pins of both DFI chan
 * the select result for every host beat from the words that the DRAM model returned, the line withheld, re-issued or returned with ``sch_rd_err``;
 * the host beats in RD order, their data, ``sch_rd_last`` and ``sch_rd_err``, held while ``sch_rd_ready`` is low and zero while ``sch_rd_valid`` is low;
 * the replay and re-issue sequences, command by command, SEQ_GAP apart, starting no earlier than SEQ_QUIET after the last scheduler command, TRFC after the last REF and after every issued write's data has left;
+* ``sch_wr_ready`` low whenever all 64 write-buffer lines are held and the next beat would start a new line;
 * the error counts, fence, stop, ``err_degraded``, ``err_fatal`` and ``err_lockstep``;
 * the registers: configuration, ``STATUS``, ``LSFC``, ``INJECT``, ``ERRLOG``, ``ERRADDR`` and the thirteen counters.
 
@@ -49,7 +50,9 @@ The slot field of ``ERRLOG`` is checked for every log code. The model numbers re
 
 A selected line is also compared with the data last written to that line by the scheduler, so a write that the block failed to replay is found even where both channels agree. The model rejects a RD issued while a WR to its line is unretired, a WR issued while an older RD of its line has not completed, a RD issued with all 16 return slots held, and a RD or WR issued with ``HISTORY_DEPTH`` entries live. The bench cannot read the design's parameter, so the main bench holds the block to 32 entries, its default and the largest accepted depth, and the depth-16 bench to 16.
 
-A write is taken as retired in the cycle after its window, so an alert in cycle L + ALERT_WIN, where L is the cycle of the last data beat, still finds the write unretired.
+A write is taken as retired in the cycle after its window, so an alert in cycle L + ALERT_WIN, where L is the cycle of the last data beat, still finds the write unretired. A write-buffer line is held from its first beat until its WR retires. The model frees the line in the same cycle, which is the earliest the block could, so its count of held lines never exceeds the block's.
+
+An alert fences its channel while a replay is running, from its first PREA on the pins to its last command, or while a replayed write's window is open. An alert while a replay waits to start is counted and logged and changes nothing else. An arming of ``INJECT`` written while read words arrive cannot be placed against a beat across the AHB crossing, so after such an arming the beat field of ``LSFC`` is not compared.
 
 Where the specification leaves a reaction time open, the model allows a margin:
 
@@ -66,6 +69,8 @@ Where the specification leaves a reaction time open, the model allows a margin:
      - 40 cycles
    * - ``sch_seq_busy`` after the last command of a sequence
      - 3 cycles
+   * - First beat of a waiting line after a line of the full write buffer is freed
+     - 8 cycles
 
 DRAM and PHY model
 ------------------
@@ -88,13 +93,13 @@ Runs
      - WR and RD alternating on both channels at one line every four cycles, data inverting every beat, one corrected bit in every DRAM beat of both channels. Measures the issue interval over 256 lines after the first 64 and prints ``FIGURE cycles_per_line``, failing above 4.0. Every read beat must count as corrected on both channels
      - R2, R3, R14 (activity for power)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns)
-     - R1, R6, S2
+     - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns). About one step in thirteen is an alert on one channel. Most follow a write that the alerted channel discards, at a random cycle from before its data leaves to the last cycle of its window, and the rest fall at a random cycle with no write of their own. In three of ten, a second alert on the other channel up to two cycles later, while the replay waits, must be counted and logged only. In one of four, an alert well inside a replayed write's window fences the channel, at most once a run. Alerts are placed with no read in flight and no sequence pending, because the specification does not order a replay and a re-issue that meet. With a channel fenced, no disagreement faults are sent, because a single channel cannot see a clean word with other data
+     - R1, R4, R6, S1, S2, S3
    * - ``+test=skew``
      - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back. Then the history is filled with writes at ALERT_WIN 127 and WRLAT 40: the first 32 must issue four cycles apart and the 33rd within eight cycles of the first write's retirement. A read withheld in history entry 26 is re-issued, and an alert with all 32 entries holding writes replays every one
      - R1, R2, R3, R12
    * - ``+test=alert``
-     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0
+     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0. After another core reset, an alert in the middle of a replayed write's window, after the sequence has ended, which fences channel 0, and the line, discarded by channel 1 before the replay, read back from channel 1 alone
      - R4, R5, S1, S3, S4
    * - ``+test=reissue``
      - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Then, with ``ERR_THRESH`` = 0, a single-bit error at every bit position of every DRAM beat on both channels, and double errors one and seventeen bits apart at every position on each channel in turn. Checks ``ERRLOG``, ``ERRADDR`` and every counter
@@ -103,7 +108,7 @@ Runs
      - Channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
      - R5, R7, S5
    * - ``+test=lockstep``
-     - An injected compare sets ``LSFC`` to cause 2, injected, beat 0 and raises ``err_lockstep``, and ``LSCLR`` clears it. A second injected compare before the clear sets ``later`` and the clear is refused until the core reset. With the lock set, arming is ignored and no mismatch follows
+     - An injected compare sets ``LSFC`` to cause 2, injected, beat 0 and raises ``err_lockstep``, and ``LSCLR`` clears it. A second injected compare before the clear sets ``later`` and the clear is refused until the core reset. With the lock set, arming is ignored and no mismatch follows. After the core reset, an arming written while read words arrive in every cycle must give exactly one injected compare, so ``later`` stays clear and ``LSCLR`` clears the latch
      - R10
    * - ``+test=resets``
      - Core reset in mid-traffic, an AHB access during it answered ERROR, the ready signals rising two or three cycles after ``rst_n``, and a PREA and a write beat accepted in the first cycle they are high. Fabric reset in mid-traffic with an access in the first cycle after it. Fabric reset in the data phase of a write to ``ALERT``, after which ``ALERT`` holds the old or the new value and the other registers are unchanged. TAP reset in mid-traffic during a DR shift, then BYPASS loaded from the first ``tck`` cycle and IDCODE after Test-Logic-Reset
@@ -114,6 +119,9 @@ Runs
    * - ``+test=tap_bist``
      - IDCODE after Test-Logic-Reset and by instruction, IR capture 0001, BYPASS for 1111 and for unused codes, a BIST request during traffic refused with traffic unaffected, a BIST run on an idle block with every macro passing and the ready signals low until the core reset, and a TAP reset that stops a run
      - R11, R15
+   * - ``+test=buffer``
+     - A WR held in the issue stage for its write data, with a RD on another column in the decode stage and a WR on a third column at the head of the command queue, each issued with its own column. Then 65 lines of write data with no WR: 64 are taken and ``sch_wr_ready`` must stay low for the 65th. WRs to all 65 lines follow at ALERT_WIN 127, so the history fills with 32 writes and the 33rd waits in the issue stage with two more behind it. The first beat of the 65th line must be accepted within eight cycles of the first write's retirement, its data must be the data sent, and every line is read back
+     - R3, R12
 
 Every run is also checked against the pin rules above in every cycle, so the latency of R1 is checked wherever a line meets the conditions, and R15 is covered because every run uses the project's memory models. The depth-16 bench (``depth16_tb``, no plusargs) runs the virus traffic and fails above 4.0 cycles a line (R3). R9 and R13 are covered by the clock-tree skew script and the first synthesis, not by the bench.
 
@@ -125,7 +133,7 @@ Four-state reset check
 Results on the current RTL
 --------------------------
 
-The main bench was run by the sign-off bench check, on the RTL with the two-state simulator (Verilator 5.046). All eleven runs together take 1.0 s of simulation. The depth-16 and four-state rows are from the bench's first release and were not rerun after the changes below.
+The main bench was run by the sign-off bench check, on the RTL with the two-state simulator (Verilator 5.046). All twelve runs together take 1.4 s of simulation. The depth-16 row was rerun with the same bench files. The four-state row is from the bench's first release and was not rerun after the changes below.
 
 .. list-table::
    :header-rows: 1
@@ -137,13 +145,13 @@ The main bench was run by the sign-off bench check, on the RTL with the two-stat
      - 2,056
      - pass, 4.000 cycles a line
    * - ``+test=random +seed=1``, ``+seed=2``
-     - 2,462 and 2,408
-     - pass
+     - 3,821 and 3,754
+     - pass. Eleven and eighteen replays, two alerts counted while a replay waited (seed 1), and one fence by an alert inside a replayed window in each
    * - ``+test=skew``
      - 5,513
      - pass. With the history full, the 33rd write issues four cycles after the first write retires
    * - ``+test=alert``
-     - 2,635
+     - 3,211
      - pass
    * - ``+test=reissue``
      - 2,877
@@ -152,7 +160,7 @@ The main bench was run by the sign-off bench check, on the RTL with the two-stat
      - 2,382
      - pass
    * - ``+test=lockstep``
-     - 1,342
+     - 1,726
      - pass
    * - ``+test=resets``
      - 4,453
@@ -163,8 +171,11 @@ The main bench was run by the sign-off bench check, on the RTL with the two-stat
    * - ``+test=tap_bist``
      - 8,498
      - pass
+   * - ``+test=buffer``
+     - 1,795
+     - pass. The buffer held 64 lines for 212 cycles, and the 65th line's first beat was accepted three cycles after the first write retired
    * - ``depth16_tb``
-     - 2,050
+     - 2,056
      - pass, 4.000 cycles a line
    * - ``xcheck_tb``
      - 300
@@ -172,10 +183,46 @@ The main bench was run by the sign-off bench check, on the RTL with the two-stat
 
 Each check of the main bench was seen to fail once on a bad input, by a bench top outside the repository that corrupted one output of the design at a time: a read data bit, the read return one cycle late, a write data bit, a missing chip select on one channel, a pulse on ``err_lockstep``, an AHB read data bit, ``sch_seq_busy`` held low, channel 1's CA bus one cycle late, its CA parity, one read-data enable phase, ``sch_cmd_ready`` held low, ``tdo``, ``err_degraded`` and ``ahb_hresp``. Each check added for a mutant below was seen to fail on that mutant in the sign-off mutant check.
 
+The checks added for the write buffer, the alerts in the random runs, the replayed window and the two mutants keep their bad inputs in ``tests/cases/bench_*.patch``. Each patch changes a copy of the RTL or of the bench, and its first lines name the run and the message with which it must fail. ``tests/bench_cases.sh`` applies each one in turn to a copy of the sources and fails unless every named run fails for the named reason.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Run and first failure
+   * - ``bench_decode_column``
+     - the decode stage's column loaded in every cycle (mutant 92)
+     - ``+test=buffer``, the held RD shows the next WR's column on the CA bus
+   * - ``bench_register_twice``
+     - every AHB access carried out twice (mutant 99)
+     - ``+test=lockstep``, ``LSFC`` reads ``later`` set after one arming
+   * - ``bench_buffer_overfill``
+     - a free line always reported
+     - ``+test=buffer``, ``sch_wr_ready`` high with 64 lines held
+   * - ``bench_buffer_short``
+     - one line kept in reserve
+     - ``+test=buffer``, the buffer never holds 64 lines
+   * - ``bench_refill_bound``
+     - the bench allows two cycles for the refill
+     - ``+test=buffer``, the 65th line accepted three cycles after the line freed
+   * - ``bench_refill_data``
+     - the bench expects the 64th line's data
+     - ``+test=buffer``, the 65th line taken with other data
+   * - ``bench_replay_unsent``
+     - writes whose data has not left kept out of the replay set
+     - ``+test=random +seed=1``, the sequencer skips a write's ACT
+   * - ``bench_waiting_alert``
+     - an alert fences while a replay waits
+     - ``+test=random +seed=1``, ``err_degraded`` rises
+   * - ``bench_replayed_window``
+     - no fence for an alert in a replayed window, with the last-cycle case taken out of the alert run
+     - ``+test=alert``, a second replay where the mid-window alert must fence
+
 Mutants
 -------
 
-The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The bench catches 27 of the 30 (bar 26) and 17 of the 20 (bar 14). Lines and branches are covered at 98.4% and 95.5% (bar 90%).
+The sign-off mutant check draws 30 mutants over all modules and 20 more in control logic. The bench catches 27 of the 30 (bar 26) and 19 of the 20 (bar 14). Lines and branches are covered at 98.5% and 96.1% (bar 90%). Mutant 92 (``head_pop`` stuck at 1 as the load of the decode stage's column) is caught by ``+test=buffer``, and mutant 99 (``!access`` stuck at 1 in the start of the register bank, so every AHB access is carried out twice) by ``+test=lockstep``, where the second copy of an ``INJECT`` arming arms a second injected compare.
 
 .. list-table:: Remaining survivors
    :header-rows: 1
@@ -188,14 +235,12 @@ The sign-off mutant check draws 30 mutants over all modules and 20 more in contr
      - Not observable. The flag is read only by its own counter. Done is set at the same cycle as without the mutant, and every way out of a run (run written 0, TAP reset, core reset) clears the flag.
    * - Read clock of write-buffer macro 3 inverted (``penpont_mem128x64``)
      - Not observable. The macro is read at most every other cycle in function, because writes issue at least four cycles apart and alternate the macro pairs, and its output holds between reads. A read clocked half a cycle early therefore gives the same word at the next capture. In the BIST read-only element every word read is zero.
-   * - ``head_pop`` stuck at 1 as the load of the decode stage's column (``penpont_mirror``)
-     - Observable but not caught. The column of a command held in the decode stage is overwritten by the command at the head of the host queue. This needs a command waiting in the issue stage with two more commands behind it on different columns, which no run sends.
-   * - ``!access`` stuck at 1 in the start of the register bank
-     - Observable but not caught. Every AHB access is carried out twice, in consecutive cycles. This is seen only when a counter event, a log event or an injected compare falls in the cycle of the second copy, and the bench cannot place an event to the cycle across the AHB crossing.
    * - ``!load_issue`` stuck at 1 in the arrival queue write (``penpont_arrival``)
      - Not observable. The queue entry is written only when the read goes straight to the head, which needs an empty queue, so the entry written is free and is written again by the next read that is queued.
 
 Not checked
 -----------
 
-Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so only the passing result is seen. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one. An alert arriving while a replayed write's window is open, outside its last cycle, is not tried, and the random runs contain no alerts. The write-buffer full condition (``sch_wr_ready`` low with 64 lines held) is not reached.
+Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so only the passing result is seen. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one.
+
+No run places an alert in the three cycles before a replay's first PREA or in the cycle of its last command. There the block reacts differently from the specification's wording: an alert one to three cycles before the first PREA fences the channel, although the replay has not started, and an alert in the cycle of the last command starts a second replay instead of a fence. The random runs also keep alerts away from reads in flight, because the specification does not say whether a replay or a re-issue that meet goes first. An alert that brings a channel's error count to ``ERR_THRESH`` is not tried.
