@@ -19,7 +19,8 @@ SIGNOFF_CONFIG = signoff/$(TOP).toml
 SIGNOFF_HOME = /opt/signoff
 
 # kit
-FLOW_HOME ?= /opt/orfs/flow
+# the stage scripts read the flow installation from the environment
+export FLOW_HOME ?= /opt/orfs/flow
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS = LVT RVT SLVT

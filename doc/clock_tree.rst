@@ -1,9 +1,9 @@
 Clock tree
 ==========
 
-Penpont-DMC has three clock trees, one for each clock port. The core clock ``clk`` enters at the south edge centre and clocks about 9,400 registers, 46 clock gates and the ten register files. The fabric clock ``hclk`` enters on the north edge and clocks the AHB-Lite slave's 95 registers. The TAP clock ``tck`` enters on the west edge and clocks the TAP's 64 registers. The three clocks are asynchronous to one another, so each tree is balanced on its own.
+Penpont-DMC has three clock trees, one for each clock port. The core clock ``clk`` enters at the south edge centre and clocks about 9,900 registers, 46 clock gates and the ten register files. The fabric clock ``hclk`` enters on the north edge and clocks the AHB-Lite slave's 95 registers. The TAP clock ``tck`` enters on the west edge and clocks the TAP's 64 registers. The three clocks are asynchronous to one another, so each tree is balanced on its own.
 
-The tree is built after placement by ``flow/cts.tcl``, with the settings of ``flow/back_settings.tcl``. The figures below are those of the current layout at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
+The tree is built after placement by ``flow/cts.tcl``, with the settings of ``flow/back_settings.tcl``. The figures below are those of the release layout (run r09) at the slow corner (SS, 0.63 V, 100 C) unless a corner is named.
 
 Clocks
 ------
@@ -14,32 +14,26 @@ Clocks
    * - Clock
      - Period
      - Register sinks
-     - Tree buffers
-     - Levels
      - Latency at SS
    * - ``clk``
      - 0.938 ns
-     - 9,422
-     - 664, plus 10 register-file leaf buffers
-     - 5 to 6
-     - 217 to 242 ps
+     - 9,902
+     - 221 to 249 ps
    * - ``hclk``
      - 2.5 ns
      - 95
-     - 14
-     - 4
-     - 120 to 122 ps
+     - 130 to 131 ps
    * - ``tck``
      - 20 ns
      - 64
-     - 9
-     - 3 to 4
-     - 107 to 111 ps
+     - 99 to 103 ps
+
+The three trees hold 881 buffers, nearly all on ``clk``, and the ten register-file leaf buffers come on top.
 
 Construction
 ------------
 
-The tree is built of LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) under a ``BUFx16f`` root. A leaf buffer drives at most 20 register clock pins. Clock wires are estimated with the resistance and capacitance of M5, where they are mostly routed. The platform's default clock wire has 51 ohm/um, nearly three times that of M5, and overstates the insertion delay. Clock nets are routed on M4 to M7.
+The tree is built of LVT buffers (``BUFx4``, ``BUFx6f``, ``BUFx8`` and ``BUFx12f``) under a ``BUFx16f`` root. A leaf buffer drives at most 20 register clock pins, and the registers of one leaf lie within 20 um of each other. The span limit spreads the leaf buffers where the registers are densest, between the return-buffer groups, so that their power does not add to the drop of the decode, compare and checker logic there (:doc:`ir_drop`). Clock wires are estimated with the resistance and capacitance of M5, where they are mostly routed. The platform's default clock wire has 51 ohm/um, nearly three times that of M5, and overstates the insertion delay. Clock nets are routed on M4 to M7.
 
 The tree builder trades skew for setup slack unless the skew is bounded, so the build is limited to 40 ps. The builder keeps about half of that in reserve for legalization and routing and balances the tree itself to about 20 ps.
 
@@ -74,16 +68,16 @@ The buffer hangs one level above the register leaves, so its own delay takes the
      - Offset from the mean
      - Slew
    * - SS
-     - 232 to 248 ps
-     - +5 to +20 ps
+     - 238 to 250 ps
+     - +3 to +15 ps
      - 48 to 49 ps
    * - TT
-     - 166 to 179 ps
-     - +4 to +17 ps
+     - 171 to 180 ps
+     - +2 to +11 ps
      - 34 to 35 ps
    * - FF
-     - 129 to 141 ps
-     - +2 to +14 ps
+     - 134 to 142 ps
+     - +1 to +9 ps
      - 26 to 28 ps
 
 The register files have a typical-corner Liberty view only, which the constraints derate by 10%. Their clock-to-output and setup and hold at SS and FF are therefore estimates.
@@ -91,7 +85,7 @@ The register files have a typical-corner Liberty view only, which the constraint
 After the tree
 --------------
 
-Port budgets count from the mean clock arrival at the registers, which exists only once the tree is built. The stage therefore sources the functional SDC again with ``clock_tree_built`` set, after estimating the placed wires, so that every port delay refers to the register nearest the mean at every corner. Timing is then repaired with the slow and fast corners loaded together: slew and capacitance first, then setup at SS, then hold at both corners. Of the 2,704 hold buffers in the current layout, 1,194 lead to scan inputs and 1,265 to register data inputs, nearly all in the DFI input registers and the scheduler's write-data register. These take their ports' minimum input delay of 0 from the registers' mean clock arrival, so a register clocked later than the mean needs the difference in delay. A final detailed placement legalizes the new cells.
+Port budgets count from the mean clock arrival at the registers, which exists only once the tree is built. The stage therefore sources the functional SDC again with ``clock_tree_built`` set, after estimating the placed wires, so that every port delay refers to the register nearest the mean at every corner. Timing is then repaired with the slow and fast corners loaded together: slew and capacitance first, then setup at SS, then hold at both corners. The release layout has 2,645 hold buffers, nearly all on scan inputs and on the data inputs of the DFI input registers and the scheduler's write-data register. These take their ports' minimum input delay of 0 from the registers' mean clock arrival, so a register clocked later than the mean needs the difference in delay. A final detailed placement legalizes the new cells.
 
 Targets
 -------
@@ -134,7 +128,7 @@ Skew check
 
 Both first run the check on the tables kept in ``tests/cases/``: ``skew_late_register.txt`` holds one register 90 ps late at SS, and ``skew_port_register.txt`` one port register 49.5 ps from the mean at FF. The check must fail on each for that reason.
 
-.. list-table:: Skew of the current layout
+.. list-table:: Skew of the release layout
    :header-rows: 1
 
    * - Stage
@@ -144,35 +138,35 @@ Both first run the check on the tables kept in ``tests/cases/``: ``skew_late_reg
      - ``clk`` slew
    * - after the tree
      - SS
-     - 26.0 ps
-     - 15.9 ps
+     - 25.3 ps
+     - 10.8 ps
      -
    * - after the tree
      - TT
-     - 22.5 ps
-     - 13.4 ps
-     - 31.4 ps
+     - 22.3 ps
+     - 8.4 ps
+     - 30.8 ps
    * - after the tree
      - FF
-     - 20.5 ps
-     - 11.5 ps
+     - 20.6 ps
+     - 7.2 ps
      -
    * - routed
      - SS
-     - 25.3 ps
-     - 14.9 ps
+     - 28.1 ps
+     - 14.2 ps
      -
    * - routed
      - TT
-     - 19.7 ps
-     - 12.1 ps
-     - 31.2 ps
+     - 24.3 ps
+     - 11.0 ps
+     - 31.8 ps
    * - routed
      - FF
-     - 17.3 ps
-     - 10.1 ps
+     - 22.2 ps
+     - 9.5 ps
      -
 
-``hclk`` and ``tck`` stay under 4 ps of skew at every corner.
+``hclk`` and ``tck`` stay under 5 ps of skew at every corner.
 
 The sign-off command measures the same quantities its own way. On the routed layout above it read 24.6 ps of ``clk`` skew, 14.7 ps for the farthest port register and 30.1 ps of clock-pin slew.
