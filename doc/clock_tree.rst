@@ -169,4 +169,4 @@ Both first run the check on the tables kept in ``tests/cases/``: ``skew_late_reg
 
 ``hclk`` and ``tck`` stay under 5 ps of skew at every corner.
 
-The sign-off command measures the same quantities its own way. On the routed layout above it read 24.6 ps of ``clk`` skew, 14.7 ps for the farthest port register and 30.1 ps of clock-pin slew.
+The sign-off command measures the same quantities its own way. On the release layout it read 27.6 ps of ``clk`` skew, 14.3 ps for the farthest port register and 30.4 ps of clock-pin slew (run r09).

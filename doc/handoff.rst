@@ -53,7 +53,7 @@ Model check
 
 The tolerance covers the model's clock-to-output tables, whose load steps around the 5 fF port load reach 40 fF. Read linearly, they leave an output up to about 1 ps off the flat figure. ``make check-model`` runs the check at SS, TT and FF after running it on ``tests/cases/model_ff_at_ss.txt``, the FF model against SS flat timing, where it must fail.
 
-.. list-table:: Largest model and flat differences on the current layout
+.. list-table:: Largest model and flat differences on the release layout
    :header-rows: 1
 
    * - Corner
@@ -63,16 +63,16 @@ The tolerance covers the model's clock-to-output tables, whose load steps around
    * - SS
      - 13, setup and hold
      - 0.9 ps
-     - ``scan_out`` setup, model 318.3 ps, flat 319.2 ps
+     - ``scan_out`` setup, model 229.9 ps, flat 230.8 ps
    * - TT
      - 13, setup and hold
-     - 0.4 ps
-     - ``sch_*``, ``dfi1_*``, ``err_*`` and ``scan_out`` outputs, setup
+     - 0.6 ps
+     - ``scan_out`` setup
    * - FF
      - 13, setup and hold
-     - 0.3 ps
-     - ``sch_*`` and ``scan_out`` outputs, setup
+     - 0.4 ps
+     - ``scan_out`` setup
    * - FF model at SS
      - 13, setup and hold
-     - 285.7 ps
-     - ``scan_out`` setup. All 26 checks fail, the closest ``hresetn`` hold at 4.3 ps
+     - 341.1 ps
+     - ``scan_out`` setup. 25 of the 26 checks fail; only ``hresetn`` hold lies within the tolerance (0.2 ps)

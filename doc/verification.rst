@@ -150,7 +150,7 @@ Netlist runs
    * - ``stuck``
      - The ``bist`` run with bit 21 of word 37 of macro 8 (channel 1's second return-buffer macro) held at 0 under the bench define ``NETLIST_STUCK_AT``. It passes only when ``BIST`` and the TAP capture show macro 8 failing and no other
 
-Before the runs, each is made to fail on an edited copy of the netlist kept in ``tests/cases/``: ``tdi`` taken from ``tms`` (``tap``), ``sch_cmd_ready`` tied to ``rst_n`` (``bist``), two read-address bits of macro 4 swapped (``bist``, which the march check reports and the BIST also finds), two write-data bits of channel 1 swapped (``refuse``), and the instance names of macros 8 and 9 exchanged, so that the stuck cell lies in macro 9 (``stuck``). On the layout of run r07 the four runs pass in 2 to 5 s each, and the march is done about 1,300 core cycles after Update-DR. The netlist runs do not stop a run midway.
+Before the runs, each is made to fail on an edited copy of the netlist kept in ``tests/cases/``: ``tdi`` taken from ``tms`` (``tap``), ``sch_cmd_ready`` tied to ``rst_n`` (``bist``), two read-address bits of macro 4 swapped (``bist``, which the march check reports and the BIST also finds), two write-data bits of channel 1 swapped (``refuse``), and the instance names of macros 8 and 9 exchanged, so that the stuck cell lies in macro 9 (``stuck``). On the release layout the four runs pass in 2 to 5 s each, and the march is done about 1,300 core cycles after Update-DR. The netlist runs do not stop a run midway.
 
 Results on the current RTL
 --------------------------

@@ -3,7 +3,15 @@ r08 Power grid at the corrected load, and the hot spot
 
 The r06 grid was sized for 110 mW, with 92.7 mW in the register files, because the sign-off added the specification's 3 mW and 4 mW to the register files' own Liberty power. The locked limits now count each register file once, at its own power, and the virus load falls to 76 mW. The M7 straps of r06 (0.544 um at 1.62 um for each net) cover two thirds of M7, which is a signal layer, so the strap pitches of M5 and M7 were derived again at the new load (:doc:`../doc/floorplan`, Drop budget).
 
-The sign-off cannot judge the drop at this load: signoff 1.6d refuses the locked ``macro_mw`` of 0.0, and its power and ir checks stop before any analysis. Every drop figure here is from ``make check-ir``, the router's static analysis with the power of the virus run on each layout's own netlist (:doc:`../doc/ir_drop`). The variant runs reused the activity dump of the r07 netlist, so the few cells that a variant added took the default activity (between 94.5% and 99.5% of the pins were annotated); the before and after rows each have their own dump.
+The sign-off cannot judge the drop at this load. Its power and ir checks, run alone on the r07 layout with the new limits, stopped before any analysis:
+
+.. code-block:: text
+
+   ERROR power        0 of 1 items passed, 438 s
+           error run: power.macro_mw: fakeregfile_64x64 must be a macro of the layout, with a power above zero
+   ERROR ir           0 of 1 items passed, 438 s
+
+signoff 1.6d refuses the locked ``macro_mw`` of 0.0, so both checks stand in ``signoff/pending`` with reasons that start with ``tool:``. Every drop figure here is from ``make check-ir``, the router's static analysis with the power of the virus run on each layout's own netlist (:doc:`../doc/ir_drop`). The variant runs reused the activity dump of the r07 netlist, so the few cells that a variant added took the default activity (between 94.5% and 99.5% of the pins were annotated); the before and after rows each have their own dump.
 
 Variants
 --------
@@ -151,12 +159,15 @@ Result
      - 11,403 um
    * - Setup, worst mode and corner (sign-off)
      - +23.0 ps (r07)
-     - see the run table
+     - +46.4 ps
    * - Hold, worst mode and corner (sign-off)
      - +8.2 ps (r07)
-     - see the run table
-   * - Core-clock skew at SS (``make check-skew``)
-     - 26.8 ps (r07)
-     - see the run table
+     - +8.4 ps
+   * - Core-clock skew (sign-off)
+     - 26.4 ps (r07)
+     - 27.6 ps
+   * - Port registers from their mean (sign-off)
+     - 16.8 ps (r07)
+     - 14.3 ps
 
-The drop rose by 2.3 mV on VSS and stays 29% under the limit. The signal wire that r06 pushed off M7 came back to it.
+The drop rose by 2.3 mV on VSS and stays 29% under the limit. The signal wire that r06 pushed off M7 came back to it, and the sign-off's setup slack returned to +46.4 ps, above the +23.0 ps of the dense grid. The sign-off figures are from its slack, electrical, clocks, routing, grid and placement checks run on this layout before the whole run r09, which gave the same layout from a clean checkout.
