@@ -170,4 +170,10 @@ Result
      - 16.8 ps (r07)
      - 14.3 ps
 
-The drop rose by 2.3 mV on VSS and stays 29% under the limit. The signal wire that r06 pushed off M7 came back to it, and the sign-off's setup slack returned to +46.4 ps, above the +23.0 ps of the dense grid. The sign-off figures are from its slack, electrical, clocks, routing, grid and placement checks run on this layout before the whole run r09, which gave the same layout from a clean checkout.
+.. image:: r08_r07_grid_map.png
+   :alt: static drop of VDD and VSS at 76 mW with the r07 grid
+
+.. image:: ../doc/ir_map.png
+   :alt: static drop of VDD and VSS at 76 mW with the r08 grid
+
+The first map is the r07 grid and the second the r08 grid, both at the corrected load on the same scale of 0 to 16.8 mV, drawn by ``scripts/ir_map.py`` from the voltage files of ``make check-ir``. The drop rose by 2.3 mV on VSS and stays 29% under the limit. The signal wire that r06 pushed off M7 came back to it, and the sign-off's setup slack returned to +46.4 ps, above the +23.0 ps of the dense grid. The sign-off figures are from its slack, electrical, clocks, routing, grid and placement checks run on this layout before the whole run r09, which gave the same layout from a clean checkout.
