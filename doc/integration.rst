@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Penpont-DMC is delivered as a hard block, and the SoC places four copies of the same layout, one for each mirrored channel pair. The block is hardened flat in the ASAP7 PDK with ten register-file macros and timed at 1.066 GHz at the slow corner. It has one supply pair and three asynchronous clocks, and each output is driven from a register. The ports and registers are specified in :doc:`interface`, and the layout in :doc:`floorplan`. Figures taken from the layout are those of the layout signed off in run r07, and each figure that the release run must still give is marked RELEASE-FIGURE.
+Penpont-DMC is delivered as a hard block, and the SoC places four copies of the same layout, one for each mirrored channel pair. The block is hardened flat in the ASAP7 PDK with ten register-file macros and timed at 1.066 GHz at the slow corner. It has one supply pair and three asynchronous clocks, and each output is driven from a register. The ports and registers are specified in :doc:`interface`, and the layout in :doc:`floorplan`. Figures taken from the layout are those of the release layout, built and judged from a clean checkout in run r09.
 
 Outline
 -------
@@ -13,7 +13,7 @@ Signals inside the block are routed on M1 to M7. M8 and M9 carry the supply mesh
 Pins
 ----
 
-Signal pins are 0.024 x 0.084 um rectangles on the die edge, on M5 on the north and south edges and on M4 on the west edge. The east edge has no pin. The LEF view gives the exact place of each pin, and the table gives the spans in the layout of run r07.
+Signal pins are 0.024 x 0.084 um rectangles on the die edge, on M5 on the north and south edges and on M4 on the west edge. The east edge has no pin. The LEF view gives the exact place of each pin, and the table gives the spans in the release layout.
 
 .. list-table::
    :header-rows: 1
@@ -74,7 +74,7 @@ The block has one power domain with the supply pins ``VDD`` and ``VSS``, at 0.70
 
 The lattice is offset from the die by 25.919 um in x and 10.000 um in y, with a VDD landing at that point. A copy must be placed so that its VDD landings fall on VDD bumps of the SoC lattice and its VSS landings on VSS bumps. A shift of 50 um along one axis swaps the two nets, so the origins of the four copies must differ by (50 i, 50 j) um with i + j even. The offset was chosen so that the decode, compare and checker logic, the hot spot at (75.92, 41.00), lies between a VSS and a VDD bump (Floorplan, Bumps).
 
-At the power-virus load the block draws 110.1 mW at TT, of which 92.7 mW is counted in the register files (r07: whole sign-off, SIGNOFF PASS). That is 157 mA on each rail, or 52 mA for each of its three bumps (Floorplan, Drop budget). The static drop at that load is 1.14% on VDD and 2.07% on VSS, measured from ideal sources at the landings against a limit of 2.4% (IR drop, Result). The drop in the SoC grid, the bumps and the package adds to it, so the SoC limit must be shared between the two levels.
+At the power-virus load the block draws 76.1 mW at TT, of which 58.7 mW is in the register files at their own Liberty power (IR drop). That is 109 mA on each rail, or 36.2 mA for each of its three bumps (Floorplan, Drop budget). The static drop at that load is 1.05% on VDD and 1.70% on VSS, measured from ideal sources at the landings against a limit of 2.4% by the project's drop check, because the sign-off's own drop analysis does not run on this design (IR drop, Analysis). The drop in the SoC grid, the bumps and the package adds to it, so the SoC limit must be shared between the two levels.
 
 Clocks
 ------
@@ -92,7 +92,7 @@ Clocks
      - south edge centre
      - 0.938 ns (1.066 GHz)
      - core, the DFI clock of both channels
-     - 217 to 242 ps
+     - 221 to 249 ps
      - 28.1 ps, 8 ps
    * - ``hclk``
      - north edge, east
@@ -212,7 +212,54 @@ The Liberty model is written from the routed database with extracted parasitics,
      - 0.70 V, 25 C
      - typical timing and power
 
-The sign-off of run r07 found +23.0 ps of setup slack and +8.2 ps of hold slack, the worst of the func, shift and mbist modes at SS, TT and FF. The port arcs of the release views are RELEASE-FIGURE.
+The sign-off of run r09 found +46.4 ps of setup slack and +8.4 ps of hold slack, the worst of the func, shift and mbist modes at SS, TT and FF. Timed alone against the func constraints' port budgets, the Liberty models give the slack below at each port group, and ``make check-model`` holds each group within 2 ps of flat timing of the final netlist with its parasitics (the largest difference is 0.9 ps, at the scan outputs at SS). The reset and TAP inputs ``rst_n``, ``trst_n``, ``tms`` and ``tdi`` are bounded by maximum delays that ignore the clock latency, which the models cannot carry, so the SoC must bound them on the flat netlist (Hand-off views).
+
+.. list-table:: Worst slack of each port group in the Liberty models, func constraints
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``sch_*`` inputs
+     - 114.1
+     - 14.0
+   * - ``sch_*`` outputs
+     - 163.9
+     - 66.9
+   * - ``dfi0_*`` inputs
+     - 236.6
+     - 13.7
+   * - ``dfi0_*`` outputs
+     - 231.8
+     - 60.9
+   * - ``dfi1_*`` inputs
+     - 230.0
+     - 10.8
+   * - ``dfi1_*`` outputs
+     - 227.2
+     - 58.5
+   * - ``ahb_*`` inputs
+     - 901.3
+     - 2.8
+   * - ``ahb_*`` outputs
+     - 912.3
+     - 54.4
+   * - ``hresetn``
+     - 767.6
+     - 29.2
+   * - ``err_*`` outputs
+     - 152.3
+     - 77.0
+   * - ``scan_*`` inputs
+     - 395.5
+     - 7.9
+   * - ``scan_*`` outputs
+     - 229.9
+     - 45.5
+   * - ``tdo``
+     - 5243.0
+     - 10052.2
+
 
 Test
 ----
@@ -227,7 +274,7 @@ Scan flip-flops replace the plain ones after the floorplan and are stitched by l
 
    * - Chains
      - Clock
-     - Flip-flops each (layout of run r07)
+     - Flip-flops each
    * - 0 to 14, ``scan_in[i]`` to ``scan_out[i]``
      - ``clk``
      - 660 or 661
@@ -235,14 +282,14 @@ Scan flip-flops replace the plain ones after the floorplan and are stitched by l
      - ``hclk``
      - 95
 
-The kit's scan flip-flops have an inverted output only, and repair may put inverters into a chain, so a chain's stages are not all of one polarity. The chain table that the place and final stages write (``scan_chains.txt``) lists each chain's flip-flops from ``scan_in`` to ``scan_out`` with the polarity of each stage, and pattern generation must use it. During shift ``scan_en`` is held at 1 and every clock port runs at up to 100 MHz. The clock gates' test enables are tied to ``scan_en``, so gated registers shift too. ``scan_en`` must be low in functional operation. A shift through all 16 chains of the final netlist passed on the layout of run r07 (``make check-scan``).
+The kit's scan flip-flops have an inverted output only, and repair may put inverters into a chain, so a chain's stages are not all of one polarity. The chain table that the place and final stages write (``scan_chains.txt``) lists each chain's flip-flops from ``scan_in`` to ``scan_out`` with the polarity of each stage, and pattern generation must use it. During shift ``scan_en`` is held at 1 and every clock port runs at up to 100 MHz. The clock gates' test enables are tied to ``scan_en``, so gated registers shift too. ``scan_en`` must be low in functional operation. A shift through all 16 chains of the final netlist passed on the release layout (``make check-scan``).
 
 Memory BIST
 ~~~~~~~~~~~
 
 The memory BIST applies March C- to all ten register files at the core clock. It is started from the TAP with the MBIST instruction (code 1000), whose 14-bit data register captures {refused, busy, done, fail[9:0], run} and takes bit 0 as run. A run starts only when the block is idle and is refused otherwise. It holds ``sch_cmd_ready`` and ``sch_wr_ready`` low until the next core reset, because the march overwrites the buffers. The result can also be read from the ``BIST`` register over AHB-Lite. Fail bits 0 to 3 are the write buffer's macros, 4 to 6 channel 0's return buffer and 7 to 9 channel 1's. The ``mbist`` mode times the controller and the memory wrappers' multiplexers at 0.938 ns with the BIST select held by case analysis.
 
-The memory BIST and TAP simulations on the final netlist are RELEASE-FIGURE.
+The final netlist passes four four-state simulations with zero-delay cell models (``make check-netlist``, Verification, Netlist runs): the TAP's resets, IDCODE and BYPASS, a BIST run over all ten register files with the pass status read through the TAP and over AHB-Lite, a request refused during traffic, and the same BIST run with a stuck bit planted in one register file's model, which the BIST reports for that macro alone.
 
 Safety outputs
 --------------
@@ -304,19 +351,19 @@ Views
      - the final Verilog netlist, without fill and tap cells
      - no
    * - SPEF
-     - one file for each extraction corner
+     - one file, because the kit's extraction rules have one corner
      - no
    * - SDC
      - one file for each mode: func, shift and mbist
      - no
 
-The sizes and dates of the release views are RELEASE-FIGURE.
+The release views are the GDS (74.8 MB), the LEF (0.19 MB), the Liberty models (3.1 to 3.2 MB each), the netlist (5.7 MB), the SPEF (51.9 MB) and the three SDC files (0.59 MB each).
 
 Estimates
 ---------
 
 The register files have a typical Liberty view only (0.70 V, 25 C). The constraints derate them by 10% instead of 5%, and their clock-to-output, setup and hold at SS and FF are estimates, as is every path through them. The decode stage starts at a register file's output, so the timing of the read path rests on that estimate.
 
-The register files have no measured power model either. The sign-off adds the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro to their Liberty clock-pin energy, so the 110.1 mW at the virus load and the drop figures above count the macros twice and are estimates on the high side.
+The register files have no measured power model either. Their Liberty draws about 5.9 mW each at the core clock, more than the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro, so the 76.1 mW at the virus load and the drop figures above are estimates on the high side.
 
 The kit ships no layout for the register files. Whatever stands in their cells in the GDS must be replaced by the real memories' layout at integration, and their timing and power views with the real ones.

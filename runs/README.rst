@@ -138,7 +138,7 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      -
      - :doc:`r06_ir_drop`
-   * - r07 whole sign-off
+   * - r07 whole sign-off, register files counted twice
      - bb20476
      - sign-off (PASS)
      - 44,699
@@ -149,3 +149,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,099
      - :doc:`r07_signoff_pass`
+   * - r08 grid variants, corrected load
+     - aedbe08
+     - final database, ``make check-ir``
+     - 44,960
+     - +36.1 (router)
+     - 0
+     - +8.6 (router, FF)
+     - 0
+     - 0
+     - 7,103
+     - :doc:`r08_grid_rework`
+   * - r09 whole sign-off, clean checkout
+     - 22c6950
+     - sign-off (OPEN: power, ir, ``tool:``)
+     - 44,960
+     - +46.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,103
+     - :doc:`r09_release`

@@ -1,15 +1,14 @@
 name,figure,value
 penpont_dmc,bench_cycles_per_line,4
-penpont_dmc,cell_area_um2,7098.74
+penpont_dmc,cell_area_um2,7102.75
 penpont_dmc,core_area_um2,16610.2
 penpont_dmc,die_area_um2,17752.5
 penpont_dmc,excepted_endpoints,928
 penpont_dmc,exceptions,16
-penpont_dmc,hold_slack_ns,0.00818
+penpont_dmc,hold_slack_ns,0.008396
 penpont_dmc,max_delays_ns,18.438
 penpont_dmc,period_ns,0.938
-penpont_dmc,power_mw,110.103
-penpont_dmc,setup_slack_ns,0.022985
+penpont_dmc,setup_slack_ns,0.046417
 penpont_dmc,synth_cells,37374
 penpont_dmc,timed_endpoints,64602
-penpont_dmc,wire_length_um,314565
+penpont_dmc,wire_length_um,318208

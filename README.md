@@ -4,31 +4,42 @@ Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed layout of run r07 (commit bb20476) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
+The picture shows the routed release layout (run r09, commit 22c6950) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
 
 ## Status
 
-The design is **signed off**: the whole sign-off run r07 on the layout of commit bb20476 ended `SIGNOFF PASS penpont_dmc: 29 passed`, in the func, shift and mbist modes at SS, TT and FF, and the project's own checks passed on the same layout. RTL freeze was declared at commit 99d1119. The figures below come from r07 unless a row says otherwise, and the register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **not signed off**. The whole sign-off run r09, `make signoff` on a fresh clone of commit 22c6950 with its own empty `build/`, ended `SIGNOFF OPEN penpont_dmc (not signed off): 27 passed; open: power, ir`. Every check passed except `power` and `ir`, which do not run: the locked limits set the register files' added power to 0.0 mW, and signoff 1.6d refuses a value of zero. Both stand in `signoff/pending` as `tool:` rows, and the project's `make check-ir` stands in for them with the router's static drop analysis at the virus load (doc/ir_drop.rst). The project's own checks passed on the same layout. RTL freeze was declared at commit 99d1119. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+
+Every figure below comes from run r09 on commit 22c6950.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +23.0 ps worst setup slack (func, shift, mbist at SS, TT, FF) | sign-off, r07 |
-| Hold at SS and FF | 0 ps | +8.2 ps worst | sign-off, r07 |
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +46.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | sign-off |
+| Hold at SS and FF | 0 ps | +8.4 ps worst | sign-off |
 | Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`), and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
 | Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 | bench assertion, `+test=skew` |
 | Compare and select | one cycle | one cycle | bench assertion |
-| Core-clock skew | 80 ps | 26.4 ps (26.8 ps at SS by the project's script) | sign-off, `make check-skew`, r07 |
-| Port registers about their mean arrival | 30 ps | 16.8 ps | sign-off, r07 |
-| Static IR drop at the virus load (110 mW), TT | 2.4% per rail | VDD 1.14%, VSS 2.07% | sign-off, r06 and r07 |
-| SLVT share | at most 25% | 3.1% | `make checks`, r07 |
-| Utilization | 54% | 54.0% at the floorplan, 58.5% after repair, tree and fill | r07 |
-| Outline | 1.3 : 1 | 1.30 : 1 (die 151.8 x 116.9 um) | r07 |
-| Placed cells | about 50,000 | 44,699 at `HISTORY_DEPTH` 32, the largest accepted | r07, runs/r01_sizing.rst |
-| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0, pass | sign-off, r07 |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.5%; 90% and 85% | sign-off, r07 |
-| Netlist equal to RTL | proved | equivalent (placed netlist in CI; final netlist in sign-off) | `make equiv`, sign-off |
+| Core-clock skew | 80 ps | 27.6 ps (28.1 ps at SS by the project's script) | sign-off, `make check-skew` |
+| Port registers about their mean arrival | 30 ps | 14.3 ps | sign-off |
+| Static IR drop at the virus load (76.1 mW), TT | 2.4% per rail | VDD 1.05%, VSS 1.70% | `make check-ir` (sign-off pending, `tool:`) |
+| SLVT share | at most 25% | 3.1% | `make checks` |
+| Outline | fixed, at most 17,800 um2 | 151.848 x 116.910 um, 17,752.5 um2 | sign-off goal, `make check-floorplan` |
+| Utilization | 54% at the floorplan | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% with taps and macros after fill | `make check-floorplan-tree`, `make checks` |
+| Placed cells | estimated at 50,000 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (106,811 stock markers), pass | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | sign-off |
+| Netlist equal to RTL | proved | equivalent (placed netlist in CI, final netlist in sign-off) | `make equiv`, sign-off |
+| Hand-off views equal to the committed ones | equal, Liberty within 1% | LEF and the three Liberty models equal, and the bump feed points | sign-off |
+| Liberty models against flat timing | within 2 ps in every port group | largest difference 0.9 ps (SS) | `make check-model` |
+| TAP and memory BIST on the final netlist | pass | 4 runs pass, the planted stuck bit reported for its macro | `make check-netlist` |
 
-Still open, though no check fails on them: two mutants that the ports can show are not caught yet (doc/verification.rst), the placed size stays below the planned 50,000 cells at the largest accepted history depth, and the BIST and TAP simulations on the final netlist are not built yet. The CA opcodes have not been compared with a DRAM data sheet. The locked `[power] macro_mw` is added by the sign-off to the register files' own Liberty clock-pin energy, so the run counts 92.7 mW for the ten macros where the requirements say 34 mW; the grid meets 2.4% at the larger figure, but the limit as written counts the macros twice.
+## Release 1.0
+
+Tag `v1.0` marks the release commit. `make signoff` on a clean checkout builds every view and judges it; `make handoff` alone writes the views into `build/handoff/`.
+
+- Delivered: the GDS merged with the cells' layouts, the LEF abstract (`views/penpont_dmc.lef`), Liberty timing models of the func mode at SS, TT and FF (`views/penpont_dmc_*.lib`), the final netlist, SPEF and each mode's SDC, and the integration notes (doc/integration.rst, doc/handoff.rst).
+- Estimated: everything through the register files, which have a typical Liberty view only and no measured power model, and the stand-in layout of the register files, for which the kit ships no GDS.
+- Open: the sign-off's `power` and `ir` checks, on a fault of the sign-off command (`signoff/pending`); `signoff run --release` therefore does not pass: on the build of r09 it ended `SIGNOFF FAIL penpont_dmc (not signed off): 28 passed; failed: power, ir` (runs/r09_release.rst). The block reacts to alerts at the edges of a replay differently from the specification's wording, and no run sends an alert there (doc/verification.rst, Not checked). Four mutants survive that no port can show. The CA opcodes have not been compared with a DRAM data sheet.
 
 ## Tools
 
@@ -40,24 +51,26 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 |---|---|
 | `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check |
 | `make bench` | Every testbench run in Verilator, with a pass count |
+| `make bench-cases` | Each bench check added for a survivor or a gap, on the edited copy that it must fail on (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement into `build/` |
 | `make model` | The Murphi models of the replay and ordering rules (outside CI) |
 | `make gds` | The back end: clock tree, routing, ECO stage, fill and GDS |
 | `make handoff` | The hand-off views of the final layout into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC (`make views` copies the LEF and Liberty into `views/`) |
-| `make checks` | The project's own checks of skew, layout targets, scan shift and the Liberty models against flat timing |
+| `make checks` | The project's own checks: skew, layout targets, floorplan targets after the tree, scan shift, TAP and memory BIST on the final netlist, the Liberty models against flat timing, and the static drop at the virus load |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the project's checks, then the whole sign-off |
 
-`build/` holds every result and is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
+A clean checkout builds in a plain `build/` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
 
 ## Documents
 
 - `doc/plan.rst`: the plan, with units, clocks, latency, budgets and sizes
 - `doc/interface.rst`: ports, formats, rules, registers and resets
-- `doc/floorplan.rst`: floorplan, power grid and bump alignment
+- `doc/floorplan.rst`: outline, floorplan, power grid and its derivation, bump alignment
 - `doc/clock_tree.rst`: the clock tree as built
+- `doc/ir_drop.rst`: the drop at the virus load, its map and the hot spot
 - `doc/integration.rst`: outline, pins, bumps, clocks, resets, port budgets, test modes and views for the chip integrator
 - `doc/handoff.rst`: the hand-off views and the check of the Liberty models
 - `doc/model_checking.rst`: the replay and ordering models and what they found
-- `doc/verification.rst`: the test plan
+- `doc/verification.rst`: the test plan, the netlist runs and what is not checked
 - `doc/design_review.rst`: the review findings and the tests that cover them
 - `runs/README.rst`: the run table and the record of each run that decided something
