@@ -499,7 +499,7 @@ The instruction register is four bits. Capture-IR loads 0001.
      - Data register
    * - IDCODE
      - 0001
-     - 32 bits, 0x15dc_1001 (version 1, part 0x5dc1). The manufacturer field is zero and is set at integration
+     - 32 bits, 0x15dc_1001 (version 1, part 0x5dc1). The manufacturer field is zero. It is a constant of the RTL, so a manufacturer code needs a change of that constant and a new build of the block
    * - MBIST
      - 1000
      - 14 bits. Capture loads {refused, busy, done, fail[9:0], run}. Update takes bit 0 as run
