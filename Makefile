@@ -65,6 +65,7 @@ $(SYNTH_NETLIST): $(SYNTH_DIR)/inputs.sha256
 include flow/flow.mk
 include flow/back.mk
 include flow/handoff.mk
+include eco/eco.mk
 
 # the scan shift simulation of the final netlist runs in Verilator
 SCAN_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS)
@@ -110,7 +111,8 @@ model:
 
 # The testbench of design.json in Verilator, every run. Lines that start with a dash are the simulator's own report.
 BENCH_DIR = $(BUILD)/bench
-DESIGN = python3 -c 'import json, sys; design = json.load(open("design.json")); print(*eval(sys.argv[1]), sep="\n")'
+DESIGN_JSON = design.json
+DESIGN = python3 -c 'import json, sys; design = json.load(open("$(DESIGN_JSON)")); print(*eval(sys.argv[1]), sep="\n")'
 BENCH_TOP = $(shell $(DESIGN) '[design["bench"]["top"]]')
 BENCH_FILES = $(shell $(DESIGN) 'design["files"] + design["bench"]["files"]')
 BENCH_INCLUDES = $(shell $(DESIGN) 'design["inc"] + design["bench"]["inc"]')
@@ -119,7 +121,7 @@ BENCH_MODELS = $(sort $(wildcard sim/*.v))
 BENCH_SETTINGS = $(THREADS) $(shell verilator --version)
 
 $(BENCH_DIR)/inputs.sha256: FORCE
-	@scripts/stamp.sh $@ '$(BENCH_SETTINGS)' design.json $(BENCH_MODELS) $(BENCH_FILES)
+	@scripts/stamp.sh $@ '$(BENCH_SETTINGS)' $(DESIGN_JSON) $(BENCH_MODELS) $(BENCH_FILES)
 
 $(BENCH_DIR)/bench: $(BENCH_DIR)/inputs.sha256
 	rm -rf $(BENCH_DIR)/obj
@@ -214,7 +216,7 @@ signoff: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 # CI starts on a fresh machine as root with an empty HOME.
-DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator
+DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator patch:patch
 
 deps:
 	@missing=""; \
