@@ -7,7 +7,7 @@ BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 .PHONY: cts route eco final gds checks check-floorplan-tree check-skew check-skew-cts check-skew-cases check-layout \
-  check-layout-cases check-scan check-scan-cases check-netlist check-netlist-cases check-ir check-ir-cases
+  check-layout-cases check-scan check-scan-cases check-netlist check-netlist-cases ir-map
 
 cts: $(CTS_DIR)/$(TOP).odb
 route: $(ROUTE_DIR)/$(TOP).odb
@@ -70,7 +70,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
-checks: check-skew check-layout check-scan check-netlist check-floorplan-tree check-model check-ir
+checks: check-skew check-layout check-scan check-netlist check-floorplan-tree check-model
 
 # the floorplan targets again, with the utilization after the clock tree and its repair
 check-floorplan-tree: check-floorplan $(CTS_DIR)/$(TOP).def
@@ -235,37 +235,11 @@ check-netlist: check-netlist-cases $(NETLIST_INPUTS) $(FINAL_DIR)/$(TOP).v
 	echo "$$(( $(words $(NETLIST_RUNS)) - failed )) passed, $$failed failed"; \
 	[ $$failed -eq 0 ]
 
-# Static drop at the virus load, the stand-in for the sign-off's power and ir checks while they
-# cannot run (signoff/pending). The virus run of the bench drives the final netlist and dumps
-# its activity, and the router's drop analysis takes the power from it.
-IR_DIR = $(CHECKS_DIR)/ir
-IR_SOURCES = signoff/power_sources.toml
-IR_CASES = tests/cases/ir_one_feed.toml:'VDD drops'
-ACTIVITY_BENCH = $(shell python3 -c 'import json; print(*json.load(open("design.json"))["bench"]["files"])')
+# The drop map of doc/ir_drop.rst, from the voltage files of the last whole sign-off run, with the
+# square of the decode, compare and checker logic marked and measured
+IR_RUN = $(BUILD)/signoff/$(TOP)/ir
+IR_SQUARE = 75.92,41.0,28
 
-$(IR_DIR)/virus.vcd: $(NETLIST_INPUTS) $(ACTIVITY_BENCH) scripts/activity_top.sv $(FINAL_DIR)/$(TOP).v
-	@mkdir -p $(IR_DIR)
-	timeout $(NETLIST_SECONDS) $(call netlist_sim_run,$(NETLIST_MODELS) $(FINAL_DIR)/$(TOP).v scripts/activity_top.sv \
-	  $(ACTIVITY_BENCH),$(NETLIST_CELLS),activity_top,1,,+test=virus +period_ns=$(BENCH_PERIOD) +dump=$@) \
-	  > $(IR_DIR)/virus.log 2>&1 || { rm -f $@; tail -n 20 $(IR_DIR)/virus.log; exit 1; }
-	@grep -v '^- ' $(IR_DIR)/virus.log | tail -n 1 | grep -q '^BENCH PASS$$' || { rm -f $@; echo "virus run did not pass"; exit 1; }
-	@grep '^FIGURE' $(IR_DIR)/virus.log
-
-ir_analysis = IR_DB=$(FINAL_DIR)/$(TOP).odb IR_VCD=$(IR_DIR)/virus.vcd IR_SCOPE=activity_top/bench/dut IR_SOURCES=$(1) \
-  IR_OUT=$(2) $(PNR) scripts/ir_check.tcl > $(2).log 2>&1
-
-check-ir-cases: $(IR_DIR)/virus.vcd $(FINAL_DIR)/$(TOP).odb scripts/ir_check.tcl
-	@for case in $(IR_CASES); do \
-	  input=$${case%%:*}; reason=$${case#*:}; \
-	  $(call ir_analysis,$$input,$(IR_DIR)/case); status=$$?; \
-	  if [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $(IR_DIR)/case.log; then \
-	    echo "drop check fails with $$input as it must"; \
-	  else \
-	    echo "drop check did not fail with $$input on '$$reason' (exit $$status)"; tail -n 20 $(IR_DIR)/case.log; exit 1; \
-	  fi; \
-	done
-
-check-ir: check-ir-cases $(IR_DIR)/virus.vcd $(FINAL_DIR)/$(TOP).odb scripts/ir_check.tcl
-	@$(call ir_analysis,$(IR_SOURCES),$(IR_DIR)/run) || { tail -n 20 $(IR_DIR)/run.log; exit 1; }
-	@grep -E '^(ir:|IR )' $(IR_DIR)/run.log
-	@cat $(IR_DIR)/run/figures.txt
+ir-map: $(FINAL_DIR)/$(TOP).def scripts/ir_map.py
+	python3 scripts/ir_map.py --def $< $(addprefix --lef ,$(MACRO_LEFS)) --square $(IR_SQUARE) --scale 16.8 \
+	  $(IR_RUN) signoff/power_sources.toml doc/ir_map.png
