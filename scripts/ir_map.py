@@ -1,9 +1,11 @@
 #!/usr/bin/env python3
-"""Static IR drop map of both rails, from the drop analysis's VDD.voltage.csv and VSS.voltage.csv.
+"""Static IR drop map of both rails, from the sign-off's ir/VDD.voltage.csv and ir/VSS.voltage.csv, with the bump
+landings, the macros and a marked square. Prints each rail's worst point and the square's worst and mean drop.
 
-usage: ir_map.py IR_DIR POWER_SOURCES_TOML OUT_PNG [FULL_SCALE_MV]
+usage: ir_map.py [--def DEF --lef LEF ...] [--square X,Y,SIDE] [--scale MV] IR_DIR POWER_SOURCES_TOML OUT_PNG
 """
 
+import argparse
 import csv
 import re
 import struct
@@ -36,8 +38,32 @@ def read_rail(ir_dir, net):
     with open(f"{ir_dir}/{net}.voltage.csv") as file:
         for row in csv.DictReader(file):
             points.append((float(row["X location"]), float(row["Y location"]),
-                           drop_mv(net, float(row["Voltage"]))))
+                           drop_mv(net, float(row["Voltage"])), row["Instance"]))
     return points
+
+
+def read_macros(def_path, lef_paths):
+    sizes = {}
+    for path in lef_paths:
+        with open(path) as file:
+            text = file.read()
+        for match in re.finditer(r"^MACRO (\S+)(.*?)^END \1", text, re.S | re.M):
+            size = re.search(r"SIZE ([0-9.]+) BY ([0-9.]+)", match[2])
+            if size:
+                sizes[match[1]] = (float(size[1]), float(size[2]))
+    with open(def_path) as file:
+        text = file.read()
+    scale = float(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
+    macros = []
+    pattern = r"^\s*- (\S+) (\S+) \+ (?:FIXED|PLACED) \( (-?\d+) (-?\d+) \) (\S+)"
+    for match in re.finditer(pattern, text, re.M):
+        if match[2] in sizes:
+            width, height = sizes[match[2]]
+            if match[5] in ("E", "W", "FE", "FW"):
+                width, height = height, width
+            x, y = int(match[3]) / scale, int(match[4]) / scale
+            macros.append((match[1], x, y, x + width, y + height))
+    return macros
 
 
 def read_bumps(toml):
@@ -99,19 +125,29 @@ class Canvas:
 
 
 def main():
-    if len(sys.argv) not in (4, 5):
-        sys.exit(__doc__.strip())
-    ir_dir, toml, out_png = sys.argv[1:4]
-    rails = {net: read_rail(ir_dir, net) for net in ("VDD", "VSS")}
-    bumps = read_bumps(toml)
+    parser = argparse.ArgumentParser(usage=__doc__.strip().splitlines()[-1].replace("usage: ", ""))
+    parser.add_argument("--def", dest="def_path")
+    parser.add_argument("--lef", action="append", default=[])
+    parser.add_argument("--square")
+    parser.add_argument("--scale", type=float)
+    parser.add_argument("ir_dir")
+    parser.add_argument("toml")
+    parser.add_argument("out_png")
+    args = parser.parse_args()
+
+    rails = {net: read_rail(args.ir_dir, net) for net in ("VDD", "VSS")}
+    bumps = read_bumps(args.toml)
     if not bumps:
-        sys.exit(f"ir_map: no bump lines in {toml}")
+        sys.exit(f"ir_map: no bump lines in {args.toml}")
     for net, points in rails.items():
         if not points:
-            sys.exit(f"ir_map: {ir_dir}/{net}.voltage.csv has no points")
+            sys.exit(f"ir_map: {args.ir_dir}/{net}.voltage.csv has no points")
+    macros = read_macros(args.def_path, args.lef) if args.def_path else []
+    if args.def_path and not macros:
+        sys.exit(f"ir_map: no macro of the LEFs is placed in {args.def_path}")
 
-    worst = {net: max(p[2] for p in points) for net, points in rails.items()}
-    full_scale = float(sys.argv[4]) if len(sys.argv) == 5 else max(worst.values())
+    worst = {net: max(points, key=lambda p: p[2]) for net, points in rails.items()}
+    full_scale = args.scale or max(p[2] for p in worst.values())
     width_um = max(max(p[0] for p in points) for points in rails.values()) + 2.0
     height_um = max(max(p[1] for p in points) for points in rails.values()) + 2.0
     columns = int(width_um / BIN_UM) + 1
@@ -121,10 +157,19 @@ def main():
     top = 40
     canvas = Canvas(2 * panel_width + 3 * GAP + BAR + 80, panel_height + top + GAP)
 
+    def box(left, x0, y0, x1, y1, rgb):
+        canvas.outline(left + int(x0 * ZOOM / BIN_UM), top + int((rows - y1 / BIN_UM) * ZOOM),
+                       left + int(x1 * ZOOM / BIN_UM), top + int((rows - y0 / BIN_UM) * ZOOM), rgb)
+
+    square = None
+    if args.square:
+        x, y, side = (float(value) for value in args.square.split(","))
+        square = (x - side / 2, y - side / 2, x + side / 2, y + side / 2)
+
     for panel, net in enumerate(("VDD", "VSS")):
         left = GAP + panel * (panel_width + GAP)
         worst_bin = {}
-        for x, y, drop in rails[net]:
+        for x, y, drop, _ in rails[net]:
             key = (int(x / BIN_UM), int(y / BIN_UM))
             worst_bin[key] = max(worst_bin.get(key, 0.0), drop)
         canvas.fill(left, top, left + panel_width, top + panel_height, (200, 200, 200))
@@ -138,13 +183,13 @@ def main():
             extent = (2 * size + 1) * ZOOM
             canvas.fill(x0, y0, x0 + extent, y0 + extent, colour(drop / full_scale))
         for bump_net, x, y in bumps:
-            if bump_net != net:
-                continue
-            half = 10.0
-            canvas.outline(left + int((x - half) * ZOOM / BIN_UM), top + int((rows - (y + half) / BIN_UM) * ZOOM),
-                           left + int((x + half) * ZOOM / BIN_UM), top + int((rows - (y - half) / BIN_UM) * ZOOM),
-                           (0, 0, 0))
-        canvas.text(left, 12, f"{net} {worst[net]:.1f} mV")
+            if bump_net == net:
+                box(left, x - 10.0, y - 10.0, x + 10.0, y + 10.0, (0, 0, 0))
+        for _, x0, y0, x1, y1 in macros:
+            box(left, x0, y0, x1, y1, (255, 255, 255))
+        if square:
+            box(left, *square, (255, 0, 255))
+        canvas.text(left, 12, f"{net} {worst[net][2]:.1f} mV")
 
     # colour bar, zero at the bottom
     bar_left = 2 * panel_width + 3 * GAP
@@ -154,8 +199,18 @@ def main():
     canvas.text(bar_left + BAR + 6, top, f"{full_scale:.1f}", 2)
     canvas.text(bar_left + BAR + 6, top + panel_height // 2 - 5, f"{full_scale / 2:.1f}", 2)
     canvas.text(bar_left + BAR + 6, top + panel_height - 10, "0 mV", 2)
-    canvas.write(out_png)
-    print(f"ir_map: VDD {worst['VDD']:.2f} mV, VSS {worst['VSS']:.2f} mV, full scale {full_scale:.1f} mV")
+    canvas.write(args.out_png)
+
+    for net, (x, y, drop, instance) in worst.items():
+        print(f"ir_map: {net} worst {drop:.2f} mV ({100 * drop / 1000 / SUPPLY_V:.2f}%) at {x:.2f} {y:.2f} um, {instance}")
+    if square:
+        for net, points in rails.items():
+            inside = [p[2] for p in points if square[0] <= p[0] <= square[2] and square[1] <= p[1] <= square[3]]
+            if not inside:
+                sys.exit(f"ir_map: no {net} point inside the square {args.square}")
+            print(f"ir_map: {net} square {args.square}: worst {max(inside):.2f} mV, mean {sum(inside) / len(inside):.2f} mV,"
+                  f" {len(inside)} points")
+    print(f"ir_map: full scale {full_scale:.1f} mV, {len(macros)} macros marked")
 
 
 if __name__ == "__main__":
