@@ -27,3 +27,6 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 # every bench run on the patched copy
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
+
+# hand-off views of the ECO layout; the committed LEF and Liberty of release 1.1 lie in views/eco1
+$(eval $(call handoff_rules,$(ECO_DIR)/final,$(ECO_DIR)/handoff,$(ECO_DIR)/views,eco1-,views/eco1,$(ECO_DIR)/checks))

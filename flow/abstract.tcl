@@ -1,5 +1,5 @@
 source flow/settings.tcl
-read_db build/final/penpont_dmc.odb
+read_db $::env(VIEW_FINAL)/penpont_dmc.odb
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set die [$block getDieArea]
@@ -7,7 +7,7 @@ set die [$block getDieArea]
 # The abstract writer gives each supply net its whole M9 straps as one pin, no M8 pin,
 # and obstructions over every layer including those pins. Its signal pins are kept, and
 # the supply pins and obstructions are written again below.
-write_abstract_lef -bloat_occupied_layers build/views/abstract_raw.lef
+write_abstract_lef -bloat_occupied_layers $::env(VIEW_WORK)/abstract_raw.lef
 
 proc lef_rect {box} {
   return [format "RECT %.3f %.3f %.3f %.3f ;" {*}[lmap value $box {expr {$value / double($::dbu)}}]]
@@ -90,10 +90,10 @@ foreach net {VDD VSS} {
 }
 
 # abstract with the new supply pins and obstructions
-set raw [open build/views/abstract_raw.lef]
+set raw [open $::env(VIEW_WORK)/abstract_raw.lef]
 set lines [split [string trimright [read $raw] \n] \n]
 close $raw
-set lef [open build/handoff/penpont_dmc.lef w]
+set lef [open $::env(VIEW_HANDOFF)/penpont_dmc.lef w]
 puts $lef "# penpont_dmc abstract, written by make handoff with flow/abstract.tcl"
 set skip 0
 foreach line [lrange $lines 1 end] {
@@ -138,4 +138,4 @@ close $lef
 
 # parasitics of the final layout, for every corner, since the kit has one set of rules
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef build/handoff/penpont_dmc.spef
+write_spef $::env(VIEW_HANDOFF)/penpont_dmc.spef

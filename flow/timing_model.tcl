@@ -9,16 +9,16 @@ set libs [dict get [dict create ss $slow_libs tt $typical_libs ff $fast_libs] $c
 foreach lib [concat $libs $macro_libs] {
   read_liberty $lib
 }
-read_db build/final/penpont_dmc.odb
-read_spef build/handoff/penpont_dmc.spef
+read_db $::env(VIEW_FINAL)/penpont_dmc.odb
+read_spef $::env(VIEW_HANDOFF)/penpont_dmc.spef
 time_as_signoff
 
 # The func constraints are read from a copy without set_driving_cell, because the
 # model would count the driver of the clock port into every arc.
 set ::clock_tree_built 1
-read_sdc build/views/model_sdc/func.sdc
+read_sdc $::env(VIEW_WORK)/model_sdc/func.sdc
 
-set raw build/views/penpont_dmc_${corner}_raw.lib
+set raw $::env(VIEW_WORK)/penpont_dmc_${corner}_raw.lib
 write_timing_model -library_name penpont_dmc_$corner -cell_name penpont_dmc $raw
 
 # The writer's own first line names the tool, so it gives way to the project's.
@@ -29,7 +29,7 @@ set first [string first \n $text]
 if {![string match "/\\* * \\*/" [string range $text 0 $first-1]]} {
   error "timing model: $raw does not start with a comment line"
 }
-set handle [open build/handoff/penpont_dmc_$corner.lib w]
+set handle [open $::env(VIEW_HANDOFF)/penpont_dmc_$corner.lib w]
 puts -nonewline $handle "/* penpont_dmc func mode at [string toupper $corner], written by make handoff with flow/timing_model.tcl */"
 puts -nonewline $handle [string range $text $first end]
 close $handle
