@@ -28,5 +28,19 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
 
-# hand-off views of the ECO layout; the committed LEF and Liberty of release 1.1 lie in views/eco1
-$(eval $(call handoff_rules,$(ECO_DIR)/final,$(ECO_DIR)/handoff,$(ECO_DIR)/views,eco1-,views/eco1,$(ECO_DIR)/checks))
+# The release's hand-off rules and checks, run by a sub-make on the ECO layout's folders. The committed
+# LEF and Liberty of the ECO's release lie in views/eco1.
+ECO_LAYOUT = $(MAKE) --no-print-directory LAYOUT_ONLY=1 FINAL_DIR=$(ECO_DIR)/final CHECKS_DIR=$(ECO_DIR)/checks \
+  HANDOFF_DIR=$(ECO_DIR)/handoff VIEWS_DIR=$(ECO_DIR)/views VIEWS_COMMITTED=views/eco1
+ECO_FINAL = $(addprefix $(ECO_DIR)/final/$(TOP).,odb def v gds)
+
+.PHONY: eco1-handoff eco1-views eco1-checks
+
+eco1-handoff: $(ECO_FINAL)
+	$(ECO_LAYOUT) handoff
+
+eco1-views: $(ECO_FINAL)
+	$(ECO_LAYOUT) views
+
+eco1-checks: $(ECO_FINAL)
+	$(ECO_LAYOUT) checks

@@ -23,6 +23,9 @@ define back_stage
 	echo "$(2): $$(( $$(date +%s) - start )) s"
 endef
 
+# The stages are left out where a sub-make checks another layout (LAYOUT_ONLY), so that it
+# can never rebuild the release's stages into that layout's folders.
+ifndef LAYOUT_ONLY
 # clock tree and repair
 $(CTS_DIR)/inputs.sha256: FORCE $(PLACE_DIR)/$(TOP).odb
 	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(PLACE_DIR)/$(TOP).odb $(BACK_COMMON) flow/cts.tcl $(SDC) $(BACK_KIT)
@@ -67,6 +70,7 @@ $(FINAL_DIR)/$(TOP).gds: $(FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TEC
 	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
 	  > $(FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(FINAL_DIR)/stream.log; exit 1; }
 	@tail -n 1 $(FINAL_DIR)/stream.log
+endif
 
 # The project's own checks. Each is first run on kept bad inputs, where it must fail
 # for the reason named beside each.
