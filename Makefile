@@ -197,6 +197,7 @@ ci: deps
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
+	$(MAKE) eco-bench
 
 # the README's picture of the routed layout, which also lists each unit's cells and extent
 readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
