@@ -171,3 +171,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,103
      - :doc:`r09_release`
+   * - r10 whole sign-off, register files counted once
+     - 6f65168
+     - sign-off (PASS), release bars PASS
+     - 44,960
+     - +46.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,103
+     - :doc:`r10_power_count`

@@ -8,6 +8,7 @@ penpont_dmc,exceptions,16
 penpont_dmc,hold_slack_ns,0.008396
 penpont_dmc,max_delays_ns,18.438
 penpont_dmc,period_ns,0.938
+penpont_dmc,power_mw,75.9293
 penpont_dmc,setup_slack_ns,0.046417
 penpont_dmc,synth_cells,37374
 penpont_dmc,timed_endpoints,64602
