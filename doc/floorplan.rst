@@ -203,7 +203,7 @@ The hot spot is at 75.92, 41.00 um. The power-grid stage writes ``build/pdn/powe
 Drop budget
 ~~~~~~~~~~~
 
-The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The virus power is 76.1 mW at TT with the register files at their own Liberty power (:doc:`ir_drop`), so each rail carries 109 mA, or 36.2 mA for each of its three bumps. The grid is sized for 80% of the limit, 13.4 mV, in the router's drop analysis. The other 20% covers the difference between that analysis and the sign-off's (0.6 mV on the layout of run r06) and the register files' power, which is an estimate.
+The static drop limit is 3% at 1.25 times the power-virus power, which is 2.4% or 16.8 mV of 0.70 V at the virus power itself. The virus power was 76.1 mW at TT with the register files at their own Liberty power in the router's analysis that sized the grid (75.9 mW in the sign-off's, :doc:`ir_drop`), so each rail carries 109 mA, or 36.2 mA for each of its three bumps. The grid is sized for 80% of the limit, 13.4 mV, in the router's drop analysis. The other 20% covers the difference between that analysis and the sign-off's (0.6 mV on the layout of run r06) and the register files' power, which is an estimate.
 
 The upper mesh spreads the current of a bump over the die. In a sheet of resistance R, the drop from a feed of radius r0 out to a distance r1 is about
 

@@ -74,7 +74,7 @@ The block has one power domain with the supply pins ``VDD`` and ``VSS``, at 0.70
 
 The lattice is offset from the die by 25.919 um in x and 10.000 um in y, with a VDD landing at that point. A copy must be placed so that its VDD landings fall on VDD bumps of the SoC lattice and its VSS landings on VSS bumps. A shift of 50 um along one axis swaps the two nets, so the origins of the four copies must differ by (50 i, 50 j) um with i + j even. The offset was chosen so that the decode, compare and checker logic, the hot spot at (75.92, 41.00), lies between a VSS and a VDD bump (Floorplan, Bumps).
 
-At the power-virus load the block draws 76.1 mW at TT, of which 58.7 mW is in the register files at their own Liberty power (IR drop). That is 109 mA on each rail, or 36.2 mA for each of its three bumps (Floorplan, Drop budget). The static drop at that load is 1.05% on VDD and 1.70% on VSS, measured from ideal sources at the landings against a limit of 2.4% by the project's drop check, because the sign-off's own drop analysis does not run on this design (IR drop, Analysis). The drop in the SoC grid, the bumps and the package adds to it, so the SoC limit must be shared between the two levels.
+At the power-virus load the block draws 75.9 mW at TT, of which 58.7 mW is in the register files at their own Liberty power (IR drop). That is 108 mA on each rail, or 36.2 mA for each of its three bumps (Floorplan, Drop budget). The sign-off's static drop at that load is 1.03% on VDD and 1.72% on VSS (12.06 mV), from ideal sources at the landings, against a limit of 2.4% (IR drop, Result). The drop in the SoC grid, the bumps and the package adds to it, so the SoC limit must be shared between the two levels.
 
 Clocks
 ------
@@ -212,7 +212,7 @@ The Liberty model is written from the routed database with extracted parasitics,
      - 0.70 V, 25 C
      - typical timing and power
 
-The sign-off of run r09 found +46.4 ps of setup slack and +8.4 ps of hold slack, the worst of the func, shift and mbist modes at SS, TT and FF. Timed alone against the func constraints' port budgets, the Liberty models give the slack below at each port group, and ``make check-model`` holds each group within 2 ps of flat timing of the final netlist with its parasitics (the largest difference is 0.9 ps, at the scan outputs at SS). The reset and TAP inputs ``rst_n``, ``trst_n``, ``tms`` and ``tdi`` are bounded by maximum delays that ignore the clock latency, which the models cannot carry, so the SoC must bound them on the flat netlist (Hand-off views).
+The sign-off of runs r09 and r10 found +46.4 ps of setup slack and +8.4 ps of hold slack, the worst of the func, shift and mbist modes at SS, TT and FF. Timed alone against the func constraints' port budgets, the Liberty models give the slack below at each port group, and ``make check-model`` holds each group within 2 ps of flat timing of the final netlist with its parasitics (the largest difference is 0.9 ps, at the scan outputs at SS). The reset and TAP inputs ``rst_n``, ``trst_n``, ``tms`` and ``tdi`` are bounded by maximum delays that ignore the clock latency, which the models cannot carry, so the SoC must bound them on the flat netlist (Hand-off views).
 
 .. list-table:: Worst slack of each port group in the Liberty models, func constraints
    :header-rows: 1
@@ -364,6 +364,6 @@ Estimates
 
 The register files have a typical Liberty view only (0.70 V, 25 C). The constraints derate them by 10% instead of 5%, and their clock-to-output, setup and hold at SS and FF are estimates, as is every path through them. The decode stage starts at a register file's output, so the timing of the read path rests on that estimate.
 
-The register files have no measured power model either. Their Liberty draws about 5.9 mW each at the core clock, more than the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro, so the 76.1 mW at the virus load and the drop figures above are estimates on the high side.
+The register files have no measured power model either. Their Liberty draws about 5.9 mW each at the core clock, more than the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro, so the 75.9 mW at the virus load and the drop figures above are estimates on the high side.
 
 The kit ships no layout for the register files. Whatever stands in their cells in the GDS must be replaced by the real memories' layout at integration, and their timing and power views with the real ones.

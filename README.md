@@ -4,13 +4,13 @@ Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central
 
 ![Layout](doc/layout.png)
 
-The picture shows the routed release layout (run r09, commit 22c6950) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
+The picture shows the routed release layout (runs r09 and r10, commits 22c6950 and 6f65168) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
 
 ## Status
 
-The design is **not signed off**. The whole sign-off run r09, `make signoff` on a fresh clone of commit 22c6950 with its own empty `build/`, ended `SIGNOFF OPEN penpont_dmc (not signed off): 27 passed; open: power, ir`. Every check passed except `power` and `ir`, which do not run: the locked limits set the register files' added power to 0.0 mW, and signoff 1.6d refuses a value of zero. Both stand in `signoff/pending` as `tool:` rows, and the project's `make check-ir` stands in for them with the router's static drop analysis at the virus load (doc/ir_drop.rst). The project's own checks passed on the same layout. RTL freeze was declared at commit 99d1119. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **signed off** at release 1.0.1. The whole sign-off run r10, `make signoff` on a fresh clone of commit 6f65168 with its own empty `build/`, ended `SIGNOFF PASS penpont_dmc: 29 passed` in the func, shift and mbist modes at SS, TT and FF, and `signoff run --release` passed on the same build (runs/r10_power_count.rst). The project's own checks passed on the same layout. RTL freeze was declared at commit 99d1119. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
-Every figure below comes from run r09 on commit 22c6950.
+Every figure below comes from run r10 on commit 6f65168. Its layout is the one of release 1.0 (run r09, commit 22c6950), byte for byte in the DEF.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -21,7 +21,7 @@ Every figure below comes from run r09 on commit 22c6950.
 | Compare and select | one cycle | one cycle | bench assertion |
 | Core-clock skew | 80 ps | 27.6 ps (28.1 ps at SS by the project's script) | sign-off, `make check-skew` |
 | Port registers about their mean arrival | 30 ps | 14.3 ps | sign-off |
-| Static IR drop at the virus load (76.1 mW), TT | 2.4% per rail | VDD 1.05%, VSS 1.70% | `make check-ir` (sign-off pending, `tool:`) |
+| Static IR drop at the virus load (75.9 mW), TT | 2.4% per rail | VDD 1.03%, VSS 1.72% (12.06 mV) | sign-off |
 | SLVT share | at most 25% | 3.1% | `make checks` |
 | Outline | fixed, at most 17,800 um2 | 151.848 x 116.910 um, 17,752.5 um2 | sign-off goal, `make check-floorplan` |
 | Utilization | 54% at the floorplan | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% with taps and macros after fill | `make check-floorplan-tree`, `make checks` |
@@ -33,13 +33,14 @@ Every figure below comes from run r09 on commit 22c6950.
 | Liberty models against flat timing | within 2 ps in every port group | largest difference 0.9 ps (SS) | `make check-model` |
 | TAP and memory BIST on the final netlist | pass | 4 runs pass, the planted stuck bit reported for its macro | `make check-netlist` |
 
-## Release 1.0
+## Release 1.0.1
 
-Tag `v1.0` marks the release commit. `make signoff` on a clean checkout builds every view and judges it; `make handoff` alone writes the views into `build/handoff/`.
+Tag `v1.0.1` marks the release commit. `make signoff` on a clean checkout builds every view and judges it; `make handoff` alone writes the views into `build/handoff/`.
 
+- Changed from 1.0: the sign-off configuration's power count. The locked limits no longer add a `macro_mw` to the register files, which count at their own Liberty power, so the sign-off's `power` and `ir` checks run and pass, and the project's stand-in drop check is gone. The layout and the views are those of release 1.0, unchanged.
 - Delivered: the GDS merged with the cells' layouts, the LEF abstract (`views/penpont_dmc.lef`), Liberty timing models of the func mode at SS, TT and FF (`views/penpont_dmc_*.lib`), the final netlist, SPEF and each mode's SDC, and the integration notes (doc/integration.rst, doc/handoff.rst).
-- Estimated: everything through the register files, which have a typical Liberty view only and no measured power model, and the stand-in layout of the register files, for which the kit ships no GDS.
-- Open: the sign-off's `power` and `ir` checks, on a fault of the sign-off command (`signoff/pending`); `signoff run --release` therefore does not pass: on the build of r09 it ended `SIGNOFF FAIL penpont_dmc (not signed off): 28 passed; failed: power, ir` (runs/r09_release.rst). The block reacts to alerts at the edges of a replay differently from the specification's wording, and no run sends an alert there (doc/verification.rst, Not checked). Four mutants survive that no port can show. The CA opcodes have not been compared with a DRAM data sheet.
+- Estimated: everything through the register files, which have a typical Liberty view only and no measured power model (their 5.9 mW each is above the specification's 3 and 4 mW, so power and drop are bounds), and the stand-in layout of the register files, for which the kit ships no GDS.
+- Open: the block reacts to alerts at the edges of a replay differently from the specification's wording, and no run of this release sends an alert there (doc/verification.rst, Not checked). Four mutants survive that no port can show. The CA opcodes have not been compared with a DRAM data sheet.
 
 ## Tools
 
@@ -56,7 +57,8 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 | `make model` | The Murphi models of the replay and ordering rules (outside CI) |
 | `make gds` | The back end: clock tree, routing, ECO stage, fill and GDS |
 | `make handoff` | The hand-off views of the final layout into `build/handoff/`: GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC (`make views` copies the LEF and Liberty into `views/`) |
-| `make checks` | The project's own checks: skew, layout targets, floorplan targets after the tree, scan shift, TAP and memory BIST on the final netlist, the Liberty models against flat timing, and the static drop at the virus load |
+| `make checks` | The project's own checks: skew, layout targets, floorplan targets after the tree, scan shift, TAP and memory BIST on the final netlist, and the Liberty models against flat timing |
+| `make ir-map` | The drop map and hot-spot figures of doc/ir_drop.rst, from the voltage files of the last whole sign-off run |
 | `make signoff` | Everything from a clean checkout to GDS and the hand-off views, the project's checks, then the whole sign-off |
 
 A clean checkout builds in a plain `build/` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
