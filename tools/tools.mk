@@ -46,3 +46,24 @@ sim_run = $(SIM) -f $(1) --top $(2) --seed $(3)
 # a library cell of the same name, and a source without a time unit gets 1ns/1ps.
 netlist_sim_run = $(SIM) -nospecify --timescale 1ns/1ps $(foreach library,$(2),-v $(library)) $(addprefix +define+,$(5)) \
   --top $(3) --seed $(4) $(1) $(6)
+
+# The equivalence checker's own SAT solver, for the ECO's cone comparison: DIMACS in, exit 10 with a
+# solution and 20 without one. {cnf} stands for the file.
+SAT = eqcheck sat {cnf} {cnf}.lrat
+
+# Two gate-level netlists compared register by register, such as an ECO's layout against the synthesis
+# of its RTL: $(1) folder, $(2) golden netlist, $(3) netlist. Scan outputs are taken off both, and scan
+# is held off. The checker's exit code is left in $(1)/exit_code (0 equivalent, 1 not, others no answer).
+EQUIV_NETLISTS_JOB = tools/equiv_netlists.yaml
+
+define equiv_netlists_run
+	rm -rf $(1)/in $(1)/report.json $(1)/equiv.log $(1)/run.log $(1)/exit_code
+	mkdir -p $(1)/in
+	tclsh scripts/drop_output.tcl $(TOP) scan_out $(2) $(1)/in/golden.v
+	tclsh scripts/drop_output.tcl $(TOP) scan_out $(3) $(1)/in/net.v
+	sed -e "s|@TOP@|$(TOP)|" -e "s|@BUDGET@|$(EQUIV_BUDGET)|" -e "s|@THREADS@|$(THREADS)|" \
+	  -e "s|@CLOCKS@|$(call yaml_list,$(EQUIV_CLOCKS))|" -e "s|@LIBERTY@|$(call yaml_list,$(SYNTH_LIBS))|" \
+	  $(EQUIV_NETLISTS_JOB) > $(1)/job.yaml
+	cd "$$(realpath $(1))" && { $(EQUIV) --config job.yaml > run.log 2>&1; echo $$? > exit_code; }
+	tail -n 1 $(1)/run.log
+endef
