@@ -27,3 +27,5 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 # every bench run on the patched copy
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
+
+include eco/flow.mk
