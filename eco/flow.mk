@@ -10,3 +10,24 @@ ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 eco1-synth: $(ECO_DESIGN)
 	@$(MAKE) --no-print-directory synth SYNTH_DIR=$(ECO_SYNTH_DIR) RTL='$(ECO_RTL)'
 
+# endpoints whose function moved, and the cones that the layout takes from the new netlist
+ECO_CONES_DIR = $(ECO_DIR)/cones
+ECO_PATCH = $(ECO_CONES_DIR)/patch.txt
+ECO_PREFIX = $(ECO_NAME)_
+
+.PHONY: eco1-cones eco1-final eco1-gds
+
+eco1-cones: $(ECO_PATCH)
+
+$(ECO_CONES_DIR)/inputs.sha256: FORCE eco1-synth $(SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v
+	@scripts/stamp.sh $@ '$(ECO_PREFIX) $(THREADS) $(TOOL_VERSIONS)' $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	  $(FINAL_DIR)/$(TOP).v scripts/eco_cones.py $(SYNTH_LIBS)
+
+$(ECO_PATCH) $(ECO_CONES_DIR)/changed.txt $(ECO_CONES_DIR)/figures.txt &: $(ECO_CONES_DIR)/inputs.sha256
+	rm -rf $(ECO_CONES_DIR)/miters
+	python3 scripts/eco_cones.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(FINAL_DIR)/$(TOP).v $(ECO_CONES_DIR) \
+	  --prefix $(ECO_PREFIX) \
+	  --solver '$(SAT)' --threads $(THREADS) --liberty $(SYNTH_LIBS) > $(ECO_CONES_DIR)/cones.log 2>&1 \
+	  || { tail -n 20 $(ECO_CONES_DIR)/cones.log; exit 1; }
+	@cat $(ECO_CONES_DIR)/cones.log
+
