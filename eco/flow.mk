@@ -31,3 +31,26 @@ $(ECO_PATCH) $(ECO_CONES_DIR)/changed.txt $(ECO_CONES_DIR)/figures.txt &: $(ECO_
 	  || { tail -n 20 $(ECO_CONES_DIR)/cones.log; exit 1; }
 	@cat $(ECO_CONES_DIR)/cones.log
 
+# the patch on the routed release layout
+ECO_FINAL_DIR = $(ECO_DIR)/final
+
+eco1-final: $(ECO_FINAL_DIR)/$(TOP).odb
+
+$(ECO_FINAL_DIR)/inputs.sha256: FORCE $(FINAL_DIR)/$(TOP).odb $(ECO_PATCH)
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(FINAL_DIR)/$(TOP).spef $(ECO_PATCH) \
+	  $(BACK_COMMON) flow/scan.tcl flow/eco1.tcl $(SDC) $(BACK_KIT)
+
+$(ECO_FINAL_DIR)/$(TOP).odb $(ECO_FINAL_DIR)/$(TOP).def $(ECO_FINAL_DIR)/$(TOP).v $(ECO_FINAL_DIR)/$(TOP).spef &: \
+  $(ECO_FINAL_DIR)/inputs.sha256
+	$(call back_stage,$(ECO_NAME)/final,eco1)
+	@cat $(ECO_FINAL_DIR)/figures.txt
+
+# GDS as the release streams it
+eco1-gds: $(ECO_FINAL_DIR)/$(TOP).gds
+
+$(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/stream_gds.py $(GDS_TECH) $(CELL_GDS)
+	klayout -b -r scripts/stream_gds.py -rd tech=$(GDS_TECH) -rd design=$< -rd gds=$@ \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd cells='$(CELL_GDS)' -rd allow_empty='$(GDS_ALLOW_EMPTY)' \
+	  > $(ECO_FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(ECO_FINAL_DIR)/stream.log; exit 1; }
+	@tail -n 1 $(ECO_FINAL_DIR)/stream.log
+
