@@ -54,3 +54,38 @@ $(ECO_FINAL_DIR)/$(TOP).gds: $(ECO_FINAL_DIR)/$(TOP).def scripts/stream_gds.py $
 	  > $(ECO_FINAL_DIR)/stream.log 2>&1 || { tail -n 20 $(ECO_FINAL_DIR)/stream.log; exit 1; }
 	@tail -n 1 $(ECO_FINAL_DIR)/stream.log
 
+# The layout's netlist against the synthesis of the changed RTL, after each kept bad edit of it has
+# been seen to end as not equivalent.
+ECO_EQUIV_DIR = $(ECO_DIR)/equiv
+ECO_EQUIV_CASES = $(sort $(wildcard tests/cases/$(ECO_NAME)_*.sed))
+ECO_NETLIST = $(ECO_FINAL_DIR)/$(TOP).v
+
+define newline
+
+
+endef
+
+.PHONY: eco1-equiv
+
+eco1-equiv: $(ECO_EQUIV_DIR)/pass
+
+$(ECO_EQUIV_DIR)/inputs.sha256: FORCE eco1-synth $(ECO_NETLIST)
+	@scripts/stamp.sh $@ '$(EQUIV_SETTINGS)' $(ECO_SYNTH_NETLIST) $(ECO_NETLIST) $(EQUIV_NETLISTS_JOB) \
+	  scripts/drop_output.tcl $(SYNTH_LIBS) $(ECO_EQUIV_CASES)
+
+$(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha256
+	rm -f $@
+	@test -n '$(ECO_EQUIV_CASES)' || { echo "no kept bad edit of the ECO netlist"; exit 1; }
+	$(foreach case,$(ECO_EQUIV_CASES), \
+	  mkdir -p $(ECO_EQUIV_DIR)/$(basename $(notdir $(case)))$(newline) \
+	  sed -E -f $(case) $(ECO_NETLIST) > $(ECO_EQUIV_DIR)/$(basename $(notdir $(case))).v$(newline) \
+	  ! cmp -s $(ECO_EQUIV_DIR)/$(basename $(notdir $(case))).v $(ECO_NETLIST) \
+	    || { echo "$(case) changes nothing"; exit 1; }$(newline) \
+	  $(call equiv_netlists_run,$(ECO_EQUIV_DIR)/$(basename $(notdir $(case))),$(ECO_SYNTH_NETLIST),\
+	    $(ECO_EQUIV_DIR)/$(basename $(notdir $(case))).v)$(newline) \
+	  test "$$(cat $(ECO_EQUIV_DIR)/$(basename $(notdir $(case)))/exit_code)" = 1 \
+	    || { echo "equivalence did not fail on $(case)"; exit 1; }$(newline) \
+	  @echo "equivalence fails on $(case) as it must"$(newline))
+	$(call equiv_netlists_run,$(ECO_EQUIV_DIR)/final,$(ECO_SYNTH_NETLIST),$(ECO_NETLIST))
+	test "$$(cat $(ECO_EQUIV_DIR)/final/exit_code)" = 0 || { tail -n 30 $(ECO_EQUIV_DIR)/final/run.log; exit 1; }
+	touch $@
