@@ -440,11 +440,17 @@ for {set round 1} {$round <= $eco1_repair_rounds} {incr round} {
   if {$hold_missed} {
     repair_timing -hold -hold_margin $eco_hold_margin
   }
+  # A cell that changed only its threshold keeps its footprint, so it stays locked as well.
   set movable {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
-    if {![dict exists $repair_places $name] || [lindex [dict get $repair_places $name] 0] ne [[$inst getMaster] getName]} {
+    if {![dict exists $repair_places $name]} {
       dict set movable $name 1
+    } else {
+      set width [[[ord::get_db] findMaster [lindex [dict get $repair_places $name] 0]] getWidth]
+      if {$width != [[$inst getMaster] getWidth]} {
+        dict set movable $name 1
+      }
     }
   }
   place_new
@@ -490,23 +496,27 @@ puts $handle "nets_rerouted [llength [lsort -unique [concat $rerouted $repaired]
 puts $handle "router_violations 0"
 close $handle
 
+# names as the sign-off prints them, without the escapes of brackets
+proc plain {name} {
+  return [string map {\\ {}} $name]
+}
 set handle [open $out/cells.txt w]
 foreach flop $new_flops {
-  puts $handle "flop_added [$flop getName]"
+  puts $handle "flop_added [plain [$flop getName]]"
 }
 foreach hookup $clock_hookups {
-  puts $handle "clock $hookup"
+  puts $handle "clock [plain $hookup]"
 }
 foreach name $new_cells {
-  puts $handle "added $name"
+  puts $handle "added [plain $name]"
 }
 foreach entry $removed {
-  puts $handle "removed [join $entry]"
+  puts $handle "removed [plain [join $entry]]"
 }
 foreach name $resized {
-  puts $handle "resized $name"
+  puts $handle "resized [plain $name]"
 }
 foreach name $moved {
-  puts $handle "moved $name"
+  puts $handle "moved [plain $name]"
 }
 close $handle
