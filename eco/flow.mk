@@ -1,7 +1,7 @@
 # synthesis of the patched copy, with the release's script and settings
 ECO_SYNTH_DIR = $(ECO_DIR)/synth
 ECO_SYNTH_NETLIST = $(ECO_SYNTH_DIR)/$(TOP).v
-ECO_RTL = $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 .PHONY: eco1-synth
 
@@ -89,3 +89,25 @@ $(ECO_EQUIV_DIR)/pass: $(ECO_EQUIV_DIR)/inputs.sha256
 	$(call equiv_netlists_run,$(ECO_EQUIV_DIR)/final,$(ECO_SYNTH_NETLIST),$(ECO_NETLIST))
 	test "$$(cat $(ECO_EQUIV_DIR)/final/exit_code)" = 0 || { tail -n 30 $(ECO_EQUIV_DIR)/final/run.log; exit 1; }
 	touch $@
+
+# The release's own job, the patched RTL against the layout's netlist, by the same recipe over the
+# ECO's folders.
+ECO_EQUIV_RTL_DIR = $(ECO_DIR)/equiv-rtl
+
+.PHONY: eco1-equiv-rtl eco1
+
+eco1-equiv-rtl: $(ECO_EQUIV_RTL_DIR)/pass
+
+$(ECO_EQUIV_RTL_DIR)/inputs.sha256: FORCE eco1-synth $(ECO_NETLIST)
+	@scripts/stamp.sh $@ '$(EQUIV_SETTINGS)' $(ECO_RTL) $(ECO_NETLIST) $(ECO_SYNTH_NETLIST) $(EQUIV_JOB) \
+	  scripts/drop_output.tcl $(SYNTH_LIBS)
+
+$(ECO_EQUIV_RTL_DIR)/pass: private EQUIV_DIR = $(ECO_EQUIV_RTL_DIR)
+$(ECO_EQUIV_RTL_DIR)/pass: private PLACE_NETLIST = $(ECO_NETLIST)
+$(ECO_EQUIV_RTL_DIR)/pass: private SYNTH_DIR = $(ECO_SYNTH_DIR)
+$(ECO_EQUIV_RTL_DIR)/pass: private RTL = $(ECO_RTL)
+$(ECO_EQUIV_RTL_DIR)/pass: $(ECO_EQUIV_RTL_DIR)/inputs.sha256
+	$(equiv_run)
+
+# the whole ECO from a release that has been built through make final
+eco1: eco1-gds eco1-equiv eco1-equiv-rtl
