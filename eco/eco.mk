@@ -28,6 +28,12 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
 
+# The ECO's own stages are left out of a sub-make that checks a layout (LAYOUT_ONLY), where
+# FINAL_DIR names the ECO's folder.
+ifndef LAYOUT_ONLY
+include eco/flow.mk
+endif
+
 # The release's hand-off rules and checks, run by a sub-make on the ECO layout's folders. The committed
 # LEF and Liberty of the ECO's release lie in views/eco1.
 ECO_LAYOUT = $(MAKE) --no-print-directory LAYOUT_ONLY=1 FINAL_DIR=$(ECO_DIR)/final CHECKS_DIR=$(ECO_DIR)/checks \
