@@ -50,3 +50,15 @@ eco1-views: $(ECO_FINAL)
 
 eco1-checks: $(ECO_FINAL)
 	$(ECO_LAYOUT) checks
+
+# the [frozen] table of the ECO's sign-off, from the layout stage's cell lists; its committed copy is
+# signoff/penpont_dmc_eco1_frozen.toml
+ECO_FROZEN = $(ECO_DIR)/final/frozen.toml
+
+.PHONY: eco1-frozen
+
+eco1-frozen: $(ECO_FROZEN)
+	cp $< signoff/penpont_dmc_eco1_frozen.toml
+
+$(ECO_FROZEN): $(ECO_DIR)/final/$(TOP).odb scripts/eco_frozen.py
+	python3 scripts/eco_frozen.py $(ECO_DIR)/final/cells.txt $(FINAL_DEF) $@
