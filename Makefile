@@ -209,12 +209,21 @@ readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
 FINAL_DEF = $(BUILD)/final/$(TOP).def
 FINAL_GDS = $(BUILD)/final/$(TOP).gds
 
-# A whole run takes about 25 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
+# The release, then ECO 1 on the release's routed database, each judged by its own configuration. Each
+# sign-off run takes about 30 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS = 10
 RECORD =
+ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
 
-signoff: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
+.PHONY: signoff-release signoff-eco1
+
+signoff: signoff-release signoff-eco1
+
+signoff-release: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+
+signoff-eco1: eco1 $(ECO_FROZEN) eco1-handoff eco1-checks
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 # CI starts on a fresh machine as root with an empty HOME.
 DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator patch:patch
