@@ -26,3 +26,20 @@ max = 2150
 [[goal]]
 figure = "nets_rerouted"
 max = 5300
+
+# hand-off views of release 1.1, written by make eco1-handoff from the ECO layout
+[[rebuilt]]
+committed = "views/eco1/penpont_dmc.lef"
+built = "build/eco1/handoff/penpont_dmc.lef"
+
+[[rebuilt]]
+committed = "views/eco1/penpont_dmc_ss.lib"
+built = "build/eco1/handoff/penpont_dmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/eco1/penpont_dmc_tt.lib"
+built = "build/eco1/handoff/penpont_dmc_tt.lib"
+
+[[rebuilt]]
+committed = "views/eco1/penpont_dmc_ff.lib"
+built = "build/eco1/handoff/penpont_dmc_ff.lib"
