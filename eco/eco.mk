@@ -62,3 +62,10 @@ eco1-frozen: $(ECO_FROZEN)
 
 $(ECO_FROZEN): $(ECO_DIR)/final/$(TOP).odb scripts/eco_frozen.py
 	python3 scripts/eco_frozen.py $(ECO_DIR)/final/cells.txt $(FINAL_DEF) $@
+
+# the changed area of the ECO layout against the release's, for the run record
+.PHONY: eco1-picture
+
+eco1-picture: $(ECO_DIR)/final/$(TOP).def $(FINAL_DEF) scripts/eco_picture.py
+	klayout -zz -r scripts/eco_picture.py -rd start=$(FINAL_DEF) -rd design=$< \
+	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd png=runs/r11_eco_change.png
