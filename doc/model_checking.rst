@@ -46,7 +46,7 @@ Both models check the following, and an unexpected message is an error in itself
    * - deadlock
      - rumur's stuttering check, with the core reset allowed only when the block is quiescent after a fence or the fatal stop
 
-Cover points confirm that the runs reach a replay of two writes, re-issued reads, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop.
+Cover points confirm that the runs reach a replay of two writes, re-issued reads, a re-issued read in flight while a replay waits, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop.
 
 Results
 -------
@@ -60,17 +60,17 @@ Results
      - Time
      - Result
    * - ``messages.m``
-     - 1,081,626
-     - 6,813,583
-     - 7 to 11 s
+     - 1,111,262
+     - 6,930,013
+     - 20 s
      - no error
    * - ``pipeline.m``
-     - 15,352
-     - 162,400
-     - 2 to 4 s
+     - 15,602
+     - 328,230
+     - 14 s
      - no error
 
-The whole ``make model`` run, compilation included, takes 30 to 40 s on a 15-thread host. ``messages.m`` at history depth 3 was stopped at the five-minute limit with more than 11.8 million states explored, so it runs at depth 2. ``pipeline.m`` at depth 3 reaches no new state, because at its cycle scale no third entry can be live.
+These figures are from the run after the alert and ordering rules of ECO 1 were added to both models (rules 12, 13 and 18), with the verifier limited to four threads (``make model RUMUR="rumur --threads 4"``). The whole run, compilation included, took 56 s. Every counterexample of the table below was found again after that change. ``messages.m`` at history depth 3 was stopped at the five-minute limit with more than 11.8 million states explored, so it runs at depth 2. ``pipeline.m`` at depth 3 reaches no new state, because at its cycle scale no third entry can be live.
 
 Decisions
 ---------
@@ -91,12 +91,13 @@ These rules are part of the specification. Rules 1 to 10 were fixed before the m
 The models also fix the following rules, which the plan left open.
 
 11. One configured alert window covers both channels, so an unfenced write retires on both channels in the same cycle, and windows end in the order in which data left. Retire flags differ between channels only after a fence.
-12. An alert does not name its write. An alert on a channel while the sequencer runs, or while a replayed write's window is open on that channel, fences that channel. An alert at any other time starts a replay. A model variant that instead ignored alerts arriving before any replayed data had left also passed, because every unretired write is already in the set.
-13. A re-issued read is sent by the sequencer with its own activate and precharge, and the rows are then restored as after a replay. A read that needs a re-issue while a replay is pending waits until the sequence ends.
+12. An alert does not name its write. An alert on a channel while the sequencer runs a replay, or while a replayed write's window is open on that channel, fences that channel. An alert while a replay waits is only counted, because every unretired write is already in its set. An alert at any other time starts a replay.
+13. A re-issued read is sent by the sequencer with its own activate and precharge, and the rows are then restored as after a replay. A replay and a re-issue that both wait may go in either order: the models let a waiting re-issue go while a replay waits as well as after it, and data, memory and order hold both ways, because the holds of rules 1 and 6 keep a withheld read's line out of every replay set.
 14. Reads in flight at an alert finish and are compared before the first precharge.
 15. At the fatal stop, writes that have not retired are dropped and their lines hold unknown data. Every line is freed, and every outstanding read is returned with an error status.
 16. The sequencer finds its next write by searching the history for the oldest write of the set, not by a saved index, because a fence can free set entries while the sequence runs.
 17. Any counted error (an uncorrectable word, a missing return or an alert) can be the one that reaches ``ERR_THRESH``, so the models fence at a nondeterministic count.
+18. An alert that reaches ``ERR_THRESH`` fences its channel in every phase, and with no replay waiting or running it also starts a replay, which runs on the other channel or is dropped at the fatal stop.
 
 Counterexamples and bench scenarios
 -----------------------------------

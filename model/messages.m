@@ -524,15 +524,21 @@ ruleset i: Index; c: Channel; threshold: boolean do
   ==>
   begin
     history[i].failed[c] := false;
-    if threshold | phase != IDLE | replayWindowOpen(c) then
+    if phase = REPLAY | replayWindowOpen(c) then
       fence(c);
     else
-      phase := DRAIN;
-      for j: Index do
-        if isWrite(j) & FREEZE_AT_ALERT then
-          history[j].inSet := REPLAY_ALL_UNRETIRED | history[j].dataLeft;
-          history[j].replayed := false;
+      -- while a replay waits the alert is only counted
+      if phase = IDLE then
+        phase := DRAIN;
+        for j: Index do
+          if isWrite(j) & FREEZE_AT_ALERT then
+            history[j].inSet := REPLAY_ALL_UNRETIRED | history[j].dataLeft;
+            history[j].replayed := false;
+          end;
         end;
+      end;
+      if threshold then
+        fence(c);
       end;
     end;
   end;
@@ -676,9 +682,10 @@ begin
   phase := IDLE;
 end;
 
+-- a re-issue taken before a replay runs while the replay waits
 ruleset i: Index do
   rule "sequencer reissues a read"
-    phase = IDLE & isRead(i) & history[i].waiting &
+    (phase = IDLE | phase = DRAIN) & isRead(i) & history[i].waiting &
     (WAIT_FOR_REFRESH -> refresh = READY)
   ==>
   var a: Address;
@@ -745,6 +752,9 @@ cover "command waits in the skid buffer during a replay"
 
 cover "replay waits for refresh"
   phase = DRAIN & refresh != READY;
+
+cover "re-issued read in flight while a replay waits"
+  phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
 
 cover "degraded"
   fenced[0] | fenced[1];

@@ -378,7 +378,7 @@ end;
 -- one core cycle
 ruleset command: Command; a: Address;
         outcome0: Outcome; outcome1: Outcome;
-        alerts: Mask; failures: Mask; threshold: boolean do
+        alerts: Mask; failures: Mask; threshold: boolean; reissueFirst: boolean do
   rule "cycle"
     !fatal &
     (command != NOP -> !skid.full & phase = IDLE & refresh != BUSY) &
@@ -401,6 +401,7 @@ ruleset command: Command; a: Address;
   var target: Index;
   var matched: boolean;
   var busUsed: boolean;
+  var reissueFree: boolean;
   var free: Line;
   begin
     outcome[0] := outcome0;
@@ -462,7 +463,7 @@ ruleset command: Command; a: Address;
     end;
 
     -- alerts, judged against the phase at the start of the cycle
-    running := phase != IDLE;
+    running := phase != IDLE & phase != DRAIN;
     for c: Channel do
       if inMask(alerts, c) & !fenced[c] & !fatal then
         for i: Index do
@@ -470,12 +471,18 @@ ruleset command: Command; a: Address;
             history[i].failed[c] := false;
           end;
         end;
-        if threshold | running | replayWindowOpen(c) then
+        if running | replayWindowOpen(c) then
           fence(c);
         else
-          phase := DRAIN;
-          if FREEZE_AT_ALERT then
-            takeReplaySet();
+          -- while a replay waits the alert is only counted
+          if phase = IDLE then
+            phase := DRAIN;
+            if FREEZE_AT_ALERT then
+              takeReplaySet();
+            end;
+          end;
+          if threshold then
+            fence(c);
           end;
         end;
       end;
@@ -647,13 +654,15 @@ ruleset command: Command; a: Address;
       phase := IDLE;
     endswitch;
 
-    -- read reissue
-    if !busUsed & (WAIT_FOR_REFRESH -> refresh = READY) then
+    -- read reissue, also while a replay waits, for a re-issue that the sequencer took first
+    reissueFree := !busUsed | (reissueFirst & phase = DRAIN);
+    if reissueFree & (WAIT_FOR_REFRESH -> refresh = READY) then
       for i: Index do
-        if isRead(i) & !busUsed then
+        if isRead(i) & reissueFree then
           if history[i].waiting then
             sequencerCommand();
             busUsed := true;
+            reissueFree := false;
             history[i].waiting := false;
             history[i].reissues := history[i].reissues + 1;
             issueRead(i);
@@ -770,6 +779,9 @@ cover "two writes in one replay set"
 
 cover "read reissued"
   exists i: Index do isRead(i) & history[i].reissues = 1 end;
+
+cover "re-issued read in flight while a replay waits"
+  phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
 
 cover "read held behind a write"
   skid.full & skid.kind = RD & writePending(skid.address);
