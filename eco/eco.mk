@@ -27,3 +27,35 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 # every bench run on the patched copy
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
+
+.PHONY: eco-bench-cases eco-bench-frozen
+
+# Each check that the ECO's bench adds, run on the edited copy of the patched sources that it must fail on,
+# outside CI (about six minutes).
+eco-bench-cases: deps $(ECO_DESIGN)
+	SOURCE=$(ECO_SRC) CASES='tests/cases/eco1_*.patch' THREADS=$(THREADS) tests/bench_cases.sh $(ECO_DIR)/bench-cases
+
+# The bench patches alone on the frozen RTL, outside CI. The alert run must fail there, the reason for the ECO.
+# The runs go on past the first failure, so that every misplaced alert is listed.
+ECO_FROZEN_DIR = $(BUILD)/frozen
+ECO_BENCH_PATCHES = $(sort $(wildcard eco/*-bench.patch))
+ECO_FROZEN_RUNS = alert reissue fence
+
+eco-bench-frozen: deps
+	rm -rf $(ECO_FROZEN_DIR)
+	mkdir -p $(ECO_FROZEN_DIR)/src
+	cp -r rtl tb $(ECO_FROZEN_DIR)/src/
+	for patch in $(ECO_BENCH_PATCHES); do \
+	  patch -d $(ECO_FROZEN_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design.py design.json $(ECO_FROZEN_DIR)/src $(ECO_FROZEN_DIR)/design.json
+	$(MAKE) --no-print-directory $(ECO_FROZEN_DIR)/bench/bench DESIGN_JSON=$(ECO_FROZEN_DIR)/design.json BENCH_DIR=$(ECO_FROZEN_DIR)/bench
+	@for run in $(ECO_FROZEN_RUNS); do \
+	  log=$(ECO_FROZEN_DIR)/$$run.log; \
+	  $(ECO_FROZEN_DIR)/bench/bench +test=$$run +period_ns=$(BENCH_PERIOD) +verilator+error+limit+1000000 > $$log 2>&1; \
+	  echo "+test=$$run: $$(grep -c 'BENCH FAIL' $$log) failure lines, last line '$$(grep -v '^- ' $$log | tail -n 1)' ($$log)"; \
+	  grep -m 1 'BENCH FAIL' $$log || true; \
+	  grep 'not as specified' $$log | sed 's/^\[[0-9]*\] //'; \
+	done
+	@grep -q '): not as specified$$' $(ECO_FROZEN_DIR)/alert.log \
+	  || { echo "the alert sweep passes on the frozen RTL"; exit 1; }

@@ -4,19 +4,22 @@ set -u
 
 threads=${THREADS:-4}
 work=${1:-build/bench-cases}
+# the ECO's cases edit its patched copy, given as SOURCE
+source=${SOURCE:-.}
+cases=${CASES:-tests/cases/bench_*.patch}
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
 period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 failed=0
 passed=0
 
-for case in tests/cases/bench_*.patch; do
+for case in $cases; do
   name=$(basename "$case" .patch)
   run=$(sed -n 's/^run: //p' "$case")
   expect=$(sed -n 's/^expect: //p' "$case")
   copy=$work/$name
   rm -rf "$copy"
   mkdir -p "$copy"
-  cp -r rtl tb sim design.json "$copy"/
+  cp -r "$source/rtl" "$source/tb" sim design.json "$copy"/
 
   # the C++ is built unoptimised, which is quicker for one run
   if ! (cd "$copy" && patch -s -p1 < "$OLDPWD/$case" \
