@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). Three findings after the release (P1 to P3) were fixed by functional ECO 1, an RTL patch and a bench patch applied to a copy of the frozen sources. The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -117,3 +117,18 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - serious
      - The held address, data and direction have no reset, and a new request waits for the synchronized acknowledge to fall
      - ``+test=resets``
+   * - P1
+     - The block took the replay's running window from its sequencer, two cycles ahead of the pins, and saw an alert one cycle after the pins. An alert one to three cycles before the replay's first PREA fenced the channel, or stopped the block with the other channel fenced, and an alert in the cycle of the replay's last command started a second replay after an empty one. The alert sweep on the frozen RTL misplaces 20 of its 100 alerts
+     - serious
+     - The window is delayed to the pins, and the specification states the outcome of an alert in every cycle from the alert that queued the replay to after its last command
+     - ``+test=alert``, the alert sweep
+   * - P2
+     - The specification did not order a replay and a re-issue that meet, so the bench kept alerts away from reads in flight and never checked the data of a re-issue that waited for a replay
+     - minor
+     - The replay goes first when both wait, a sequence that has been taken up runs to its end, and either may go first when the alert and the withheld line are at most 8 cycles apart. The message and pipeline models explore both orders
+     - ``+test=reissue``, the meet cases
+   * - P3
+     - An alert that brings its channel's count to ``ERR_THRESH`` falls under both the alert rule and the count rule, and the specification did not say which wins. The bench model fenced without a replay where the block queues one
+     - minor
+     - The specification gives the outcome in each phase (replay waiting, running, replayed write open, none), with one fence entry and the replay dropped when the block stops
+     - ``+test=fence``, the threshold cases

@@ -334,7 +334,7 @@ A RD holds one of 16 return-buffer slots from its issue until its last beat is a
 Alerts, replay and re-issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. At an alert the block stops accepting commands. The replay set is every issued WR that has not retired, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait.
+A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. The alert's cycle is the first cycle in which ``alert_n`` is sampled low. An alert that queues a replay stops the block accepting commands. The replay set is every issued WR that has not retired at that alert, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait.
 
 The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It then issues, SEQ_GAP cycles apart on both unfenced channels:
 
@@ -343,14 +343,50 @@ The replay sequencer raises ``sch_seq_busy``, and waits until every issued write
 3. PREA;
 4. ACT of every bank that the open-row table holds open, in ascending bank order, with the row it holds.
 
-A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2. Step 4 restores the banks that the scheduler had open, so commands accepted before the sequence still find their rows. ``sch_seq_busy`` falls after the last ACT of step 4. Each replayed write's alert window starts again from its replay.
+A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2. Step 4 restores the banks that the scheduler had open, so commands accepted before the sequence still find their rows. ``sch_seq_busy`` falls after the last ACT of step 4. Each replayed write's alert window starts again from its replay. A replay with an empty set still runs its two PREAs and the row restore.
+
+A replay runs from cycle F, the issue cycle of its first PREA, to cycle E, the issue cycle of the last command of step 4 (the last ACT, or the second PREA when no bank is restored). Both are issue cycles at the pins, and both belong to the replay. A replayed write is open on a channel from its replay until that channel retires it. Every alert is counted in ``CNT_ALERT0`` or ``CNT_ALERT1`` and logged in ``ERRLOG``. What else it does depends on its cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alert cycle
+     - Effect
+   * - From the alert that queued a replay to F − 1, while the replay waits. This includes the cycles in which the sequencer has taken the replay up and its first PREA has not reached the pins yet
+     - None. There is no fence and no second replay
+   * - F to E
+     - The channel is fenced
+   * - After E, while a replayed write is open on the channel
+     - The channel is fenced
+   * - Any other cycle, such as E + 1 or later after a replay with an empty set, or a cycle of a read re-issue with no replay waiting
+     - A replay is queued with the writes that are unretired in that cycle
+
+An alert that fences the last unfenced channel stops the block, as described under `Fence and stop`_.
+
+The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking the cycle in which the later channel's word 3 of the withheld read arrived, while neither sequence has issued its first PREA. The sequencer may then take either first.
+
+The order does not change any data. A RD waits for an unretired WR to its line, and a WR waits for an older RD of its line that has not completed, so a replay set never holds the line of a withheld read. The re-issued read therefore returns the same data in either order, the reads behind it keep their order, and the replayed writes reach both unfenced channels.
 
 Fence and stop
 ~~~~~~~~~~~~~~
 
-Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced when its count reaches ``ERR_THRESH``, or when an alert arrives on it while a replay is running (from the sequence's first PREA to its end) or while a replayed write's window is still open. ``ERR_THRESH`` = 0 turns the count-based fence off. An alert while a replay waits to start is counted and logged, and starts no second replay. An alert during a read re-issue queues a replay. A replay with an empty set still runs its two PREAs and the row restore. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
+Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced in the cycle after its count reaches ``ERR_THRESH``, and by an alert in the cycles given under `Alerts, replay and re-issue`_. ``ERR_THRESH`` = 0 turns the count-based fence off. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
-The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops, and every read that has not returned is returned with ``sch_rd_err`` high, in order. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+An alert can itself bring its channel's count to ``ERR_THRESH``. Both rules then apply, with this outcome:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alert cycle
+     - Outcome
+   * - While a replay waits
+     - The channel is fenced, and the waiting replay runs on the other channel
+   * - While a replay runs, or while a replayed write is open on the channel
+     - The channel is fenced once, with one fence entry in ``ERRLOG``
+   * - Any other cycle
+     - The alert queues a replay and the count fences the channel in the next cycle, so the replay runs on the other channel alone
+
+The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops and drops every sequence that has not ended, and every read that has not returned is returned with ``sch_rd_err`` high, in order. An alert that brings the last unfenced channel's count to ``ERR_THRESH`` with no replay waiting or running therefore stops the block, and the replay that it queued never runs. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
@@ -474,7 +510,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - read re-issues
    * - 0x06c
      - ``CNT_REPLAY``
-     - replay sequences
+     - replays, each counted when the sequencer takes it up. A replay that a stop drops before then, such as one queued by the alert that stops the block, is not counted
    * - 0x070
      - ``CNT_RDERR``
      - lines returned with an error status

@@ -52,7 +52,7 @@ A selected line is also compared with the data last written to that line by the 
 
 A write is taken as retired in the cycle after its window, so an alert in cycle L + ALERT_WIN, where L is the cycle of the last data beat, still finds the write unretired. A write-buffer line is held from its first beat until its WR retires. The model frees the line in the same cycle, which is the earliest the block could, so its count of held lines never exceeds the block's.
 
-An alert fences its channel while a replay is running, from its first PREA on the pins to its last command, or while a replayed write's window is open. An alert while a replay waits to start is counted and logged and changes nothing else. An arming of ``INJECT`` written while read words arrive cannot be placed against a beat across the AHB crossing, so after such an arming the beat field of ``LSFC`` is not compared.
+The model places each alert against the issue cycles of the replay's first PREA (F) and last command (E) as the pins show them, and follows the alert and threshold tables of :doc:`interface`. Its sequencer list keeps the sequence that the block has taken up at its head, puts a new replay ahead of every re-issue that waits behind it, and counts ``CNT_REPLAY`` when a replay reaches the head, so that a replay dropped by a stop is not counted. Where an alert and a withheld line arrive within 8 cycles of each other before either sequence has started, the model builds both sequences and follows the one whose command reaches the pins first. It checks the channel of the stop entry in ``ERRLOG`` except where both channels reached a fence condition in one compare, and it ignores commands that reach the pins in the 16 cycles after a stop. An arming of ``INJECT`` written while read words arrive cannot be placed against a beat across the AHB crossing, so after such an arming the beat field of ``LSFC`` is not compared.
 
 Where the specification leaves a reaction time open, the model allows a margin:
 
@@ -93,20 +93,20 @@ Runs
      - WR and RD alternating on both channels at one line every four cycles, data inverting every beat, one corrected bit in every DRAM beat of both channels. Measures the issue interval over 256 lines after the first 64 and prints ``FIGURE cycles_per_line``, failing above 4.0. Every read beat must count as corrected on both channels
      - R2, R3, R14 (activity for power)
    * - ``+test=random +seed=1``, ``+test=random +seed=2``
-     - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns). About one step in thirteen is an alert on one channel. Most follow a write that the alerted channel discards, at a random cycle from before its data leaves to the last cycle of its window, and the rest fall at a random cycle with no write of their own. In three of ten, a second alert on the other channel up to two cycles later, while the replay waits, must be counted and logged only. In one of four, an alert well inside a replayed write's window fences the channel, at most once a run. Alerts are placed with no read in flight and no sequence pending, because the specification does not order a replay and a re-issue that meet. With a channel fenced, no disagreement faults are sent, because a single channel cannot see a clean word with other data
+     - Random ACT, PRE, PREA, REF, MRW, NOP, RD and WR to a few lines, random RDLAT skew, RDEN, WRLAT, ALERT_WIN and sequencer settings, ``sch_rd_ready`` low up to 60% of cycles, random corrected words, and faults on one read in five (disagreement, uncorrectable on one or both channels, dropped returns). About one step in thirteen is an alert on one channel. Most follow a write that the alerted channel discards, at a random cycle from before its data leaves to the last cycle of its window, and the rest fall at a random cycle with no write of their own. In three of ten, a second alert on the other channel up to two cycles later, while the replay waits, must be counted and logged only. In one of four, an alert well inside a replayed write's window fences the channel, at most once a run. Alerts are placed with no read in flight and no sequence pending, so a replay and a re-issue meet only in ``+test=reissue``. With a channel fenced, no disagreement faults are sent, because a single channel cannot see a clean word with other data
      - R1, R4, R6, S1, S2, S3
    * - ``+test=skew``
      - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back. Then the history is filled with writes at ALERT_WIN 127 and WRLAT 40: the first 32 must issue four cycles apart and the 33rd within eight cycles of the first write's retirement. A read withheld in history entry 26 is re-issued, and an alert with all 32 entries holding writes replays every one
      - R1, R2, R3, R12
    * - ``+test=alert``
-     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0. After another core reset, an alert in the middle of a replayed write's window, after the sequence has ended, which fences channel 0, and the line, discarded by channel 1 before the replay, read back from channel 1 alone
-     - R4, R5, S1, S3, S4
+     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0. After another core reset, an alert in the middle of a replayed write's window, after the sequence has ended, which fences channel 0, and the line, discarded by channel 1 before the replay, read back from channel 1 alone. Then the alert sweep below
+     - R4, R5, S1, S3, S4, P1
    * - ``+test=reissue``
-     - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Then, with ``ERR_THRESH`` = 0, a single-bit error at every bit position of every DRAM beat on both channels, and double errors one and seventeen bits apart at every position on each channel in turn. Checks ``ERRLOG``, ``ERRADDR`` and every counter
-     - R6, S2, S4
+     - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Then, with ``ERR_THRESH`` = 0, a single-bit error at every bit position of every DRAM beat on both channels, and double errors one and seventeen bits apart at every position on each channel in turn. Checks ``ERRLOG``, ``ERRADDR`` and every counter. Then the replays that meet a re-issue, below
+     - R6, S2, S4, P2
    * - ``+test=fence``
-     - Channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
-     - R5, R7, S5
+     - First the alerts that reach ``ERR_THRESH``, below, each after a core reset. Then channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
+     - R5, R7, S5, P3
    * - ``+test=lockstep``
      - An injected compare sets ``LSFC`` to cause 2, injected, beat 0 and raises ``err_lockstep``, and ``LSCLR`` clears it. A second injected compare before the clear sets ``later`` and the clear is refused until the core reset. With the lock set, arming is ignored and no mismatch follows. After the core reset, an arming written while read words arrive in every cycle must give exactly one injected compare, so ``later`` stays clear and ``LSCLR`` clears the latch
      - R10
@@ -124,6 +124,78 @@ Runs
      - R3, R12
 
 Every run is also checked against the pin rules above in every cycle, so the latency of R1 is checked wherever a line meets the conditions, and R15 is covered because every run uses the project's memory models. The depth-16 bench (``depth16_tb``, no plusargs) runs the virus traffic and fails above 4.0 cycles a line (R3). R9 and R13 are covered by the clock-tree skew script and the first synthesis, not by the bench.
+
+Alerts at the edges of a replay
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end of ``+test=alert`` queues a replay by an alert and places a second alert on the same channel at every cycle from F − 5 to E + 3, one placement a core reset. SEQ_GAP is 2. A first run of each stimulus without the second alert gives F and E, because the stimulus repeats exactly after a core reset, and every placement checks that its replay starts in the same cycle. Each placement reads ``STATUS``, ``ERRLOG``, ``CNT_ALERT0``, ``CNT_ALERT1`` and ``CNT_REPLAY`` over AHB, samples ``err_degraded`` and ``err_fatal``, and compares them with the outcome that the alert table gives for that cycle, as well as with the model.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Replay
+     - Placements
+   * - No write unretired, channel 0, no bank open
+     - PREA, PREA (E = F + 2)
+     - 11
+   * - No write unretired, channel 1, one bank open
+     - PREA, PREA, ACT (E = F + 4)
+     - 13
+   * - One write unretired, each channel
+     - PREA, ACT, WR, PRE, PREA, ACT (E = F + 10)
+     - 19 on each channel
+   * - One write unretired, the other channel fenced first by eight uncorrectable beats, each channel
+     - as above, on one channel
+     - 19 on each channel
+
+Before F the alert must be counted and logged only. From F to E it fences the channel, or stops the block where the other channel is fenced. After E it fences or stops while the replayed write is open, and queues a second replay after an empty one.
+
+A replay that meets a re-issue
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The end of ``+test=reissue`` runs four cases at ``SEQ_GAP`` = 4. Each alert falls in the window of a write that the alerted channel discarded, and each withheld line has a fault on its first read only, so every sequence is needed and the data shows whether it ran.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Expected order
+   * - An alert, then a line withheld while the replay waits (``SEQ_QUIET`` = 40)
+     - replay, re-issue
+   * - An alert, then a line withheld while the replay runs (``SEQ_QUIET`` = 16)
+     - replay, re-issue
+   * - A line withheld, a second line withheld before the first re-issue ends, then an alert while that re-issue runs
+     - re-issue, replay, re-issue
+   * - An alert in the cycle in which the withheld line's word 3 arrives
+     - either
+
+Each case checks the order of the sequences on the CA bus, the returned data and the order of the reads behind the withheld line, and reads the replayed line back. It also checks that both DRAM models hold the replayed write, so a replay that reached one channel only is found. ``check_status`` then compares every counter.
+
+Alerts that reach ERR_THRESH
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The start of ``+test=fence`` runs six cases, each after a core reset. Uncorrectable beats on one read first raise the channels' counts, and fence channel 0 for the stop cases, so that the last alert brings channel 1 to ``ERR_THRESH``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Alert on channel 1
+     - Expected outcome
+   * - While a replay waits
+     - channel 1 fenced, the replay runs on channel 0
+   * - While a replay waits, channel 0 fenced
+     - the block stops, ``ERRLOG`` names channel 1
+   * - While a replay runs
+     - channel 1 fenced once, no stop
+   * - While a replayed write is open
+     - channel 1 fenced once, no stop
+   * - With no replay
+     - one replay, on channel 0 alone, and channel 1 fenced
+   * - With no replay, channel 0 fenced
+     - the block stops, no replay runs and ``CNT_REPLAY`` stays 0
+
+Each case reads the same registers and pins as the sweep, against fixed expected values.
 
 Four-state reset check
 ----------------------
@@ -241,6 +313,79 @@ The checks added for the write buffer, the alerts in the random runs, the replay
      - no fence for an alert in a replayed window, with the last-cycle case taken out of the alert run
      - ``+test=alert``, a second replay where the mid-window alert must fence
 
+The checks added by ECO 1 for the replay that meets a re-issue and for the alerts that reach ``ERR_THRESH``, which the frozen RTL also passes, keep their bad inputs in ``tests/cases/eco1_*.patch``. Each edits the ECO's patched copy, and ``make eco-bench-cases`` runs them with the same script. The alert sweep is seen to fail on the frozen RTL itself (below).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Change
+     - Run and first failure
+   * - ``eco1_meet_reissue_first``
+     - the idle sequencer takes a waiting re-issue before a waiting replay
+     - ``+test=reissue``, the second withheld line's re-issue on the CA bus where the replay's ACT is expected
+   * - ``eco1_meet_after_replay``
+     - a re-issue is not taken up after a replay
+     - ``+test=reissue``, the line withheld while the replay waits is never re-issued and the block does not drain
+   * - ``eco1_threshold_uncounted``
+     - alerts left out of the error count
+     - ``+test=fence``, ``err_degraded`` stays low after the alert that reaches ``ERR_THRESH`` while a replay waits
+   * - ``eco1_threshold_no_replay``
+     - an alert that reaches ``ERR_THRESH`` queues no replay
+     - ``+test=fence``, the replay of the case with no replay never comes and the block does not drain
+
+Results of ECO 1
+----------------
+
+The ECO's bench patch was run on two copies of the sources. With the bench patch alone on the frozen RTL (``make eco-bench-frozen``, which lets the runs go on past the first failure), the first failure of ``+test=alert`` comes two cycles after the sweep's alert at F − 3, and 20 of the sweep's 100 placements are not as specified. ``+test=reissue`` and ``+test=fence`` pass there, which is why their new checks keep the bad inputs listed above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stimulus
+     - Placements not as specified
+     - What the frozen RTL does
+   * - No write unretired, either channel
+     - F − 3, F − 2, F − 1 and E
+     - fences before F, and starts a second replay at E
+   * - One write unretired, either channel
+     - F − 3, F − 2, F − 1
+     - fences before F
+   * - One write unretired, the other channel fenced, either channel
+     - F − 3, F − 2, F − 1
+     - stops before F
+
+.. code-block:: text
+
+   BENCH FAIL cycle 3863: err_degraded is 1, expected 0
+   BENCH FAIL cycle 17054: alert sweep: channel 0, empty replay set, alert at F+2 (E is F+2): STATUS[3:0] 0000,
+     ERRLOG code 1 channel 0, alerts 2 and 0, replays 2, err_degraded 0, err_fatal 0; expected 0101, code 4 channel 0,
+     alerts 2 and 0, replays 1
+   BENCH FAIL cycle 57696: alert sweep: channel 0, a write in the replay set, other channel fenced, alert at F-1 (E is F+10):
+     STATUS[3:0] 1110, ERRLOG code 5 channel 0, alerts 2 and 0, replays 1, err_degraded 1, err_fatal 1; expected 0110,
+     code 1 channel 0, alerts 2 and 0, replays 1
+   alert sweep: 100 placements, 20 not as specified
+
+With both patches (``make eco-bench``) all twelve runs pass, in 2.1 s of simulation together. Only three runs changed length:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Cycles, release bench
+     - Cycles, ECO 1
+   * - ``+test=alert``
+     - 3,211
+     - 32,609
+   * - ``+test=reissue``
+     - 2,877
+     - 4,127
+   * - ``+test=fence``
+     - 2,382
+     - 5,074
+
+The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11.5 minutes at four threads against 9.5 minutes for the release bench.
+
 Mutants
 -------
 
@@ -265,4 +410,4 @@ Not checked
 
 Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so the main bench sees only the passing result, and the netlist runs plant one in the register-file model. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one.
 
-No run places an alert in the three cycles before a replay's first PREA or in the cycle of its last command. There the block reacts differently from the specification's wording: an alert one to three cycles before the first PREA fences the channel, although the replay has not started, and an alert in the cycle of the last command starts a second replay instead of a fence. The random runs also keep alerts away from reads in flight, because the specification does not say whether a replay or a re-issue that meet goes first. An alert that brings a channel's error count to ``ERR_THRESH`` is not tried.
+The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. The random runs still keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took, and no run places a further alert before the order shows on the CA bus. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
