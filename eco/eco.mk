@@ -31,7 +31,7 @@ eco-bench: deps $(ECO_DESIGN)
 .PHONY: eco-bench-cases eco-bench-frozen
 
 # Each check that the ECO's bench adds, run on the edited copy of the patched sources that it must fail on,
-# outside CI (about six minutes).
+# outside CI (about four minutes).
 eco-bench-cases: deps $(ECO_DESIGN)
 	SOURCE=$(ECO_SRC) CASES='tests/cases/eco1_*.patch' THREADS=$(THREADS) tests/bench_cases.sh $(ECO_DIR)/bench-cases
 
