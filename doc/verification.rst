@@ -366,7 +366,7 @@ The ECO's bench patch was run on two copies of the sources. With the bench patch
      code 1 channel 0, alerts 2 and 0, replays 1
    alert sweep: 100 placements, 20 not as specified
 
-With both patches (``make eco-bench``) all twelve runs pass, in 2.1 s of simulation together. Only three runs changed length:
+With both patches (``make eco-bench``) all twelve runs pass, in 2.0 s of simulation together (2.3 s in the sign-off's bench check). Only three runs changed length:
 
 .. list-table::
    :header-rows: 1
@@ -384,7 +384,9 @@ With both patches (``make eco-bench``) all twelve runs pass, in 2.1 s of simulat
      - 2,382
      - 5,074
 
-The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11.5 minutes at four threads against 9.5 minutes for the release bench.
+The sign-off's function checks on the patched copy, under the ECO's own configuration, pass: design and bench, lines and branches covered at 98.5% and 96.1% (bar 90%), and 27 of 30 mutants caught over all modules (bar 26) and 19 of 20 in control logic (bar 14). The survivors are the four listed below for the release. The draw holds no mutant of the window logic that the ECO adds, so the evidence that the sweep finds a misplaced window is the run on the frozen RTL.
+
+The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11 minutes at four threads against 9.5 minutes for the release bench.
 
 Mutants
 -------
