@@ -190,14 +190,19 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 # Everything CI runs, in order. Coverage runs from RTL freeze on.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
+# The ECO's bench builds beside the release's checks, and each one's output is printed when it ends.
+.PHONY: ci-release
+
 ci: deps
+	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-release eco-bench
+
+ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
 	$(MAKE) check-floorplan
 	$(MAKE) xcheck
-	$(MAKE) eco-bench
 
 # the README's picture of the routed layout, which also lists each unit's cells and extent
 readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
