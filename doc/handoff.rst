@@ -76,3 +76,28 @@ The tolerance covers the model's clock-to-output tables, whose load steps around
      - 13, setup and hold
      - 341.1 ps
      - ``scan_out`` setup. 25 of the 26 checks fail; only ``hresetn`` hold lies within the tolerance (0.2 ps)
+
+Release 1.1
+-----------
+
+Release 1.1 is ECO 1 on the routed database of release 1.0.1 (runs/r11). ``make eco1-handoff`` writes its views into ``build/eco1/handoff/`` by the same rules and scripts, run over the ECO's folders, and ``make eco1-views`` copies its abstract and timing models into ``views/eco1/``, which the ECO's sign-off configuration holds equal to a fresh build. The abstract is byte for byte the one of release 1.0.1, since the ECO keeps the outline, the pins and the grid. The timing models change with the ECO's logic and are checked against flat timing of the ECO layout by ``make eco1-checks``:
+
+.. list-table:: Largest model and flat differences on the ECO layout
+   :header-rows: 1
+
+   * - Corner
+     - Groups
+     - Largest difference
+     - Where
+   * - SS
+     - 13, setup and hold
+     - 0.9 ps
+     - ``scan_out`` setup, model 218.2 ps, flat 219.1 ps
+   * - TT
+     - 13, setup and hold
+     - 0.6 ps
+     - ``scan_out`` setup
+   * - FF
+     - 13, setup and hold
+     - 0.5 ps
+     - ``scan_out`` setup

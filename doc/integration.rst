@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-Penpont-DMC is delivered as a hard block, and the SoC places four copies of the same layout, one for each mirrored channel pair. The block is hardened flat in the ASAP7 PDK with ten register-file macros and timed at 1.066 GHz at the slow corner. It has one supply pair and three asynchronous clocks, and each output is driven from a register. The ports and registers are specified in :doc:`interface`, and the layout in :doc:`floorplan`. Figures taken from the layout are those of the release layout, built and judged from a clean checkout in run r09.
+Penpont-DMC is delivered as a hard block, and the SoC places four copies of the same layout, one for each mirrored channel pair. The block is hardened flat in the ASAP7 PDK with ten register-file macros and timed at 1.066 GHz at the slow corner. It has one supply pair and three asynchronous clocks, and each output is driven from a register. The ports and registers are specified in :doc:`interface`, and the layout in :doc:`floorplan`. Figures taken from the layout are those of the release 1.0.1 layout, built and judged from a clean checkout in runs r09 to r11. Release 1.1 changes the logic inside the block by an ECO, and what that changes for integration is listed under Release 1.1.
 
 Outline
 -------
@@ -260,6 +260,63 @@ The sign-off of runs r09 and r10 found +46.4 ps of setup slack and +8.4 ps of ho
      - 5243.0
      - 10052.2
 
+
+Release 1.1
+-----------
+
+Release 1.1 is an ECO of release 1.0.1 on its routed database (runs/r11). For chip integration the following holds:
+
+* Outline, pins, pin order, bump landings, supply pins and the LEF view are unchanged, byte for byte. A floorplan built on release 1.0.1 takes release 1.1 as it is.
+* The GDS, netlist, SPEF, constraints and timing models change. The views to use are ``views/eco1/`` and the hand-off of ``make eco1-handoff``. The block has 45,167 placed cells and three more registers, which are outside the scan chains, so the chains, their lengths and the scan table are those of release 1.0.1.
+* Timing: the worst setup slack falls to +14.4 ps and hold is +7.7 ps (sign-off, every mode and corner). The port groups of the Liberty models move by at most 12 ps, the table below.
+* Power and drop: 75.97 mW at the virus load and 12.06 mV (1.72%) on VSS, within 0.05 mW and 0.01 mV of release 1.0.1.
+* Behaviour: an alert in the cycles just before a replay's first PREA at the pins is counted and logged only, and an alert in the issue cycle of a replay's last command fences its channel (Interface, Alerts, replay and re-issue). ``CNT_REPLAY`` counts a replay when the sequencer takes it up. Software that reads the fence and replay counters sees these outcomes; nothing else in the register map changes.
+
+.. list-table:: Worst slack of each port group in the Liberty models of release 1.1, func constraints
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``sch_*`` inputs
+     - 115.1
+     - 15.0
+   * - ``sch_*`` outputs
+     - 158.2
+     - 66.1
+   * - ``dfi0_*`` inputs
+     - 233.2
+     - 14.8
+   * - ``dfi0_*`` outputs
+     - 235.2
+     - 59.7
+   * - ``dfi1_*`` inputs
+     - 226.7
+     - 11.9
+   * - ``dfi1_*`` outputs
+     - 230.7
+     - 57.5
+   * - ``ahb_*`` inputs
+     - 901.3
+     - 2.9
+   * - ``ahb_*`` outputs
+     - 912.4
+     - 54.4
+   * - ``hresetn``
+     - 767.2
+     - 29.2
+   * - ``err_*`` outputs
+     - 155.4
+     - 77.5
+   * - ``scan_*`` inputs
+     - 391.9
+     - 9.0
+   * - ``scan_*`` outputs
+     - 218.2
+     - 44.4
+   * - ``tdo``
+     - 5243.0
+     - 10052.1
 
 Test
 ----

@@ -182,3 +182,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,103
      - :doc:`r10_power_count`
+   * - r11 whole sign-off, release 1.0.1 rebuilt
+     - a73c419
+     - sign-off (PASS)
+     - 44,960
+     - +46.4
+     - 0
+     - +8.4
+     - 0
+     - 0
+     - 7,103
+     - :doc:`r11_eco1`
+   * - r11 ECO 1 on the release database
+     - a73c419
+     - sign-off (PASS), release bars PASS
+     - 45,167
+     - +14.4
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 7,121
+     - :doc:`r11_eco1`

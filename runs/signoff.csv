@@ -13,3 +13,17 @@ penpont_dmc,setup_slack_ns,0.046417
 penpont_dmc,synth_cells,37374
 penpont_dmc,timed_endpoints,64602
 penpont_dmc,wire_length_um,318208
+penpont_dmc_eco1,bench_cycles_per_line,4
+penpont_dmc_eco1,cell_area_um2,7121.35
+penpont_dmc_eco1,core_area_um2,16610.2
+penpont_dmc_eco1,die_area_um2,17752.5
+penpont_dmc_eco1,excepted_endpoints,928
+penpont_dmc_eco1,exceptions,16
+penpont_dmc_eco1,hold_slack_ns,0.007731
+penpont_dmc_eco1,max_delays_ns,18.438
+penpont_dmc_eco1,period_ns,0.938
+penpont_dmc_eco1,power_mw,75.9732
+penpont_dmc_eco1,setup_slack_ns,0.014414
+penpont_dmc_eco1,synth_cells,37287
+penpont_dmc_eco1,timed_endpoints,64611
+penpont_dmc_eco1,wire_length_um,333065
