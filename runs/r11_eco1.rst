@@ -143,7 +143,18 @@ Sign-off
 
 The whole run took 96 minutes. The release's layout came out byte for byte as in r10 (DEF, and GDS apart from its dates), and so did its figures. The ECO's DEF, netlist and ``[frozen]`` table came out byte for byte as in the working build from which the configuration's committed copy was written. Before the ECO's sign-off, the project's checks passed on its layout (``make eco1-checks``: skew 28.1 ps at SS by the project's script, layout with SLVT at 3.4%, scan shift of all 16 chains, TAP and memory BIST on the final netlist, and the Liberty models within 0.9 ps of flat timing), each after failing on its kept bad inputs. Coverage of the patched copy is 98.5% of lines and 96.1% of branches, and 27 of 30 and 19 of 20 mutants are caught, the release's four survivors.
 
-ECO_RELEASE_BARS
+``signoff run signoff/penpont_dmc_eco1.toml --release`` on the same build, with its own output folder, ran every check of the ECO's configuration again:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed, 374 s
+   PASS  power        5 of 5 items passed, 1133 s
+   PASS  ir           2 of 2 items passed, 1261 s
+   PASS  goals        5 of 5 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS penpont_dmc_eco1: 31 passed; not applicable: antenna, levels, faults
+
+``record`` found every figure within 2% of the ones that r11 wrote. Release 1.1 is tagged ``v1.1``.
 
 Not checked
 -----------

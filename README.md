@@ -8,7 +8,7 @@ The picture shows the routed release layout (runs r09 and r10, commits 22c6950 a
 
 ## Status
 
-The design is **signed off** at release 1.1. The whole sign-off run r11, `make signoff` on a fresh clone of commit a73c419 with its own empty `build/`, rebuilt release 1.0.1 and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1 on its routed database and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. `signoff run signoff/penpont_dmc_eco1.toml --release` passed on the same build (runs/r11_eco1.rst). The project's own checks passed on both layouts. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the functional change of release 1.1 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **signed off** at release 1.1. The whole sign-off run r11, `make signoff` on a fresh clone of commit a73c419 with its own empty `build/`, rebuilt release 1.0.1 and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1 on its routed database and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. `signoff run signoff/penpont_dmc_eco1.toml --release` passed on the same build with 31 checks (runs/r11_eco1.rst). CI passed on commit a73c419 and on the record's commit. The project's own checks passed on both layouts. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the functional change of release 1.1 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
 Every figure below is of the release 1.1 layout from run r11 on commit a73c419, unless it names release 1.0.1, whose layout r11 rebuilt byte for byte as r10 had (runs/r10_power_count.rst).
 
