@@ -12,6 +12,14 @@ all: synth equiv early
 BUILD = build
 $(shell mkdir -p $(BUILD))
 
+# The stage scripts find their build folder, a speed grade's own settings file and the layout whose pins
+# it takes in the environment.
+GRADE_SETTINGS =
+PINS_DEF =
+export FLOW_BUILD = $(BUILD)
+export FLOW_GRADE_SETTINGS = $(GRADE_SETTINGS)
+export FLOW_PINS_DEF = $(PINS_DEF)
+
 # sources
 RTL = rtl/penpont_pkg.sv $(filter-out rtl/penpont_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 SDC = $(sort $(wildcard constraints/*.sdc))
@@ -213,6 +221,9 @@ readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
 # from a clean checkout to GDS
 FINAL_DEF = $(BUILD)/final/$(TOP).def
 FINAL_GDS = $(BUILD)/final/$(TOP).gds
+
+# the DDR5-4800 speed grade, whose pins come from the release's layout
+include flow/grade.mk
 
 # The release, then ECO 1 on the release's routed database, each judged by its own configuration. Each
 # sign-off run takes about 30 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.

@@ -16,7 +16,7 @@ proc lef_rect {box} {
 # bump landings of each net, as the power-grid stage placed them
 set half [expr {round($bump_size / 2.0 * $dbu)}]
 set landings {VDD {} VSS {}}
-set sources [open build/pdn/power_sources.toml]
+set sources [open $::build_dir/pdn/power_sources.toml]
 foreach line [split [read $sources] \n] {
   if {[regexp {^# (VDD|VSS) bump at ([0-9.]+) ([0-9.]+) um} $line -> net x y]} {
     set x [expr {round($x * $dbu)}]
@@ -27,7 +27,7 @@ foreach line [split [read $sources] \n] {
 close $sources
 foreach net {VDD VSS} {
   if {![llength [dict get $landings $net]]} {
-    error "abstract: no $net bump landings in build/pdn/power_sources.toml"
+    error "abstract: no $net bump landings in $::build_dir/pdn/power_sources.toml"
   }
 }
 

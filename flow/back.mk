@@ -2,7 +2,7 @@ CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 CHECKS_DIR = $(BUILD)/checks
-BACK_COMMON = flow/settings.tcl flow/back_settings.tcl
+BACK_COMMON = flow/settings.tcl flow/back_settings.tcl $(GRADE_SETTINGS)
 BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS)) \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
@@ -243,7 +243,8 @@ check-netlist: check-netlist-cases $(NETLIST_INPUTS) $(FINAL_DIR)/$(TOP).v
 # square of the decode, compare and checker logic marked and measured
 IR_RUN = $(BUILD)/signoff/$(TOP)/ir
 IR_SQUARE = 75.92,41.0,28
+IR_MAP = doc/ir_map.png
 
 ir-map: $(FINAL_DIR)/$(TOP).def scripts/ir_map.py
 	python3 scripts/ir_map.py --def $< $(addprefix --lef ,$(MACRO_LEFS)) --square $(IR_SQUARE) --scale 16.8 \
-	  $(IR_RUN) signoff/power_sources.toml doc/ir_map.png
+	  $(IR_RUN) signoff/power_sources.toml $(IR_MAP)

@@ -138,7 +138,7 @@ set share [expr {double($slvt) / $cells}]
 if {$share > $slvt_share_limit} {
   lappend failures [format "SLVT cells are %.1f%% of the placed cells" [expr {100.0 * $share}]]
 }
-set figures [open build/place/figures.txt w]
+set figures [open $::build_dir/place/figures.txt w]
 puts $figures "placed_cells $cells"
 puts $figures [format "cell_area_um2 %.1f" $area]
 puts $figures [format "slvt_share %.4f" $share]

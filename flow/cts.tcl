@@ -1,6 +1,6 @@
 source flow/settings.tcl
 source flow/back_settings.tcl
-load_stage build/place/penpont_dmc.odb
+load_stage $::build_dir/place/penpont_dmc.odb
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -120,14 +120,14 @@ check_placement
 
 # reports
 estimate_parasitics -placement
-report_clock_skew -digits 1 > build/cts/clock_skew.txt
-report_clock_latency -digits 1 >> build/cts/clock_skew.txt
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > build/cts/setup_paths.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > build/cts/hold_paths.txt
+report_clock_skew -digits 1 > $::build_dir/cts/clock_skew.txt
+report_clock_latency -digits 1 >> $::build_dir/cts/clock_skew.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $::build_dir/cts/setup_paths.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/cts/hold_paths.txt
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-set figures [open build/cts/figures.txt w]
+set figures [open $::build_dir/cts/figures.txt w]
 foreach corner {slow fast} {
   puts $figures [format "setup_slack_%s_ps %.1f" $corner [worst_slack -max -corner $corner]]
   puts $figures [format "setup_tns_%s_ps %.1f" $corner [total_negative_slack -max -corner $corner]]
@@ -136,5 +136,5 @@ foreach corner {slow fast} {
 }
 close $figures
 
-write_db build/cts/penpont_dmc.odb
-write_def build/cts/penpont_dmc.def
+write_db $::build_dir/cts/penpont_dmc.odb
+write_def $::build_dir/cts/penpont_dmc.def

@@ -1,9 +1,9 @@
 source flow/settings.tcl
 source flow/back_settings.tcl
-load_stage build/route/penpont_dmc.odb
+load_stage $::build_dir/route/penpont_dmc.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
-extract_wires build/route/routed.spef
+extract_wires $::build_dir/route/routed.spef
 
 set ::clock_tree_built 1
 read_constraints
@@ -26,15 +26,15 @@ set before [figures routed]
 set setup_missed [expr {[worst_slack -max] < $eco_setup_margin}]
 set hold_missed [expr {[worst_slack -min] < $eco_hold_margin}]
 set limits_missed [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count] > 0}]
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -digits 1 > build/route/eco_setup_before.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > build/route/eco_hold_before.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/route/eco_setup_before.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/route/eco_hold_before.txt
 
 # Extraction drops the router's patches from the session, so a clean layout is passed
 # on as routed rather than written again.
 if {!$setup_missed && !$hold_missed && !$limits_missed} {
-  file copy -force build/route/penpont_dmc.odb build/route/penpont_dmc_eco.odb
-  file copy -force build/route/penpont_dmc.def build/route/penpont_dmc_eco.def
-  set handle [open build/route/eco_figures.txt w]
+  file copy -force $::build_dir/route/penpont_dmc.odb $::build_dir/route/penpont_dmc_eco.odb
+  file copy -force $::build_dir/route/penpont_dmc.def $::build_dir/route/penpont_dmc_eco.def
+  set handle [open $::build_dir/route/eco_figures.txt w]
   puts $handle [join $before \n]
   puts $handle "eco_cells_added 0"
   close $handle
@@ -75,25 +75,25 @@ foreach inst $locked {
 }
 check_placement
 global_route -end_incremental
-detailed_route -output_drc build/route/eco_drc.rpt -verbose 1
+detailed_route -output_drc $::build_dir/route/eco_drc.rpt -verbose 1
 set added [expr {[llength [$block getInsts]] - $cells_before}]
-set handle [open build/route/eco_drc.rpt]
+set handle [open $::build_dir/route/eco_drc.rpt]
 set markers [regexp -all -line {^\s*violation type:} [read $handle]]
 close $handle
 if {$markers > 0} {
-  write_db build/route/unclean.odb
-  puts "eco: $markers router violations left, see build/route/eco_drc.rpt"
+  write_db $::build_dir/route/unclean.odb
+  puts "eco: $markers router violations left, see $::build_dir/route/eco_drc.rpt"
   exit 1
 }
 
-write_db build/route/penpont_dmc_eco.odb
-write_def build/route/penpont_dmc_eco.def
+write_db $::build_dir/route/penpont_dmc_eco.odb
+write_def $::build_dir/route/penpont_dmc_eco.def
 
-extract_wires build/route/eco.spef
-set handle [open build/route/eco_figures.txt w]
+extract_wires $::build_dir/route/eco.spef
+set handle [open $::build_dir/route/eco_figures.txt w]
 puts $handle [join $before \n]
 puts $handle "eco_cells_added $added"
 puts $handle [join [figures eco] \n]
 close $handle
-report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -digits 1 > build/route/eco_setup_after.txt
-report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > build/route/eco_hold_after.txt
+report_checks -path_delay max -corner slow -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/route/eco_setup_after.txt
+report_checks -path_delay min -corner fast -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/route/eco_hold_after.txt

@@ -1,16 +1,16 @@
 source flow/settings.tcl
 source flow/back_settings.tcl
 source flow/scan.tcl
-load_stage build/final/penpont_dmc.odb
+load_stage $::build_dir/final/penpont_dmc.odb
 set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set out build/eco1/final
+set out $::build_dir/eco1/final
 file mkdir $out
 
 set ::clock_tree_built 1
 read_constraints
-read_spef build/final/penpont_dmc.spef
+read_spef $::build_dir/final/penpont_dmc.spef
 
 proc figures {stage} {
   set found {}
@@ -74,7 +74,7 @@ set start_pins [pin_snapshot]
 global_route -start_incremental
 
 # patch from the synthesis of the changed RTL
-set handle [open build/eco1/cones/patch.txt]
+set handle [open $::build_dir/eco1/cones/patch.txt]
 set patch [split [string trim [read $handle]] \n]
 close $handle
 

@@ -221,6 +221,37 @@ foreach name [ports_like $pins_south_west] {
     -location [list $x $y] -pin_size [list $width $height]
 }
 
+# A speed grade takes every pin, with its layer, shape and status, from the release's layout, so that either
+# grade fits the same slot whatever the pin placer would choose for its netlist. The database calls DEF's
+# FIXED status LOCKED.
+if {$pins_def ne ""} {
+  set handle [open $pins_def]
+  set text [read $handle]
+  close $handle
+  set section [string range $text [string first "\nPINS " $text] [string first "\nEND PINS" $text]]
+  set pattern {- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL[^;]*?\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) N ;}
+  set copied 0
+  foreach {all name layer left bottom right top status x y} [regexp -all -inline -- $pattern $section] {
+    set bterm [$block findBTerm $name]
+    if {$bterm eq "NULL"} {
+      error "floorplan: $pins_def has a pin $name that the netlist lacks"
+    }
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [[ord::get_db_tech] findLayer $layer] \
+      [expr {$x + $left}] [expr {$y + $bottom}] [expr {$x + $right}] [expr {$y + $top}]
+    $bpin setPlacementStatus [string map {FIXED LOCKED} $status]
+    incr copied
+  }
+  set signals [llength [lsearch -all -inline -not -regexp [lmap bterm [$block getBTerms] {$bterm getSigType}] {POWER|GROUND}]]
+  if {$copied != $signals} {
+    error "floorplan: $copied of $signals signal pins found in $pins_def"
+  }
+  puts "floorplan: $copied pins as in $pins_def"
+}
+
 # scan flip-flops
 scan_swap
 
@@ -230,5 +261,5 @@ tapcell -distance $tap_distance -tapcell_master $tap_cell -endcap_master $tap_ce
   -halo_width_x $macro_pin_keepout -halo_width_y $macro_halo
 
 report_design_area
-write_db build/floorplan/penpont_dmc.odb
-write_def build/floorplan/penpont_dmc.def
+write_db $::build_dir/floorplan/penpont_dmc.odb
+write_def $::build_dir/floorplan/penpont_dmc.def

@@ -3,7 +3,7 @@ PDN_DIR = $(BUILD)/pdn
 PLACE_DIR = $(BUILD)/place
 FLOW_KIT = $(SS_LIBS) $(MACRO_LIBS) $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
 FLOW_SETTINGS = $(TOP) $(THREADS) $(TOOL_VERSIONS)
-FLOW_COMMON = flow/settings.tcl flow/setup.tcl
+FLOW_COMMON = flow/settings.tcl flow/setup.tcl $(GRADE_SETTINGS)
 
 .PHONY: floorplan pdn place picture check-floorplan check-floorplan-cases
 
@@ -20,7 +20,7 @@ define run_stage
 endef
 
 $(FLOORPLAN_DIR)/inputs.sha256: FORCE $(SYNTH_NETLIST)
-	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(SYNTH_NETLIST) $(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl $(FLOW_KIT)
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(SYNTH_NETLIST) $(FLOW_COMMON) flow/scan.tcl flow/floorplan.tcl $(PINS_DEF) $(FLOW_KIT)
 
 $(FLOORPLAN_DIR)/$(TOP).odb $(FLOORPLAN_DIR)/$(TOP).def &: $(FLOORPLAN_DIR)/inputs.sha256
 	$(call run_stage,floorplan)

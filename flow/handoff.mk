@@ -2,7 +2,7 @@ HANDOFF_DIR = $(BUILD)/handoff
 VIEWS_DIR = $(BUILD)/views
 VIEW_CORNERS = ss tt ff
 VIEW_MODES = func shift mbist
-VIEW_SETTINGS = flow/settings.tcl flow/back_settings.tcl tools/hooks/views.tcl
+VIEW_SETTINGS = flow/settings.tcl flow/back_settings.tcl $(GRADE_SETTINGS) tools/hooks/views.tcl
 MODEL_SDC = $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(SDC))
 
 HANDOFF_VIEWS = $(HANDOFF_DIR)/$(TOP).gds $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef \
@@ -43,7 +43,7 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
 # abstract and parasitics
 $(VIEWS_DIR)/abstract.sha256: FORCE $(FINAL_DIR)/$(TOP).odb $(PDN_DIR)/power_sources.toml
 	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PDN_DIR)/power_sources.toml \
-	  flow/settings.tcl flow/abstract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+	  flow/settings.tcl $(GRADE_SETTINGS) flow/abstract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(VIEWS_DIR)/abstract.sha256
 	$(call view_session,abstract,,abstract)
@@ -73,7 +73,7 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc_%.sha256
 # port group. The check is first run on a kept bad input, where it must fail for the
 # reason named beside it.
 MODEL_CHECK = THREADS=$(THREADS) python3 scripts/check_model.py
-MODEL_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(VIEWS_DIR)/model_sdc/func.sdc
+MODEL_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(SYNTH_SDC))
 MODEL_CASES = tests/cases/model_ff_at_ss.txt:'SS sch outputs hold'
 MODEL_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 

@@ -7,5 +7,5 @@ set mode $::env(VIEW_MODE)
 load_stage $::env(VIEW_FINAL)/penpont_dmc.odb
 read_spef $::env(VIEW_HANDOFF)/penpont_dmc.spef
 set ::clock_tree_built 1
-read_sdc constraints/$mode.sdc
+read_sdc $constraints_dir/$mode.sdc
 write_sdc $::env(VIEW_HANDOFF)/penpont_dmc_$mode.sdc

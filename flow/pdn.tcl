@@ -1,4 +1,5 @@
-set start_db build/floorplan/penpont_dmc.odb
+source flow/settings.tcl
+set start_db $::build_dir/floorplan/penpont_dmc.odb
 source flow/setup.tcl
 
 proc modulo {value pitch} {
@@ -119,7 +120,7 @@ check_power_grid -net VSS
 # Each landing feeds the M9 straps of its own net under it. The sign-off power analysis
 # gets feed points along every such strap, one for each strap width of landing height.
 set layer [[ord::get_db_tech] findLayer M9]
-set file [open build/pdn/power_sources.toml w]
+set file [open $::build_dir/pdn/power_sources.toml w]
 puts $file "# written by flow/pdn.tcl from the bump lattice; signoff/power_sources.toml is its committed copy"
 puts $file "\[power\]"
 foreach net {VDD VSS} {
@@ -158,5 +159,5 @@ foreach net {VDD VSS} {
 }
 close $file
 
-write_db build/pdn/penpont_dmc.odb
-write_def build/pdn/penpont_dmc.def
+write_db $::build_dir/pdn/penpont_dmc.odb
+write_def $::build_dir/pdn/penpont_dmc.def

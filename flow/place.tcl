@@ -1,4 +1,5 @@
-set start_db build/pdn/penpont_dmc.odb
+source flow/settings.tcl
+set start_db $::build_dir/pdn/penpont_dmc.odb
 source flow/setup.tcl
 source flow/scan.tcl
 
@@ -25,8 +26,8 @@ detailed_placement
 
 # reports
 estimate_parasitics -placement
-report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > build/place/setup_paths.txt
-report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > build/place/hold_paths.txt
+report_checks -path_delay max -group_path_count 10 -sort_by_slack -fields {slew capacitance fanout} -digits 1 > $::build_dir/place/setup_paths.txt
+report_checks -path_delay min -group_path_count 10 -sort_by_slack -digits 1 > $::build_dir/place/hold_paths.txt
 report_wns -digits 1
 report_tns -digits 1
 report_worst_slack -max -digits 1
@@ -34,9 +35,9 @@ report_worst_slack -min -digits 1
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
 
-scan_table build/place/scan_chains.txt
-write_db build/place/penpont_dmc.odb
-write_def build/place/penpont_dmc.def
-write_verilog -remove_cells [list $tap_cell] build/place/penpont_dmc.v
+scan_table $::build_dir/place/scan_chains.txt
+write_db $::build_dir/place/penpont_dmc.odb
+write_def $::build_dir/place/penpont_dmc.def
+write_verilog -remove_cells [list $tap_cell] $::build_dir/place/penpont_dmc.v
 
 source flow/checks.tcl

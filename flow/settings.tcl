@@ -27,9 +27,13 @@ set tap_cell TAPCELL_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* ICG* SDFL*}
 
 # design
+# The release builds in build/; a speed grade builds in a folder of its own (FLOW_BUILD), with its own
+# settings read after these (FLOW_GRADE_SETTINGS).
+set build_dir [expr {[info exists ::env(FLOW_BUILD)] ? $::env(FLOW_BUILD) : "build"}]
 set design penpont_dmc
-set netlist build/synth/penpont_dmc.v
-set func_sdc constraints/func.sdc
+set netlist $build_dir/synth/penpont_dmc.v
+set constraints_dir constraints
+set func_sdc $constraints_dir/func.sdc
 
 # floorplan
 set die_area {0 0 151.848 116.910}
@@ -56,6 +60,7 @@ set pins_south_west {dfi0_*}
 set pins_south_east {dfi1_*}
 set pins_south_centre {clk rst_n}
 set pins_west {tck trst_n tms tdi tdo scan_en scan_in* scan_out*}
+set pins_def [expr {[info exists ::env(FLOW_PINS_DEF)] ? $::env(FLOW_PINS_DEF) : ""}]
 
 # power grid
 set rail_width 0.018
@@ -88,3 +93,8 @@ set scan_band 5.4
 set place_density 0.62
 set setup_margin 0.0
 set slvt_share_limit 0.25
+
+# a speed grade's own settings
+if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
+  source $::env(FLOW_GRADE_SETTINGS)
+}

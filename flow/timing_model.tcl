@@ -16,7 +16,7 @@ time_as_signoff
 # The func constraints are read from a copy without set_driving_cell, because the
 # model would count the driver of the clock port into every arc.
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_WORK)/model_sdc/func.sdc
+read_sdc $::env(VIEW_WORK)/model_sdc/[string range $func_sdc [string length constraints/] end]
 
 set raw $::env(VIEW_WORK)/penpont_dmc_${corner}_raw.lib
 write_timing_model -library_name penpont_dmc_$corner -cell_name penpont_dmc $raw

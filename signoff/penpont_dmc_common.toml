@@ -1,4 +1,5 @@
-# what the release and its ECOs share: macros, modes, scan, allowed findings, port budgets and crossings
+# what the release, its ECOs and the DDR5-4800 grade share: macros, scan, allowed findings, port budgets and crossings;
+# nothing here follows the core clock's period (the modes and the budgets that do are in each one's own part)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
@@ -6,18 +7,6 @@ model = ["sim/fakeregfile_128x64.v"]
 [[macro]]
 name = "fakeregfile_64x64"
 model = ["sim/fakeregfile_64x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/func.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/shift.sdc"]
-
-[[mode]]
-name = "mbist"
-sdc = ["constraints/mbist.sdc"]
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -35,27 +24,15 @@ what = "unread_input"
 names = ["ahb_haddr[0]", "ahb_haddr[1]", "ahb_htrans[0]", "ahb_hwdata[26]", "ahb_hwdata[27]", "ahb_hwdata[28]", "ahb_hwdata[29]", "ahb_hwdata[30]"]
 reason = "registers are reached by aligned word accesses only, so the byte address bits are not decoded; HTRANS bit 0 only tells SEQ from NONSEQ and BUSY from IDLE, which the slave treats alike; no register holds write bits 30 to 26"
 
-# port budgets that the specification leaves to the block: fabric reset, scan ends, TAP output, shift mode
+# port budgets that the specification leaves to the block: fabric reset and TAP output
 [[timing.port]]
 name = "hresetn"
 modes = ["func", "mbist"]
 input_ns = [0.0, 1.25]
 
 [[timing.port]]
-name = "scan_*"
-modes = ["func", "mbist"]
-input_ns = [0.0, 0.1876]
-output_ns = [0.0, 0.1876]
-
-[[timing.port]]
 name = "tdo"
 output_ns = [0.0, 2.0]
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 0.1876]
-output_ns = [0.0, 0.1876]
 
 [[timing.port]]
 name = "*"

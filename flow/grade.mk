@@ -1,0 +1,39 @@
+# DDR5-4800 speed grade, release 1.2: release 1.1's function (the ECO's patched sources) in a layout of its own
+# on the same die at 1.2 GHz. A sub-make runs the release's rules in the grade's folder, with the grade's
+# constraints and settings.
+GRADE = ddr5_4800
+GRADE_PERIOD_NS = 0.833
+GRADE_DIR = $(BUILD)/$(GRADE)
+GRADE_DESIGN = $(GRADE_DIR)/design.json
+GRADE_CONFIG = signoff/penpont_dmc_4800.toml
+GRADE_SDC = constraints/boundary.sdc constraints/crossings.sdc $(sort $(wildcard constraints/$(GRADE)/*.sdc))
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE_SETTINGS=flow/$(GRADE).tcl PINS_DEF=$(FINAL_DEF) \
+  RTL='$(ECO_RTL)' SDC='$(GRADE_SDC)' SYNTH_SDC=constraints/$(GRADE)/func.sdc DESIGN_JSON=$(GRADE_DESIGN) \
+  SIGNOFF_CONFIG=$(GRADE_CONFIG) VIEWS_COMMITTED=views/$(GRADE)
+
+.PHONY: grade grade-start-timing signoff-grade
+
+# the grade's design description: the patched copy's files, with the grade's core clock
+$(GRADE_DESIGN): $(ECO_DESIGN) eco/design.py
+	@mkdir -p $(@D)
+	python3 eco/design.py design.json $(ECO_SRC) $@ clk=$(GRADE_PERIOD_NS)
+
+grade: $(GRADE_DESIGN) $(FINAL_DEF)
+	$(GRADE_MAKE) final gds
+
+# any rule of the release on the grade's folder: grade-place, grade-checks, grade-handoff and so on
+grade-%: $(GRADE_DESIGN) $(FINAL_DEF)
+	$(GRADE_MAKE) $*
+
+# release 1.1's routed layout timed at the grade's limits, the grade's starting point
+GRADE_START_DIR = $(BUILD)/$(GRADE)-start
+
+grade-start-timing: $(addprefix $(ECO_DIR)/final/$(TOP).,def gds) eco1-synth
+	signoff run signoff/penpont_dmc_4800_start.toml --only timing --out $(GRADE_START_DIR) -j $(SIGNOFF_JOBS)
+
+# the drop map of the grade's last whole sign-off run
+grade-ir-map: $(GRADE_DESIGN)
+	$(GRADE_MAKE) ir-map IR_RUN=$(BUILD)/signoff/penpont_dmc_4800/ir IR_MAP=doc/ir_map_4800.png
+
+signoff-grade: grade grade-handoff grade-equiv grade-checks
+	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)

@@ -1,0 +1,20 @@
+# Release 1.2, the DDR5-4800 speed grade: release 1.1's function in a layout of its own at 1.2 GHz, on the
+# release's die with its pins and bumps
+include = ["signoff/penpont_dmc_4800.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_4800_modes.toml",
+  "signoff/penpont_dmc_common.toml"]
+design = "build/ddr5_4800/design.json"
+
+[files]
+synth = "build/ddr5_4800/synth/penpont_dmc.v"
+def = "build/ddr5_4800/final/penpont_dmc.def"
+gds = "build/ddr5_4800/final/penpont_dmc.gds"
+
+# pin-compatible with release 1.0.1 and so with 1.1, whose pins ECO 1 kept
+[frozen]
+start = "build/final/penpont_dmc.def"
+keep = ["ports", "pins", "pin_order", "outline"]
+
+# the same bumps: the grade's grid stage writes the feed points that the release's committed copy holds
+[[rebuilt]]
+committed = "signoff/power_sources.toml"
+built = "build/ddr5_4800/pdn/power_sources.toml"
