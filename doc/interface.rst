@@ -277,7 +277,9 @@ Commands reach the DFI pins four cycles after acceptance when nothing waits. A c
 * it is a RD or WR and the history is full (``HISTORY_DEPTH`` entries);
 * the replay sequencer is busy or has work pending, the block has stopped, or memory BIST is running or waiting for its core reset.
 
-The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. A write holds its history entry for about WRLAT + ALERT_WIN + 6 cycles, so a stream of writes alone at one line every four cycles needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 6) / 4. Write bursts closer than four cycles, which DRAM timing forbids, are delayed rather than dropped. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. Write bursts closer than four cycles, which DRAM timing forbids, are delayed rather than dropped. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+
+Release 1.2 is the DDR5-4800 speed grade. It is the same design with ``clk`` at 1.2 GHz (0.833 ns). Latencies, windows and DRAM timings are counted in DFI cycles, so for a DDR5-4800 part the values of WRLAT, ALERT_WIN and the DRAM timing fields are taken from that part's data sheet and converted to cycles of 0.833 ns. The fields of ``RDLAT0``, ``RDLAT1``, ``WRLAT``, ``ALERT`` and ``SEQCFG`` follow the speed grade, and their reset values are the same in both releases. At ``HISTORY_DEPTH`` = 32, writes alone at one line every four cycles do not wait for the history while WRLAT + ALERT_WIN is 120 cycles or less. At 121 cycles the stream slows to 32 lines every 129 cycles.
 
 Write path
 ~~~~~~~~~~
