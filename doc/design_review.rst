@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). Three findings after the release (P1 to P3) were fixed by functional ECO 1, an RTL patch and a bench patch applied to a copy of the frozen sources. The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). Three findings after the release (P1 to P3) were fixed by functional ECO 1, an RTL patch and a bench patch applied to a copy of the frozen sources. The DDR5-4800 speed grade's plan and limits had five findings before its issue (G1 to G5), and a reviewer given only the requirements, the grade's issue and its plan raised eight more (G6 to G13), after the grade's first trial layout (run g01) had been built. The plan it was given held no figure from that run. The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1
@@ -132,3 +132,68 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - minor
      - The specification gives the outcome in each phase (replay waiting, running, replayed write open, none), with one fence entry and the replay dropped when the block stops
      - ``+test=fence``, the threshold cases
+   * - G1
+     - The shared sign-off part held the modes at 0.938 ns and the scan budgets at 187.6 ps. Included tables add up and the first match binds, so the grade would have been timed at the release's period and its scan ports at 22.5% of its own
+     - serious
+     - The part that follows the period is split off (``signoff/penpont_dmc_release_modes.toml``), and the grade has its own modes at 0.833 ns and scan budgets (``signoff/penpont_dmc_4800_modes.toml``)
+     - the grade's sign-off, ``sdc`` and ``slack``
+   * - G2
+     - The error outputs' budget had been scaled with the DFI clock, so an integration whose error wire takes 460 to 515 ps would pass with release 1.1 and fail with the grade
+     - serious
+     - ``err_*`` keeps 515 ps in the grade's limits and constraints
+     - the grade's sign-off, ``sdc`` and ``slack``
+   * - G3
+     - The clock tree was counted for about 45 ps against the history and retry paths, but the tree's whole skew is 28 ps and the rest is derate
+     - serious
+     - The plan counts the tree for at most its skew and times both directions of the loop. The release layout at 0.833 ns is timed by class first
+     - runs/g00_start, the grade's sign-off
+   * - G4
+     - The scheduler input budget was rounded the lenient way (333 against 333.02 ps)
+     - minor
+     - 334 ps
+     - the grade's sign-off, ``sdc``
+   * - G5
+     - A netlist synthesized for the shorter period that grows by more than about 2.6% passes the die goal but misses 54% utilization on the same die
+     - minor
+     - The grade is held to the release's floorplan check (54% within one point)
+     - ``make grade-checks`` (floorplan check on the grade's layout)
+   * - G6
+     - The drop at 1.2 GHz was not planned: power scales by 1.126 while the limit stays at 2.4%
+     - serious
+     - The plan scales the release's drop (VSS 12.06 mV to about 13.6 mV, 1.94%) and keeps the grid. The sign-off measures the grade's own power and drop
+     - the grade's sign-off, ``power`` and ``ir``
+   * - G7
+     - The hold rule named only the fast corner. An SLVT swap takes about 40 ps off a scan flip-flop's clock-to-output at SS and 15 ps at FF, so a direct scan hop between swapped flip-flops under the loop's clock terms misses hold by about 6 ps at either corner
+     - serious
+     - Every repair stage loads SS and FF with the scan paths timed, and repairs hold after setup. The sign-off times hold in every mode at both corners
+     - the grade's sign-off, ``slack`` (hold in ``func``, ``shift`` and ``mbist`` at SS and FF)
+   * - G8
+     - The levers were sized from release 1.0.1's margin (about -56 ps at 0.833 ns) where release 1.1's layout starts at -87.4 ps, and the worst path's levels were miscounted
+     - minor
+     - The plan sizes the levers from -87.4 ps, explains the 32 ps that ECO 1 took, and counts 14 cells on the worst path
+     - runs/g00_start
+   * - G9
+     - The tree statement did not hold: the worst path's 33.6 ps of clock difference is mostly derate on the shared path, and the reverse direction's slack was not given
+     - minor
+     - The plan splits the worst path's clock terms (27.8 ps given back by pessimism removal, 5.8 ps left) and takes no useful skew. The grade's run records give both directions of the loop
+     - runs/g00_start, the grade's run records
+   * - G10
+     - The error outputs' internal time was stated as 318 ps, and their reason as not being on the DFI clock. They keep 293 ps (102 ps less than the release's), about 53 ps to spare, and they are timed on ``clk``
+     - minor
+     - The plan gives 293 ps and the wire's reason
+     - the grade's sign-off, ``slack`` on ``err_*``
+   * - G11
+     - With the exact periods of 1.2 and 1.066 GHz the outputs' share is 373.1 ps, so 373 ps is 0.1 ps on the lenient side
+     - minor
+     - The grade's constraints set 374 ps on the ``sch_*`` and DFI outputs, stricter than the limits
+     - the grade's sign-off, ``sdc`` and ``slack``
+   * - G12
+     - Paths through the register files rest on typical-only views, yet the plan gave their slack as a plain figure
+     - minor
+     - Marked as estimates in the plan, as the sign-off notes
+     - the grade's sign-off note on the register files
+   * - G13
+     - The plan left out the scan chains (ECO 1's three flip-flops), a decision on the read-arrival trackers at the west edge, and the tree's plan
+     - minor
+     - The plan states each: every flip-flop is in a chain, the trackers stay (16.3 ps to spare at the start), the tree is built as in the release
+     - ``make grade-checks`` (scan shift through every chain), the grade's sign-off

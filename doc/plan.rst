@@ -169,3 +169,132 @@ Lockstep checker
 ----------------
 
 The checker follows the delayed-compare scheme of Lockstep Analysis for Safety Critical Embedded Systems (chapter 5, Lockstep, and section 6.1, Delayed lockstep CPU compare) and of the DG32 lockstep motor-control SoC overview (its lockstep checker section): a second, identical copy runs two cycles behind on the same inputs, and the first disagreement is latched with its cause and drives a safety output without firmware. The injection register follows the error forcing mode of the same report (section 5.4.4), so firmware can prove the path at power-up.
+
+DDR5-4800 speed grade
+---------------------
+
+Release 1.2 pairs the block with DDR5-4800 parts. At the 1:2 ratio the DFI clock, and so ``clk``, runs at 1.2 GHz. The grade has release 1.1's function (the frozen RTL with the patches of ``eco/``) in a layout of its own, on the release's die with its pins, pin order and bumps, so that the SoC can place either grade in the same slot.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Setup and hold uncertainty
+   * - ``clk``
+     - 0.833 ns
+     - 25 ps and 8 ps
+   * - ``hclk``
+     - 2.5 ns
+     - 75 ps and 8 ps, as in the release
+   * - ``tck``
+     - 20 ns
+     - 600 ps and 8 ps, as in the release
+   * - every clock in ``shift``
+     - 10 ns
+     - 300 ps and 8 ps, as in the release
+
+Three percent of 0.833 ns is 24.99 ps, so the grade's constraints set the 25 ps of the limits directly. The scheduler and the PHYs run on the DFI clock, so their external delays keep the release's share of the period, 0.833 / 0.938 of the release's figure, rounded up:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Release
+     - Scaled
+     - Grade
+   * - ``sch_*`` inputs
+     - 375 ps
+     - 333.02 ps
+     - 334 ps
+   * - ``sch_*`` outputs
+     - 420 ps
+     - 372.99 ps
+     - 373 ps (374 ps in the constraints)
+   * - ``dfi0_*``, ``dfi1_*`` inputs
+     - 470 ps
+     - 417.39 ps
+     - 418 ps
+   * - ``dfi0_*``, ``dfi1_*`` outputs
+     - 420 ps
+     - 372.99 ps
+     - 373 ps (374 ps in the constraints)
+   * - ``err_*`` outputs
+     - 515 ps
+     - not scaled
+     - 515 ps
+   * - ``ahb_*``, ``hresetn``
+     - 1.25 ns
+     - on ``hclk``
+     - 1.25 ns
+   * - ``scan_*`` in ``func`` and ``mbist``
+     - 187.6 ps
+     - a fifth of the period
+     - 166.6 ps
+
+The error outputs are timed on ``clk`` like every other core output, but they keep 515 ps because the wire to the safety manager does not get faster with the DFI clock. Inside the block they keep 833 - 515 - 25 = 293 ps against the release's 395 ps, 102 ps less, where the DFI-clocked groups lose 50 to 61 ps. The release's error group had about 155 ps to spare at SS, so about 53 ps are left. The shares above use the periods as the limits state them (0.833 / 0.938). With the exact periods of 1.2 GHz and 1.066 GHz the output share is 373.1 ps, so the grade's constraints set 374 ps on the ``sch_*`` and DFI outputs, 1 ps stricter than the limits.
+
+Shared with the release are the function and the latencies in cycles (compare and select in one cycle, the last host beat at most 8 cycles after the later channel's word 3, both channels' commands and write data in the same cycle), the die, pins and bumps, the grid plan, the floorplan rules and the flow's scripts. The grade's own are its constraints (``constraints/ddr5_4800``), its synthesis at 0.833 ns, the settings that ``flow/ddr5_4800.tcl`` changes, its layout and views and its sign-off configuration. Its pins are copied from the release's layout rather than placed again, so that no netlist difference can move one. The scan chains are stitched as in the release and pass through every flip-flop on ``clk`` and ``hclk``, ECO 1's three ``replay_window`` flip-flops included, which release 1.1 left out.
+
+Starting point
+~~~~~~~~~~~~~~
+
+Release 1.1's routed layout, timed by the sign-off at the grade's limits, misses setup at the slow corner in ``func`` and ``mbist`` by up to 87.4 ps, at 260 of 20,900 endpoints and 9.18 ns in all (runs/g00_start). Hold, slew, capacitance and the other corners pass. Release 1.0.1 met 0.938 ns with 46.4 ps to spare, and ECO 1 left 14.4 ps, so the grade starts 32 ps lower than the period alone would put it. The misses by class, with the ends that meet by less than 25 ps, as ``scripts/path_classes.tcl`` sorts them on the sign-off's parasitics (its timer reads the worst end 0.1 ps lower):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Misses
+     - Within 25 ps
+     - Worst slack
+     - Logic levels
+   * - command history search into the retry entry
+     - 228
+     - 107
+     - -87.5 ps
+     - 15
+   * - command history search into the host command ready
+     - 5
+     - 12
+     - -54.9 ps
+     - 11
+   * - decode, compare and select, and its checker copy
+     - 26
+     - 72
+     - -54.9 ps
+     - 14
+   * - write buffer to the encoders and the DFI registers
+     - 1
+     - 5
+     - -16.9 ps
+     - 13
+   * - read-arrival trackers and read slots
+     - 0
+     - 1
+     - +16.3 ps
+     - 11
+   * - ports
+     - 0
+     - 1
+     - +24.8 ps
+     - 0
+   * - macro access (typical-only views)
+     - 0
+     - 0
+     - over 25 ps
+     - 
+
+The worst path runs from the retry's restored-bank register through five AND and OR levels of the history's search and nine levels of the retry entry's row select (14 cells, none a buffer), between RVT scan flip-flops. Its launch clock arrives 33.6 ps after its capture clock. Of that, 27.8 ps is the derate on the shared part of the two clock paths, which pessimism removal gives back, so the clock terms cost the path 5.8 ps. The slack of the paths through the register files rests on their typical-only views and is an estimate, in ``mbist`` too.
+
+Levers
+~~~~~~
+
+The grade must find 87.4 ps on the worst path. The tree can give at most its skew (28 ps) to one direction of the history and retry loop, and only by taking it from the other, because the rest of the clock terms is the 5% derate on the unshared clock paths, and on the worst path the tree costs only 5.8 ps. The grade therefore takes its time from the netlist and the cells: synthesis for 0.833 ns with the release's recipe, repair after placement, after the tree and after global routing aimed at 0.833 ns, and threshold-voltage swaps where a path needs them. A swap to SLVT takes about 40 ps off a scan flip-flop's clock-to-output at SS and about 15 ps at FF, so hold shrinks most on the direct scan hops, at both corners. Every repair stage loads SS and FF and times the scan paths (``scan_en`` is left free there), and hold is repaired after setup at each stage. The sign-off then times hold in every mode at both corners. The SLVT share stays far below its 25% cap (the release uses 3.4%), and the standard cells after the scan swap may grow by at most about 2.6%, so that the floorplan stays at 54% utilization within the release check's one point. Vt swaps cost no area, since the three flavours share their footprints, but hold buffers do.
+
+The read-arrival trackers and read slots stay at the west edge: they meet at the start with 16.3 ps to spare, and moving them would move the return-buffer macros, which no path calls for. The tree is built as in the release, and its skew is checked against both directions of the history and retry loop before any useful skew is considered.
+
+Power and drop
+~~~~~~~~~~~~~~
+
+Power at the virus load scales with the clock, 1.2 / 1.066 = 1.126 times the release's. The release's sign-off read 75.93 mW with a drop of 7.21 mV (1.03%) on VDD and 12.06 mV (1.72%) on VSS. Scaled, VSS reaches about 13.6 mV (1.94%), below the 2.4% limit (16.8 mV), so the grade keeps the release's grid and its denser M5 band over the decode, compare and checker logic. The sign-off measures the grade's own power and drop, and any grid change is followed by the whole timing again.

@@ -1,11 +1,10 @@
 #!/usr/bin/env python3
 """Writes the design description of the ECO's patched copy: RTL, bench and model paths point into it.
 
-usage: design.py DESIGN_JSON COPY_DIR OUT_JSON [PORT=PERIOD_NS ...]
-
-A speed grade gives its clocks' periods, which become their targets too.
+A speed grade also gives its clocks' periods, which become their targets too, and its flow constraints.
 """
 
+import argparse
 import json
 import sys
 
@@ -15,24 +14,33 @@ def moved(path, copy):
 
 
 def main():
-    if len(sys.argv) < 4:
-        sys.exit(__doc__.strip())
-    source, copy, out = sys.argv[1:4]
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("design")
+    parser.add_argument("copy")
+    parser.add_argument("out")
+    parser.add_argument("--period", action="append", default=[], metavar="PORT=NS")
+    parser.add_argument("--flow-sdc")
+    args = parser.parse_args()
+
+    with open(args.design) as file:
+        design = json.load(file)
+    design["files"] = [moved(path, args.copy) for path in design["files"]]
+    design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
+    design["model"] = moved(design["model"], args.copy)
+
     periods = {}
-    for pair in sys.argv[4:]:
+    for pair in args.period:
         port, _, period = pair.partition("=")
         periods[port] = float(period)
-    with open(source) as file:
-        design = json.load(file)
-    design["files"] = [moved(path, copy) for path in design["files"]]
-    design["bench"]["files"] = [moved(path, copy) for path in design["bench"]["files"]]
-    design["model"] = moved(design["model"], copy)
     for clock in design["clocks"]:
         if clock["port"] in periods:
             clock["period_ns"] = clock["target_ns"] = periods.pop(clock["port"])
     if periods:
         sys.exit(f"design.py: no clock on {', '.join(periods)}")
-    with open(out, "w") as file:
+    if args.flow_sdc:
+        design["flow"]["sdc"] = [args.flow_sdc]
+
+    with open(args.out, "w") as file:
         json.dump(design, file, indent=2)
         file.write("\n")
 

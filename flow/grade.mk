@@ -16,7 +16,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE_SETTINGS=flow
 # the grade's design description: the patched copy's files, with the grade's core clock
 $(GRADE_DESIGN): $(ECO_DESIGN) eco/design.py
 	@mkdir -p $(@D)
-	python3 eco/design.py design.json $(ECO_SRC) $@ clk=$(GRADE_PERIOD_NS)
+	python3 eco/design.py design.json $(ECO_SRC) $@ --period clk=$(GRADE_PERIOD_NS) --flow-sdc constraints/$(GRADE)/func.sdc
 
 grade: $(GRADE_DESIGN) $(FINAL_DEF)
 	$(GRADE_MAKE) final gds
@@ -37,3 +37,21 @@ grade-ir-map: $(GRADE_DESIGN)
 
 signoff-grade: grade grade-handoff grade-equiv grade-checks
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+
+# misses by class at the slow corner, on the sign-off's own parasitics: the start's after make grade-start-timing,
+# the grade's after a sign-off run
+CLASSES = CLASSES_MARGIN=25 CLASSES_SDC=constraints/$(GRADE)/func.sdc $(PNR) scripts/path_classes.tcl
+
+.PHONY: grade-start-classes grade-classes
+
+grade-start-classes: scripts/path_classes.tcl
+	CLASSES_DB=$(ECO_DIR)/final/$(TOP).odb CLASSES_SPEF=$(GRADE_START_DIR)/parasitics/SS.spef \
+	  CLASSES_TABLE=$(GRADE_START_DIR)/classes.txt $(CLASSES) > $(GRADE_START_DIR)/classes.log 2>&1 \
+	  || { tail -n 20 $(GRADE_START_DIR)/classes.log; exit 1; }
+	@cat $(GRADE_START_DIR)/classes.txt
+
+grade-classes: scripts/path_classes.tcl
+	CLASSES_DB=$(GRADE_DIR)/final/$(TOP).odb CLASSES_SPEF=$(BUILD)/signoff/penpont_dmc_4800/parasitics/SS.spef \
+	  CLASSES_TABLE=$(GRADE_DIR)/classes.txt $(CLASSES) > $(GRADE_DIR)/classes.log 2>&1 \
+	  || { tail -n 20 $(GRADE_DIR)/classes.log; exit 1; }
+	@cat $(GRADE_DIR)/classes.txt

@@ -114,5 +114,12 @@ foreach class [dict keys $table] {
   puts $handle [format "%-22s %6d %6d %9s %7d %6d  %s" $class $count $near $worst_text $depth $max_cells $example]
 }
 puts $handle "all $total misses, near: slack under $margin ps"
+
+# both directions of the history and retry loop, whose skew one direction gains only from the other
+foreach {from to} {u_cmd_path.u_history u_cmd_path.u_retry u_cmd_path.u_retry u_cmd_path.u_history} {
+  set paths [find_timing_paths -path_delay max -from [get_cells $from.*] -to [get_cells $to.*]]
+  set slack [expr {[llength $paths] ? [format %.1f [get_property [lindex $paths 0] slack]] : "none"}]
+  puts $handle "loop $from -> $to: worst slack $slack ps"
+}
 close $handle
 puts "path classes: $total setup misses, table in $::env(CLASSES_TABLE)"
