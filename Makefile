@@ -206,6 +206,7 @@ ci: deps
 
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
+	signoff run $(GRADE_CONFIG) --only lock -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -225,15 +226,15 @@ FINAL_GDS = $(BUILD)/final/$(TOP).gds
 # the DDR5-4800 speed grade, whose pins come from the release's layout
 include flow/grade.mk
 
-# The release, then ECO 1 on the release's routed database, each judged by its own configuration. Each
-# sign-off run takes about 30 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
+# The release, ECO 1 on the release's routed database and the DDR5-4800 grade, each judged by its own
+# configuration. Each sign-off run takes about 30 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS = 10
 RECORD =
 ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
 
 .PHONY: signoff-release signoff-eco1
 
-signoff: signoff-release signoff-eco1
+signoff: signoff-release signoff-eco1 signoff-grade
 
 signoff-release: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)

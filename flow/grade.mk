@@ -37,6 +37,7 @@ grade-ir-map: $(GRADE_DESIGN)
 
 signoff-grade: grade grade-handoff grade-equiv grade-checks
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+	$(MAKE) --no-print-directory grade-classes
 
 # misses by class at the slow corner, on the sign-off's own parasitics: the start's after make grade-start-timing,
 # the grade's after a sign-off run

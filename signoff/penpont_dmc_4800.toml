@@ -18,3 +18,21 @@ keep = ["ports", "pins", "pin_order", "outline"]
 [[rebuilt]]
 committed = "signoff/power_sources.toml"
 built = "build/ddr5_4800/pdn/power_sources.toml"
+
+# hand-off views of release 1.2, written by make grade-handoff from the grade's layout; the LEF is the
+# release's byte for byte
+[[rebuilt]]
+committed = "views/ddr5_4800/penpont_dmc.lef"
+built = "build/ddr5_4800/handoff/penpont_dmc.lef"
+
+[[rebuilt]]
+committed = "views/ddr5_4800/penpont_dmc_ss.lib"
+built = "build/ddr5_4800/handoff/penpont_dmc_ss.lib"
+
+[[rebuilt]]
+committed = "views/ddr5_4800/penpont_dmc_tt.lib"
+built = "build/ddr5_4800/handoff/penpont_dmc_tt.lib"
+
+[[rebuilt]]
+committed = "views/ddr5_4800/penpont_dmc_ff.lib"
+built = "build/ddr5_4800/handoff/penpont_dmc_ff.lib"
