@@ -214,8 +214,10 @@ ci-release:
 	$(MAKE) xcheck
 
 # the README's picture of the routed layout, which also lists each unit's cells and extent
+README_PICTURE = doc/layout.png
+
 readme-picture: $(FINAL_DIR)/$(TOP).def flow/picture.py
-	$(PICTURE) -rd design=$< -rd png=doc/layout.png > $(BUILD)/readme-picture.log 2>&1 \
+	$(PICTURE) -rd design=$< -rd png=$(README_PICTURE) > $(BUILD)/readme-picture.log 2>&1 \
 	  || { tail -n 20 $(BUILD)/readme-picture.log; exit 1; }
 	@cat $(BUILD)/readme-picture.log
 

@@ -40,19 +40,25 @@ signoff-grade: grade grade-handoff grade-equiv grade-checks
 	$(MAKE) --no-print-directory grade-classes
 
 # misses by class at the slow corner, on the sign-off's own parasitics: the start's after make grade-start-timing,
-# the grade's after a sign-off run
-CLASSES = CLASSES_MARGIN=25 CLASSES_SDC=constraints/$(GRADE)/func.sdc $(PNR) scripts/path_classes.tcl
+# with the ends within 25 ps, and the grade's after a sign-off run, with those within 60 ps
+CLASSES = CLASSES_SDC=constraints/$(GRADE)/func.sdc $(PNR) scripts/path_classes.tcl
 
 .PHONY: grade-start-classes grade-classes
 
 grade-start-classes: scripts/path_classes.tcl
-	CLASSES_DB=$(ECO_DIR)/final/$(TOP).odb CLASSES_SPEF=$(GRADE_START_DIR)/parasitics/SS.spef \
+	CLASSES_MARGIN=25 CLASSES_DB=$(ECO_DIR)/final/$(TOP).odb CLASSES_SPEF=$(GRADE_START_DIR)/parasitics/SS.spef \
 	  CLASSES_TABLE=$(GRADE_START_DIR)/classes.txt $(CLASSES) > $(GRADE_START_DIR)/classes.log 2>&1 \
 	  || { tail -n 20 $(GRADE_START_DIR)/classes.log; exit 1; }
 	@cat $(GRADE_START_DIR)/classes.txt
 
 grade-classes: scripts/path_classes.tcl
-	CLASSES_DB=$(GRADE_DIR)/final/$(TOP).odb CLASSES_SPEF=$(BUILD)/signoff/penpont_dmc_4800/parasitics/SS.spef \
+	CLASSES_MARGIN=60 CLASSES_DB=$(GRADE_DIR)/final/$(TOP).odb CLASSES_SPEF=$(BUILD)/signoff/penpont_dmc_4800/parasitics/SS.spef \
 	  CLASSES_TABLE=$(GRADE_DIR)/classes.txt $(CLASSES) > $(GRADE_DIR)/classes.log 2>&1 \
 	  || { tail -n 20 $(GRADE_DIR)/classes.log; exit 1; }
 	@cat $(GRADE_DIR)/classes.txt
+
+# the grade's routed layout drawn as the README's picture of the release
+.PHONY: grade-picture
+
+grade-picture: $(GRADE_DESIGN) $(FINAL_DEF)
+	$(GRADE_MAKE) readme-picture README_PICTURE=doc/layout_4800.png

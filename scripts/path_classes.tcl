@@ -32,7 +32,11 @@ proc on_macro {pin} {
   if {[get_property $pin is_port]} {
     return 0
   }
-  return [get_property [get_cells -of_objects $pin] is_macro]
+  set inst [[ord::get_db_block] findInst [get_full_name [get_cells -of_objects $pin]]]
+  if {$inst eq "NULL"} {
+    error "path classes: no instance of [get_full_name $pin] in the database"
+  }
+  return [[$inst getMaster] isBlock]
 }
 
 proc class_of {start end} {
