@@ -170,3 +170,30 @@ Both first run the check on the tables kept in ``tests/cases/``: ``skew_late_reg
 ``hclk`` and ``tck`` stay under 5 ps of skew at every corner.
 
 The sign-off command measures the same quantities its own way. On the release layout it read 27.6 ps of ``clk`` skew, 14.3 ps for the farthest port register and 30.4 ps of clock-pin slew (run r09).
+
+DDR5-4800 grade
+---------------
+
+The grade's tree is built by the same stage script and settings as the release's. Both directions of the history and retry loop meet after routing with room (runs/g01), so the tree is balanced and takes no useful skew. On the grade's final layout (run g02) the project's script reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` skew
+     - Farthest port register from the mean
+     - Window (5% of 0.833 ns)
+   * - SS
+     - 23.0 ps
+     - 11.9 ps
+     - 41.7 ps
+   * - TT
+     - 19.9 ps
+     - 10.9 ps
+     - 41.7 ps
+   * - FF
+     - 18.6 ps
+     - 9.9 ps
+     - 41.7 ps
+
+``hclk`` and ``tck`` stay under 5 ps of skew at every corner.

@@ -334,3 +334,27 @@ Floorplan check
      - chain lengths of one clock within 2
    * - no chain ends on a synchronizer's first stage, which is followed by its own second stage
      - none
+
+DDR5-4800 grade
+---------------
+
+The grade (release 1.2) keeps this floorplan: the die, core, macro places, keep-outs, grid, bumps and scan plan are the release's, and ``flow/ddr5_4800.tcl`` changes only the constraints that the stages read. Its pins are not placed again but copied, with their layer, shape and status, from the release's final DEF (``FLOW_PINS_DEF``), so no difference in the grade's netlist can move one, and the floorplan stage stops if a pin of either is missing in the other. Synthesized for 0.833 ns, the grade's standard cells after the scan swap are 6,459 um2 against the release's 6,441 um2 (0.3% more), and the floorplan check reads 54.11% utilization against 54.00%.
+
+.. list-table:: Utilization of the core, with taps and macros, by stage
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0.1
+     - DDR5-4800 grade (run g02)
+   * - floorplan, after the scan swap
+     - 54.00%
+     - 54.11%
+   * - placement and its repair
+     - 55.70%
+     - 55.86%
+   * - clock tree and its repair
+     - 57.53%
+     - 57.62%
+   * - final, after routing, the ECO stage and fill
+     - 58.53%
+     - 58.55%

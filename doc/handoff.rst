@@ -101,3 +101,30 @@ Release 1.1 is ECO 1 on the routed database of release 1.0.1 (runs/r11). ``make 
      - 13, setup and hold
      - 0.5 ps
      - ``scan_out`` setup
+
+Release 1.2, DDR5-4800
+----------------------
+
+Release 1.2 is the DDR5-4800 speed grade, a layout of its own at 0.833 ns (runs/g02). ``make grade-handoff`` writes its views into ``build/ddr5_4800/handoff/`` with the same rules and scripts, run by a sub-make over the grade's folders with its constraints, and ``make grade-views`` copies the abstract and the timing models into ``views/ddr5_4800/``, which the grade's sign-off configuration holds equal to a fresh build. Each corner's timing model is written in a session of its own, from the grade's func constraints without their driving cell.
+
+The abstract is byte for byte release 1.0.1's, which release 1.1 also kept. The grade's pins are copied from the release's layout, its outline, grid and bump landings are the release's, and the abstract's obstructions cover the whole die on M1 to M7 and only the grid's straps on M8 and M9, so nothing in the grade's own placement and routing reaches the LEF. The timing models, netlist, parasitics and constraints are the grade's own. ``make grade-checks`` compares each model with flat timing of the grade's layout:
+
+.. list-table:: Largest model and flat differences on the grade's layout
+   :header-rows: 1
+
+   * - Corner
+     - Groups
+     - Largest difference
+     - Where
+   * - SS
+     - 13, setup and hold
+     - 0.3 ps
+     - ``scan_out`` setup, model 249.5 ps, flat 249.8 ps
+   * - TT
+     - 13, setup and hold
+     - 0.4 ps
+     - ``dfi0_*`` outputs setup, model 276.0 ps, flat 276.4 ps
+   * - FF
+     - 13, setup and hold
+     - 0.3 ps
+     - ``dfi0_*`` outputs setup, model 326.0 ps, flat 326.2 ps

@@ -318,6 +318,67 @@ Release 1.1 is an ECO of release 1.0.1 on its routed database (runs/r11). For ch
      - 5243.0
      - 10052.1
 
+Release 1.2, DDR5-4800
+----------------------
+
+Release 1.2 is the DDR5-4800 speed grade: release 1.1's function in a layout of its own with ``clk`` at 0.833 ns (1.2 GHz), on the same die (runs/g02 and the whole sign-off run r12). For chip integration the following holds:
+
+* Outline, pins, pin order, bump landings, supply pins and the LEF view are those of releases 1.0.1 and 1.1, byte for byte (``views/ddr5_4800/penpont_dmc.lef`` equals ``views/penpont_dmc.lef``). Either grade fits the same slot, and the grade's sign-off holds its pins to release 1.0.1's layout.
+* The GDS, netlist, SPEF, constraints and timing models are new, in ``views/ddr5_4800/`` and the hand-off of ``make grade-handoff`` (``build/ddr5_4800/handoff/``). The constraints are ``constraints/ddr5_4800``.
+* Clocks: ``clk`` at 0.833 ns with 25 ps of setup uncertainty. ``hclk``, ``tck`` and the 100 MHz shift clocks are as in the release.
+* Port budgets: ``sch_*`` inputs 334 ps, ``sch_*`` and DFI outputs 373 ps (the grade's constraints time them at 374 ps), DFI inputs 418 ps, ``err_*`` 515 ps, AHB-Lite 1.25 ns, each the external delay from the ports' mean clock arrival. The scan ends take a fifth of their clock's period.
+* Scan: 16 chains as in the release, now through every flip-flop on ``clk`` and ``hclk``, ECO 1's three ``replay_window`` flip-flops included, so the chain lengths and the scan table are the grade's own (``build/ddr5_4800/place/scan_chains.txt``).
+* Register values: WRLAT, ALERT_WIN, the read latencies and the DRAM timing fields count DFI cycles, so for a DDR5-4800 part they come from its data sheet in cycles of 0.833 ns (Interface, Data formats).
+* Latencies in cycles, throughput and behaviour are release 1.1's.
+
+.. list-table:: Worst slack of each port group in the Liberty models of release 1.2, func constraints
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``sch_*`` inputs
+     - 111.4
+     - 2.4
+   * - ``sch_*`` outputs
+     - 128.5
+     - 63.8
+   * - ``dfi0_*`` inputs
+     - 188.7
+     - 1.4
+   * - ``dfi0_*`` outputs
+     - 189.9
+     - 53.6
+   * - ``dfi1_*`` inputs
+     - 183.9
+     - 5.4
+   * - ``dfi1_*`` outputs
+     - 173.0
+     - 54.4
+   * - ``ahb_*`` inputs
+     - 891.7
+     - 7.0
+   * - ``ahb_*`` outputs
+     - 907.3
+     - 56.2
+   * - ``hresetn``
+     - 722.1
+     - 16.8
+   * - ``err_*`` outputs
+     - 131.7
+     - 58.7
+   * - ``scan_*`` inputs
+     - 339.5
+     - 5.8
+   * - ``scan_*`` outputs
+     - 249.5
+     - 67.6
+   * - ``tdo``
+     - 5121.7
+     - 10099.3
+
+The inputs' hold slack at FF is smaller than in release 1.1 (``dfi0_*`` 1.4 ps against 14.8 ps), because the grade's repairs at the shorter period left less padding on the input paths. It is positive at the sign-off's input delay of 0 from the mean clock arrival, so a top that launches these inputs earlier than its own clock's mean arrival at the block must check hold on them.
+
 Test
 ----
 

@@ -19,7 +19,7 @@ Clocks, resets and test
    * - ``clk``
      - in
      - 1
-     - Core clock and DFI clock, 1.066 GHz (0.938 ns)
+     - Core clock and DFI clock, 1.066 GHz (0.938 ns), or 1.2 GHz (0.833 ns) in the DDR5-4800 grade
    * - ``rst_n``
      - in
      - 1

@@ -62,6 +62,35 @@ The decode, compare and checker logic stands between the two return-buffer group
 
 Two changes act on it. The power-grid stage adds a second set of M5 straps, midway between the core ones, over a band 24 um wide centred on the hot spot, which halves the distance from any cell's rail to an M5 strap there (``hot_m5_band``). The tree builder's sink clusters are limited to 20 um across (``clock_cluster_diameter``), so the leaf buffers of the dense registers are spread over more and smaller clusters. In the square this took the clock buffers from 45 to 57 and their power from 0.213 to 0.186 mW, and the tree as a whole from 3.39 to 3.25 mW. The effect on the drop is small, because most of it comes from the macros' current crossing the upper mesh: the mean drop in the square fell by 0.14 mV on VDD and 0.20 mV on VSS. The measurements are in runs/r08, where the router's own analysis stood in for the sign-off's and read 2.27 and 4.64 mV for the square's mean drop. The sign-off reads 2.46 and 5.51 mV there in run r10.
 
+DDR5-4800 grade
+---------------
+
+The grade keeps the release's grid, bumps and hot-spot band. At 1.2 GHz the virus load's power rises by about the clock ratio (1.126), and the drop with it, since static drop is linear in the load current. The scaled VSS figure of the plan, 13.6 mV, is what the sign-off measures on the grade's layout:
+
+.. list-table:: Static drop at the virus load at 1.2 GHz, TT (sign-off runs g02 and r12)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst point
+     - Hot spot, worst and mean
+     - Release 1.0.1 (r10)
+   * - VDD
+     - 8.01 mV (1.14%)
+     - beside channel 0's ``g_macro[2]`` (60.2, 27.8 um)
+     - 5.44 and 2.78 mV
+     - 7.21 mV, hot spot 5.05 and 2.46 mV
+   * - VSS
+     - 13.50 mV (1.93%)
+     - channel 0's ``g_macro[0]`` (6.3, 16.1 um)
+     - 7.61 and 6.08 mV
+     - 12.06 mV, hot spot 6.88 and 5.51 mV
+
+.. image:: ir_map_4800.png
+   :alt: static drop of VDD and VSS at the virus load at 1.2 GHz on the grade's layout, with the bump landings, the register files and the hot spot marked
+
+The worst points are the release's, and every figure grows by 11 to 13%, about the clock ratio. The decode, compare and checker logic still fills the band between the return-buffer groups and the write-buffer row (the grade's picture in the README), so the hot-spot square and its denser M5 band stay where they were, and the square's mean drop stays at about half the rail's worst. The grade needs no change to the grid, and ``make grade-ir-map`` draws its map from the grade's last whole sign-off run.
+
 History
 -------
 

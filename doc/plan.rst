@@ -260,8 +260,8 @@ Release 1.1's routed layout, timed by the sign-off at the grade's limits, misses
      - -54.9 ps
      - 11
    * - decode, compare and select, and its checker copy
-     - 26
-     - 72
+     - 12
+     - 22
      - -54.9 ps
      - 14
    * - write buffer to the encoders and the DFI registers
@@ -279,18 +279,20 @@ Release 1.1's routed layout, timed by the sign-off at the grade's limits, misses
      - 1
      - +24.8 ps
      - 0
-   * - macro access (typical-only views)
-     - 0
-     - 0
-     - over 25 ps
-     - 
+   * - macro access (typical-only views, estimates)
+     - 14
+     - 50
+     - -48.4 ps
+     - 14
 
-The worst path runs from the retry's restored-bank register through five AND and OR levels of the history's search and nine levels of the retry entry's row select (14 cells, none a buffer), between RVT scan flip-flops. Its launch clock arrives 33.6 ps after its capture clock. Of that, 27.8 ps is the derate on the shared part of the two clock paths, which pessimism removal gives back, so the clock terms cost the path 5.8 ps. The slack of the paths through the register files rests on their typical-only views and is an estimate, in ``mbist`` too.
+The worst path runs from the retry's restored-bank register through five AND and OR levels of the history's search and nine levels of the retry entry's row select (14 cells, none a buffer), between RVT scan flip-flops. Its launch clock arrives 33.6 ps after its capture clock. Of that, 27.8 ps is the derate on the shared part of the two clock paths, which pessimism removal gives back, so the clock terms cost the path 5.8 ps. The slack of the paths through the register files rests on their typical-only views and is an estimate, in ``mbist`` too. Both directions of the history and retry loop miss (history to retry -72.2 ps, retry to history -41.9 ps), so skew moved into one would be taken from a path that already misses.
 
 Levers
 ~~~~~~
 
 The grade must find 87.4 ps on the worst path. The tree can give at most its skew (28 ps) to one direction of the history and retry loop, and only by taking it from the other, because the rest of the clock terms is the 5% derate on the unshared clock paths, and on the worst path the tree costs only 5.8 ps. The grade therefore takes its time from the netlist and the cells: synthesis for 0.833 ns with the release's recipe, repair after placement, after the tree and after global routing aimed at 0.833 ns, and threshold-voltage swaps where a path needs them. A swap to SLVT takes about 40 ps off a scan flip-flop's clock-to-output at SS and about 15 ps at FF, so hold shrinks most on the direct scan hops, at both corners. Every repair stage loads SS and FF and times the scan paths (``scan_en`` is left free there), and hold is repaired after setup at each stage. The sign-off then times hold in every mode at both corners. The SLVT share stays far below its 25% cap (the release uses 3.4%), and the standard cells after the scan swap may grow by at most about 2.6%, so that the floorplan stays at 54% utilization within the release check's one point. Vt swaps cost no area, since the three flavours share their footprints, but hold buffers do.
+
+Synthesis and repair for 0.833 ns were enough: the grade meets the period with +30.4 ps at SS and +9.0 ps of hold at FF, with 4.9% SLVT cells and 0.3% more standard-cell area (runs/g01_synthesis and runs/g02_release), so the floorplan, the macros, the tree and the grid stay the release's.
 
 The read-arrival trackers and read slots stay at the west edge: they meet at the start with 16.3 ps to spare, and moving them would move the return-buffer macros, which no path calls for. The tree is built as in the release, and its skew is checked against both directions of the history and retry loop before any useful skew is considered.
 

@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too, with a record of its cause and outcome where it changed the design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty. Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the standard-cell area without taps and macros.
+Every run that decided something is listed here, failed ones too, with a record of its cause and outcome where it changed the design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty (25 ps for the DDR5-4800 grade, runs g00 on, whose period is 0.833 ns). Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -204,3 +204,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,121
      - :doc:`r11_eco1`
+   * - g00 release 1.1's layout at the DDR5-4800 grade's limits
+     - 4b7082c
+     - sign-off timing (FAIL, setup)
+     - 45,167
+     - -87.4
+     - -9,179
+     - +7.7
+     - 0
+     - 
+     - 7,121
+     - :doc:`g00_start`
+   * - g01 grade: synthesis and repair at 0.833 ns
+     - 4b7082c, uncertainty of af42fb0
+     - sign-off timing (PASS)
+     - 45,557
+     - +35.4
+     - 0
+     - +7.1
+     - 0
+     - 0
+     - 7,122
+     - :doc:`g01_synthesis`

@@ -48,8 +48,8 @@ Misses and ends within 25 ps of a miss, with the worst slack and the most logic 
      - 11
      - 16
    * - decode, compare and select, and its checker copy
-     - 26
-     - 72
+     - 12
+     - 22
      - -54.9
      - 14
      - 19
@@ -71,12 +71,12 @@ Misses and ends within 25 ps of a miss, with the worst slack and the most logic 
      - +24.8
      - 0
      - 2
-   * - macro access
-     - 0
-     - 0
-     - over +25
-     - 
-     - 
+   * - macro access (typical-only views, estimates)
+     - 14
+     - 50
+     - -48.4
+     - 14
+     - 15
 
 The worst path of each class:
 
@@ -88,10 +88,11 @@ The worst path of each class:
    write_encode           u_cmd_path.u_history.valid[23]$_DFFE_PP_/QN -> u_cmd_path.u_write_buffer.job_count[4]$_DFF_P_/D
    arrival_slots          u_read_path.g_channel[1].u_arrival.read_pointer[0]$_DFFE_PP_/QN -> u_read_path.g_channel[1].u_arrival.elapsed[6]$_DFF_P_/D
    ports                  u_read_path.u_lockstep.first_cause[7]$_DFFE_PP_/QN -> err_lockstep
+   macro                  u_read_path.g_channel[1].u_return_buffer.g_macro[1].u_mem.u_macro/rdata_out[0] -> u_read_path.u_dcs.decoded_uncorrectable[5]$_DFF_P_/D
 
 Cause
 -----
 
 At 0.938 ns release 1.0.1 had 46.4 ps to spare and ECO 1 left 14.4 ps. The 105 ps that the period takes away then leaves -87.4 ps, 32 ps below the -56 ps that release 1.0.1 alone would give. The worst path is the history's search (one AND and four OR levels) into the retry entry's row select (nine levels), 14 cells with no buffer between RVT scan flip-flops. ECO 1's patch cells lie on it (``eco1_*``), placed into the release's free sites. Its launch clock arrives 33.6 ps after its capture clock, of which 27.8 ps is the derate on the shared clock path that pessimism removal gives back, so the clock terms cost it 5.8 ps and a balanced tree has little to give.
 
-Nine in ten misses end in the history and retry controller, and the rest in the decode and compare stage and the history's free-entry search into the scheduler's ready. The read-arrival trackers, the ports and the register-file paths meet. The grade therefore starts with synthesis and repair aimed at the new period, with threshold-voltage swaps where they pay, before any change to the floorplan or the tree (run g01).
+Nine in ten misses end in the history and retry controller, and the rest in the decode stage (from the return-buffer macros, whose slack is an estimate on their typical-only view, or from the DFI input registers), the compare and select stage and the history's free-entry search into the scheduler's ready. The read-arrival trackers and the ports meet. The two directions of the history and retry loop both miss (history to retry -72.2 ps, retry to history -41.9 ps), so no skew can be moved from one to the other. The grade therefore starts with synthesis and repair aimed at the new period, with threshold-voltage swaps where they pay, before any change to the floorplan or the tree (run g01).
