@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). Three findings after the release (P1 to P3) were fixed by functional ECO 1, an RTL patch and a bench patch applied to a copy of the frozen sources. The DDR5-4800 speed grade's plan and limits had five findings before its issue (G1 to G5), and a reviewer given only the requirements, the grade's issue and its plan raised eight more (G6 to G13), after the grade's first trial layout (run g01) had been built. The plan it was given held no figure from that run. The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
+The plan was reviewed before any design work by reviewers who had no part in it and were given only the requirements and the plan. Each finding below was shown with a failing case, and the plan was fixed before the RTL was written. A second review of the plan raised six further cases (S1 to S6). Three findings after the release (P1 to P3) were fixed by functional ECO 1, an RTL patch and a bench patch applied to a copy of the frozen sources. The DDR5-4800 speed grade's plan and limits had five findings before its issue (G1 to G5), and a reviewer given only the requirements, the grade's issue and its plan raised eight more (G6 to G13), after the grade's first trial layout (run g01) had been built. The plan it was given held no figure from that run. For the G rows, the grade's sign-off in the last column is its whole run on the released layout, runs g02 and r12. The last column names the bench run, assertion or flow run that would fail on the fault. Bench runs are given by their plusargs and are described in :doc:`verification`.
 
 .. list-table::
    :header-rows: 1

@@ -386,6 +386,8 @@ With both patches (``make eco-bench``) all twelve runs pass, in 2.0 s of simulat
 
 The sign-off's function checks on the patched copy, under the ECO's own configuration, pass: design and bench, lines and branches covered at 98.5% and 96.1% (bar 90%), and 27 of 30 mutants caught over all modules (bar 26) and 19 of 20 in control logic (bar 14). The survivors are the four listed below for the release. The draw holds no mutant of the window logic that the ECO adds, so the evidence that the sweep finds a misplaced window is the run on the frozen RTL.
 
+The DDR5-4800 grade (release 1.2) has release 1.1's sources, and its sign-off runs the same bench on them with ``clk`` at 0.833 ns, from the grade's own design description. The bench counts in cycles, so only the clock period changes. In run g02 every bench run and every gate-level run of the synthesized and final netlists passed, lines and branches were covered at 98.4% and 95.8%, and the mutant draw caught 27 of 30 and 19 of 20, with the survivors listed below. Coverage is 0.1 and 0.3 points below the ECO's run. The bench and sources are the same but the ratio of ``clk`` to ``hclk`` and ``tck`` is not, and the lines and branches that moved were not traced. The grade's netlist runs (TAP and memory BIST) and scan shift passed on its final netlist (``make grade-checks``).
+
 The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11 minutes at four threads against 9.5 minutes for the release bench.
 
 Mutants
