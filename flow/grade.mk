@@ -35,7 +35,7 @@ grade-start-timing: $(addprefix $(ECO_DIR)/final/$(TOP).,def gds) eco1-synth
 grade-ir-map: $(GRADE_DESIGN)
 	$(GRADE_MAKE) ir-map IR_RUN=$(BUILD)/signoff/penpont_dmc_4800/ir IR_MAP=doc/ir_map_4800.png
 
-signoff-grade: grade grade-handoff grade-equiv grade-checks
+signoff-grade: grade grade-handoff grade-equiv grade-checks grade-pins-case
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 	$(MAKE) --no-print-directory grade-classes
 
@@ -62,3 +62,25 @@ grade-classes: scripts/path_classes.tcl
 
 grade-picture: $(GRADE_DESIGN) $(FINAL_DEF)
 	$(GRADE_MAKE) readme-picture README_PICTURE=doc/layout_4800.png
+
+# The grade's floorplan stops on a layout to copy pins from that lacks one of the netlist's pins. A scratch
+# folder holds the stage's output, with the grade's netlist linked in.
+GRADE_PINS_CASE_DIR = $(GRADE_DIR)/pins-case
+GRADE_PINS_CASE = tests/cases/pins_def_no_clk.sed
+
+.PHONY: grade-pins-case
+
+grade-pins-case: $(FINAL_DEF) grade-synth
+	rm -rf $(GRADE_PINS_CASE_DIR)
+	mkdir -p $(GRADE_PINS_CASE_DIR)
+	ln -s $(abspath $(GRADE_DIR)/synth) $(GRADE_PINS_CASE_DIR)/synth
+	sed -E -f $(GRADE_PINS_CASE) $(FINAL_DEF) > $(GRADE_PINS_CASE_DIR)/pins.def
+	@reason=$$(sed -n '1s/^# fails with: //p' $(GRADE_PINS_CASE)); \
+	if FLOW_BUILD=$(GRADE_PINS_CASE_DIR) FLOW_GRADE_SETTINGS=flow/$(GRADE).tcl FLOW_PINS_DEF=$(GRADE_PINS_CASE_DIR)/pins.def \
+	  $(PNR) flow/floorplan.tcl > $(GRADE_PINS_CASE_DIR)/floorplan.log 2>&1; then \
+	  echo "the floorplan took pins from $(GRADE_PINS_CASE_DIR)/pins.def, which lacks clk"; exit 1; \
+	elif grep -qF "$$reason" $(GRADE_PINS_CASE_DIR)/floorplan.log; then \
+	  echo "the pin copy fails on $(GRADE_PINS_CASE) as it must"; \
+	else \
+	  echo "the floorplan failed on $(GRADE_PINS_CASE) without '$$reason'"; tail -n 5 $(GRADE_PINS_CASE_DIR)/floorplan.log; exit 1; \
+	fi
