@@ -226,3 +226,36 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,122
      - :doc:`g01_synthesis`
+   * - g02 grade as released, outputs at 374 ps
+     - af42fb0, views cc62a8e
+     - sign-off (30 passed, record not yet written)
+     - 45,335
+     - +30.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,106
+     - :doc:`g02_release`
+   * - r12 whole sign-off, releases 1.0.1 and 1.1 rebuilt
+     - cc62a8e
+     - sign-off (PASS, PASS)
+     - 44,960 / 45,167
+     - +46.4 / +14.4
+     - 0
+     - +8.4 / +7.7
+     - 0
+     - 0
+     - 7,103 / 7,121
+     - :doc:`g02_release`
+   * - r12 DDR5-4800 grade
+     - cc62a8e
+     - sign-off (PASS), release bars PASS
+     - 45,335
+     - +30.4
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,106
+     - :doc:`g02_release`

@@ -106,3 +106,18 @@ Not done
 --------
 
 No floorplan change, macro move, useful skew or grid change was tried, because no path or drop called for one. The register files' slow-corner behaviour is unknown, and the grade's worst path runs through one.
+
+Whole sign-off run r12
+----------------------
+
+Run r12 is ``make signoff RECORD=--record SIGNOFF_JOBS=8`` on a fresh clone of commit cc62a8e with a plain, empty ``build/``, in 160 minutes. It rebuilt release 1.0.1 (final DEF and netlist byte for byte as r10 and r11) and ECO 1 and judged each with its own configuration, then built the grade, its views, equivalence and checks, and judged it:
+
+.. code-block:: text
+
+   SIGNOFF PASS penpont_dmc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS penpont_dmc_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS penpont_dmc_4800: 30 passed; not applicable: antenna, levels, faults, record
+
+The grade's final DEF and netlist are byte for byte those of run g02, every sign-off figure of the grade equals g02's, and the drop map drawn from r12's voltage files equals the committed one. Release 1.0.1's and 1.1's figures equal r11's (setup +46.4 and +14.4 ps, power 75.93 and 75.97 mW). ``runs/signoff.csv`` gained the grade's rows from this run. ``signoff run signoff/penpont_dmc_4800.toml --release`` on the same build, with its own ``--out``, then ended ``SIGNOFF PASS penpont_dmc_4800: 31 passed; not applicable: antenna, levels, faults``, its record within 2% of those rows.
+
+Commit cc62a8e's ``make signoff`` does not yet run ``make grade-pins-case``, which came later (e0062fb). It passed on the working build and on r12's build after the clone was brought to that commit.

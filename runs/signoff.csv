@@ -13,6 +13,20 @@ penpont_dmc,setup_slack_ns,0.046417
 penpont_dmc,synth_cells,37374
 penpont_dmc,timed_endpoints,64602
 penpont_dmc,wire_length_um,318208
+penpont_dmc_4800,bench_cycles_per_line,4
+penpont_dmc_4800,cell_area_um2,7106.04
+penpont_dmc_4800,core_area_um2,16610.2
+penpont_dmc_4800,die_area_um2,17752.5
+penpont_dmc_4800,excepted_endpoints,928
+penpont_dmc_4800,exceptions,16
+penpont_dmc_4800,hold_slack_ns,0.00903
+penpont_dmc_4800,max_delays_ns,18.333
+penpont_dmc_4800,period_ns,0.833
+penpont_dmc_4800,power_mw,84.8886
+penpont_dmc_4800,setup_slack_ns,0.030412
+penpont_dmc_4800,synth_cells,37777
+penpont_dmc_4800,timed_endpoints,64620
+penpont_dmc_4800,wire_length_um,311766
 penpont_dmc_eco1,bench_cycles_per_line,4
 penpont_dmc_eco1,cell_area_um2,7121.35
 penpont_dmc_eco1,core_area_um2,16610.2

@@ -1,39 +1,53 @@
 # Penpont-DMC
 
-Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros.
+Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros, and release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, a layout of its own on the same die with the same pins and bumps.
 
 ![Layout](doc/layout.png)
 
 The picture shows the routed release layout (runs r09 and r10, commits 22c6950 and 6f65168) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
 
+![Layout of the DDR5-4800 grade](doc/layout_4800.png)
+
+The DDR5-4800 grade's routed layout (run g02, the same layout as r12) keeps the macros, the die and the pins. Placed for 0.833 ns, the command history and the retry controller move under the scheduler's pins along the north edge, and the host ports and the register bank take the east side. `make grade-picture` redraws it.
+
 ## Status
 
-The design is **signed off** at release 1.1. The whole sign-off run r11, `make signoff` on a fresh clone of commit a73c419 with its own empty `build/`, rebuilt release 1.0.1 and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1 on its routed database and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. `signoff run signoff/penpont_dmc_eco1.toml --release` passed on the same build with 31 checks (runs/r11_eco1.rst). CI passed on commit a73c419 and on the record's commit. The project's own checks passed on both layouts. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the functional change of release 1.1 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **signed off** at release 1.2, the DDR5-4800 speed grade, and at releases 1.1 and 1.0.1. The whole sign-off run r12, `make signoff` on a fresh clone of commit cc62a8e with its own empty `build/`, rebuilt release 1.0.1 byte for byte and ended `SIGNOFF PASS penpont_dmc: 29 passed`, rebuilt ECO 1 and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, then built the grade and ended `SIGNOFF PASS penpont_dmc_4800: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. `signoff run signoff/penpont_dmc_4800.toml --release` passed on the same build with 31 checks, the record within 2% (runs/g02_release.rst). The project's own checks passed on the three layouts, and CI passed on the release commit. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the function of releases 1.1 and 1.2 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
-Every figure below is of the release 1.1 layout from run r11 on commit a73c419, unless it names release 1.0.1, whose layout r11 rebuilt byte for byte as r10 had (runs/r10_power_count.rst).
+Every figure below is from run r12 on commit cc62a8e: release 1.2's from the grade's layout (the same layout, byte for byte, as run g02), release 1.1's from the ECO layout, and release 1.0.1's from the release layout, both rebuilt byte for byte as in r11.
 
-| Target | Limit | Release 1.1 | Release 1.0.1 | Source |
-|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns | +14.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | +46.4 ps | sign-off |
-| Hold at SS and FF | 0 ps | +7.7 ps worst | +8.4 ps | sign-off |
-| Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`) | 4.0, and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
-| Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 | 7 | bench assertion, `+test=skew` |
-| Compare and select | one cycle | one cycle | one cycle | bench assertion |
-| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements | 80 of 100 (the reason for ECO 1) | `+test=alert`, `make eco-bench-frozen` |
-| Core-clock skew | 80 ps | 27.6 ps (28.1 ps at SS by the project's script) | 27.6 ps | sign-off, `make eco1-checks` |
-| Port registers about their mean arrival | 30 ps | 14.0 ps | 14.3 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.03%, VSS 1.72% (12.06 mV) at 76.0 mW | VDD 1.03%, VSS 1.72% at 75.9 mW | sign-off |
-| SLVT share | at most 25% | 3.4% | 3.1% | `make eco1-checks`, `make checks` |
-| Outline | fixed, at most 17,800 um2 | 151.848 x 116.910 um, 17,752.5 um2 | the same | sign-off goal, `make check-floorplan` |
-| Utilization | 54% at the floorplan | 58.6% with taps and macros after fill | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% after fill | `make check-floorplan-tree`, `make checks` |
-| Placed cells | estimated at 50,000 | 45,167 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
-| Change against release 1.0.1 | ports, pins, outline, placement and clock tree kept; at most 2,150 cells added and removed, 5,300 nets rerouted | 1,077 added, 870 removed, 129 resized, 4 moved by repair, 4,256 nets rerouted; 3 flip-flops join the tree | | sign-off `frozen` and goals |
-| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (109,680 stock markers), pass | 0, 0 (106,811), pass | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
-| Netlist equal to RTL | proved | ECO netlist equal to the patched RTL's synthesis and to the patched RTL | equivalent | `make eco1-equiv`, `make eco1-equiv-rtl`, sign-off |
-| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/eco1`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/` | sign-off |
-| Liberty models against flat timing | within 2 ps in every port group | largest difference 0.9 ps (SS) | 0.9 ps | `make eco1-checks`, `make check-model` |
-| TAP and memory BIST on the final netlist | pass | 4 runs pass, the planted stuck bit reported for its macro | the same | `make eco1-checks`, `make check-netlist` |
+| Target | Limit | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
+|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns, 0.833 ns for 1.2 | +30.4 ps worst setup slack | +14.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | +46.4 ps | sign-off |
+| Hold at SS and FF | 0 ps | +9.0 ps worst | +7.7 ps worst | +8.4 ps | sign-off |
+| Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`) | 4.0 (`+test=virus`) | 4.0, and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
+| Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 (same RTL) | 7 at every skew 0 to 8 | 7 | bench assertion, `+test=skew` |
+| Compare and select | one cycle | one cycle | one cycle | one cycle | bench assertion |
+| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements (same RTL) | 100 of 100 placements | 80 of 100 (the reason for ECO 1) | `+test=alert`, `make eco-bench-frozen` |
+| Core-clock skew | 80 ps | 23.2 ps (23.0 ps at SS by the project's script) | 27.6 ps (28.1 ps at SS by the project's script) | 27.6 ps | sign-off, `make grade-checks`, `make eco1-checks` |
+| Port registers about their mean arrival | 30 ps | 12.7 ps | 14.0 ps | 14.3 ps | sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW, 1.2 GHz | VDD 1.03%, VSS 1.72% (12.06 mV) at 76.0 mW | VDD 1.03%, VSS 1.72% at 75.9 mW | sign-off |
+| SLVT share | at most 25% | 4.9% | 3.4% | 3.1% | `make grade-checks`, `make eco1-checks`, `make checks` |
+| Outline | fixed, at most 17,800 um2 | the same, pins copied from the release and held by `frozen` | 151.848 x 116.910 um, 17,752.5 um2 | the same | sign-off goal, `make check-floorplan` |
+| Utilization | 54% at the floorplan | 54.11% at the floorplan (release check, 54% within one point), 58.55% after fill | 58.6% with taps and macros after fill | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% after fill | `make check-floorplan-tree`, `make checks` |
+| Placed cells | estimated at 50,000 | 45,335 | 45,167 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
+| Change against release 1.0.1 | ports, pins, outline, placement and clock tree kept; at most 2,150 cells added and removed, 5,300 nets rerouted | a layout of its own; ports, pins, pin order and outline kept | 1,077 added, 870 removed, 129 resized, 4 moved by repair, 4,256 nets rerouted; 3 flip-flops join the tree | | sign-off `frozen` and goals |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (107,370 stock markers), pass | 0, 0 (109,680 stock markers), pass | 0, 0 (106,811), pass | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.8%; 27 of 30 (90%) and 19 of 20 (95%) | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
+| Netlist equal to RTL | proved | placed netlist equal to the patched RTL; final equal to its synthesis | ECO netlist equal to the patched RTL's synthesis and to the patched RTL | equivalent | `make eco1-equiv`, `make eco1-equiv-rtl`, sign-off |
+| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/ddr5_4800`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/eco1`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/` | sign-off |
+| Liberty models against flat timing | within 2 ps in every port group | largest difference 0.4 ps (TT) | largest difference 0.9 ps (SS) | 0.9 ps | `make grade-checks`, `make eco1-checks`, `make check-model` |
+| TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass, the planted stuck bit reported for its macro | the same | `make grade-checks`, `make eco1-checks`, `make check-netlist` |
+
+## Release 1.2, DDR5-4800
+
+Tag `v1.2` marks the release commit. Release 1.2 is the DDR5-4800 speed grade: release 1.1's function (the frozen RTL with the patches of `eco/`) in a layout of its own with `clk` at 0.833 ns (1.2 GHz), on release 1.0.1's die with its pins, pin order and bumps, so that the SoC can place either grade in the same slot. `make grade` builds it in `build/ddr5_4800` with the release's scripts, its own constraints (`constraints/ddr5_4800`) and settings (`flow/ddr5_4800.tcl`), and `make signoff` builds and judges it beside releases 1.0.1 and 1.1 with `signoff/penpont_dmc_4800.toml`.
+
+- What it took: synthesis for 0.833 ns with the release's recipe and each repair aimed at the new period, with threshold-voltage swaps where setup needed them (SLVT from 3.4% to 4.9% of the cells) and hold repaired at SS and FF at every stage. Release 1.1's layout misses 0.833 ns by 87.4 ps at 260 ends, nine in ten in the history and retry controller (runs/g00_start.rst); the grade meets it with +30.4 ps (runs/g01_synthesis.rst, runs/g02_release.rst). The floorplan, the macros, the tree's settings and the grid are the release's, since no path called for a change.
+- For chip integration: die, pins, pin order, bumps, supply pins and the LEF view are release 1.0.1's, byte for byte; the GDS, netlist, SPEF, constraints and Liberty models are new, in `views/ddr5_4800/` and `make grade-handoff` (doc/integration.rst, Release 1.2). The port budgets keep the release's share of the period on the scheduler and DFI ports, and 515 ps on the error outputs. Every flip-flop on `clk` and `hclk` is in a scan chain, ECO 1's three included.
+- DRAM register values: WRLAT, ALERT_WIN, the read latencies and the DRAM timing fields count DFI cycles, so for a DDR5-4800 part they come from its data sheet in cycles of 0.833 ns. `HISTORY_DEPTH` 32 covers WRLAT + ALERT_WIN up to 120 cycles at one line every four cycles (doc/interface.rst, Data formats). No DRAM figure is typed in.
+- Estimated: everything through the register files, whose only view is typical. The grade's worst setup path starts at a return-buffer register file (+30.4 ps), so its margin rests on that view more than the release's did.
+- Open: the same as release 1.1 (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits), and the inputs' hold slack at FF is small (`dfi0_*` 1.4 ps in the timing model), which a top that launches these inputs before its clock's mean arrival at the block must check.
 
 ## Release 1.1
 
@@ -62,7 +76,7 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check; beside these, every bench run on ECO 1's patched copy |
+| `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check; the lock check of the DDR5-4800 grade's configuration; beside these, every bench run on ECO 1's patched copy |
 | `make bench` | Every testbench run in Verilator, with a pass count |
 | `make bench-cases` | Each bench check added for a survivor or a gap, on the edited copy that it must fail on (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement into `build/` |
@@ -75,7 +89,10 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 | `make eco-bench-frozen`, `make eco-bench-cases` | The ECO's bench patch on the frozen RTL, where the alert sweep must fail, and its checks on the kept edits that they must fail on (outside CI) |
 | `make eco1` | ECO 1 on the release's routed database: synthesis of the patched copy, the changed cones, the layout stage, GDS and both equivalence proofs |
 | `make eco1-handoff`, `make eco1-checks`, `make eco1-picture` | The release 1.1 views, the project's checks on the ECO layout, and the picture of the changed area |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of both releases, the project's checks on both layouts, then both whole sign-offs |
+| `make grade` | The DDR5-4800 grade from synthesis of the patched sources to GDS, in `build/ddr5_4800` |
+| `make grade-handoff`, `make grade-checks`, `make grade-equiv`, `make grade-pins-case`, `make grade-picture`, `make grade-ir-map` | The grade's views, the project's checks on its layout, equivalence of its placed netlist with the patched RTL, the pin copy seen to stop on a layout that lacks a pin, its picture and its drop map; `make grade-TARGET` runs any release rule on the grade's folder |
+| `make grade-start-timing`, `make grade-start-classes`, `make grade-classes` | Release 1.1's layout timed at the grade's limits, and the setup paths of that layout and of the grade's by class (doc/plan.rst, DDR5-4800 speed grade) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of releases 1.0.1, 1.1 and 1.2, the project's checks on the three layouts, then the three whole sign-offs |
 
 A clean checkout builds in a plain `build/` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
 
@@ -91,4 +108,4 @@ A clean checkout builds in a plain `build/` folder of its own, and every result 
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan, the netlist runs and what is not checked
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/README.rst`: the run table and the record of each run that decided something
+- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02 among them
