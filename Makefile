@@ -207,6 +207,7 @@ ci: deps
 ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
 	signoff run $(GRADE_CONFIG) --only lock -j $(THREADS)
+	signoff run $(RESPIN_CONFIG) --only lock -j $(THREADS)
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -228,20 +229,31 @@ FINAL_GDS = $(BUILD)/final/$(TOP).gds
 # the DDR5-4800 speed grade, whose pins come from the release's layout
 include flow/grade.mk
 
-# The release, ECO 1 on the release's routed database and the DDR5-4800 grade, each judged by its own
-# configuration. Each sign-off run takes about 30 minutes on 10 cores. RECORD=--record renews runs/signoff.csv.
-SIGNOFF_JOBS = 10
+# release 1.3, the respin with spare cells
+include flow/respin.mk
+
+# Release 1.0.1, ECO 1 on its routed database, the DDR5-4800 grade and the respin, each judged by its own
+# configuration. The release and the patched sources are built first. The four configurations then go side by
+# side, each building its layout and running the project's checks one step at a time before its sign-off run,
+# on four cores each. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS = 4
+SIGNOFF_CONFIGS = 4
 RECORD =
 ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
+RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
 
 .PHONY: signoff-release signoff-eco1
 
-signoff: signoff-release signoff-eco1 signoff-grade
+signoff:
+	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade signoff-respin
 
-signoff-release: $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
+signoff-release:
+	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS)
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
-signoff-eco1: eco1 $(ECO_FROZEN) eco1-handoff eco1-checks
+signoff-eco1:
+	$(MAKE) --no-print-directory -j 1 eco1 $(ECO_FROZEN) eco1-handoff eco1-checks
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 
 # CI starts on a fresh machine as root with an empty HOME.

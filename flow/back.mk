@@ -248,3 +248,30 @@ IR_MAP = doc/ir_map.png
 ir-map: $(FINAL_DIR)/$(TOP).def scripts/ir_map.py
 	python3 scripts/ir_map.py --def $< $(addprefix --lef ,$(MACRO_LEFS)) --square $(IR_SQUARE) --scale 16.8 \
 	  $(IR_RUN) signoff/power_sources.toml $(IR_MAP)
+
+# Spare cells by cluster and kind, their ties and open outputs, and their reach to the control units. A
+# layout without spares fails, so this runs on the respin's layout only (make respin-check-spares).
+SPARES_CHECK = python3 scripts/check_spares.py
+SPARES_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
+SPARES_CASES = tests/cases/spares_cluster_removed.py
+
+.PHONY: check-spares check-spares-cases
+
+# Each case is an edit of the final DEF, whose first line names the message that the check must fail with.
+check-spares-cases: $(FINAL_DIR)/$(TOP).def
+	@mkdir -p $(CHECKS_DIR)
+	@for input in $(SPARES_CASES); do \
+	  reason=$$(sed -n '1s/^# fails with: //p' $$input); \
+	  python3 $$input $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/case_spares.def || exit 1; \
+	  $(SPARES_CHECK) $(CHECKS_DIR)/case_spares.def $(CHECKS_DIR)/case_spares.txt --settings $(SPARES_SETTINGS) \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) > $(CHECKS_DIR)/case.log 2>&1; status=$$?; \
+	  if [ -n "$$reason" ] && [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $(CHECKS_DIR)/case.log; then \
+	    echo "spare check fails on $$input as it must"; \
+	  else \
+	    echo "spare check did not fail on $$input with '$$reason' (exit $$status)"; cat $(CHECKS_DIR)/case.log; exit 1; \
+	  fi; \
+	done
+	@rm -f $(CHECKS_DIR)/case_spares.def
+
+check-spares: check-spares-cases $(FINAL_DIR)/$(TOP).def
+	$(SPARES_CHECK) $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/spares.txt --settings $(SPARES_SETTINGS) --lef $(CELL_LEFS) $(MACRO_LEFS)

@@ -29,7 +29,7 @@ proc load_stage {database} {
 # timer gives a constant net no slew. It is left free here so that repair sees its
 # buffer tree like any other net.
 proc read_constraints {} {
-  read_sdc $::func_sdc
+  read_sdc $::repair_sdc
   unset_case_analysis [get_ports $::scan_enable]
 }
 

@@ -32,7 +32,7 @@ $(PDN_DIR)/$(TOP).odb $(PDN_DIR)/$(TOP).def $(PDN_DIR)/power_sources.toml &: $(P
 	$(call run_stage,pdn)
 
 $(PLACE_DIR)/inputs.sha256: FORCE $(PDN_DIR)/$(TOP).odb
-	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(PDN_DIR)/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl flow/place.tcl \
+	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(PDN_DIR)/$(TOP).odb $(FLOW_COMMON) flow/scan.tcl flow/spares.tcl flow/port_buffers.tcl flow/place.tcl \
 	  flow/checks.tcl $(SDC) $(FLOW_KIT)
 
 $(PLACE_DIR)/$(TOP).odb $(PLACE_DIR)/$(TOP).def $(PLACE_DIR)/$(TOP).v $(PLACE_DIR)/scan_chains.txt &: $(PLACE_DIR)/inputs.sha256

@@ -4,7 +4,7 @@ source flow/setup.tcl
 source flow/scan.tcl
 
 with_output_to_variable sdc_messages {
-  read_sdc $func_sdc
+  read_sdc $repair_sdc
 }
 puts -nonewline $sdc_messages
 
@@ -12,10 +12,17 @@ set_routing_layers -signal [join $signal_layers -] -clock [join $clock_layers -]
 
 # first placement, for the chain order
 global_placement -density $place_density
+if {[info exists spare_cells]} {
+  source flow/spares.tcl
+  write_db $::build_dir/place/spares.odb
+}
 scan_stitch
 
 # placement with ports buffered and the chains in
 buffer_ports -inputs -outputs
+if {[info exists keep_port_buffers] && $keep_port_buffers} {
+  source flow/port_buffers.tcl
+}
 global_placement -timing_driven -incremental -density $place_density
 
 # repair at placement

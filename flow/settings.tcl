@@ -98,3 +98,8 @@ set slvt_share_limit 0.25
 if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne ""} {
   source $::env(FLOW_GRADE_SETTINGS)
 }
+
+# The flow repairs against the func constraints unless a release aims at a shorter period.
+if {![info exists repair_sdc]} {
+  set repair_sdc $func_sdc
+}
