@@ -29,6 +29,9 @@ SIGNOFF_HOME = /opt/signoff
 # kit
 # the stage scripts read the flow installation from the environment
 export FLOW_HOME ?= /opt/orfs/flow
+
+# The open extractor, which a release may use for its routed layout in place of the router's own
+export FLOW_OPEN_EXTRACTOR = openroad -no_init -no_splash -exit
 PLATFORM_DIR = $(FLOW_HOME)/platforms/asap7
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 VTS = LVT RVT SLVT

@@ -197,3 +197,38 @@ The plan was reviewed before any design work by reviewers who had no part in it 
      - minor
      - The plan states each: every flip-flop is in a chain, the trackers stay (16.3 ps to spare at the start), the tree is built as in the release
      - ``make grade-checks`` (scan shift through every chain), the grade's sign-off
+
+Respin with spare cells
+-----------------------
+
+The respin's plan (release 1.3) was reviewed against the requirements, the sign-off's rules and the releases' measured figures, which gave four findings. They are numbered S1 to S4 as findings of the respin, apart from the second review's S1 to S6 above. The last column names the run that would fail on the fault: runs s02 and r13 are the respin's whole sign-off on its released layout, and s03 is the correlation of the router's timer with it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Run that covers it
+   * - S1
+     - The setup margin was taken from ECO 1, which could resize and place its cells. A metal-only fix that adds a condition to a control register's next state with a spare NAND2 and inverter 15 um away loads a driver that cannot be upsized (about 16 ps at SS), and the two gates and their wires add about 45 ps, about 60 ps against the planned 47 ps
+     - serious
+     - A goal of at least 70 ps of setup slack at SS in every mode (``setup_slack_ns``), and repair aimed at 0.850 ns to reach it
+     - the respin's sign-off, ``goals`` (s02, r13); the next release's metal-only change measures the real cost
+   * - S2
+     - The margin covered one change while the pool is sized for two, so two changes of ECO 1's size on the same path would need twice the cost
+     - serious, partly accepted
+     - The margin is per path, so two changes on different paths do not add, and 70 ps covers the costlier single change. A second change on a path already changed is not covered, as the plan says
+     - the respin's sign-off (s02, r13); the metal-only change's record gives the slack left on the paths that it touched
+   * - S3
+     - Hold had no reserve, though only spare buffers can mend hold after a metal-only change. An endpoint at +3 ps at FF reads about -4 ps after a reroute moves its neighbours and the clock trunks by up to 7 ps
+     - serious
+     - A goal of at least 10 ps of hold slack at SS and FF (``hold_slack_ns``), hold repaired to 13 to 15 ps, a buffer and two delay cells in every cluster, and the router's timer held to the sign-off's on FF hold, one corner a session with its own parasitics
+     - the respin's sign-off, ``goals`` (s02, r13); the correlation (s03)
+   * - S4
+     - Calibrated wire values put into the shared flow would change the repairs of releases 1.0.1 and 1.2, and values read at build time from a sign-off extraction would not exist in a clean checkout
+     - minor
+     - The values are fitted once (``make respin-layer-rc``), recorded in s03, and stand as numbers in ``flow/respin.tcl`` alone
+     - ``make signoff`` on a fresh clone rebuilds releases 1.0.1 to 1.2 byte for byte (r13)

@@ -300,3 +300,104 @@ Power and drop
 ~~~~~~~~~~~~~~
 
 Power at the virus load scales with the clock, 1.2 / 1.066 = 1.126 times the release's. The release's sign-off read 75.93 mW with a drop of 7.21 mV (1.03%) on VDD and 12.06 mV (1.72%) on VSS. Scaled, VSS reaches about 13.6 mV (1.94%), below the 2.4% limit (16.8 mV), so the grade keeps the release's grid and its denser M5 band over the decode, compare and checker logic. The sign-off measures the grade's own power and drop, and any grid change is followed by the whole timing again.
+
+Respin with spare cells
+-----------------------
+
+Release 1.3 is an all-layer respin of the 1.066 GHz product. It has release 1.1's function (the frozen RTL with the patches of ``eco/``, as the speed grade builds it) in a new layout on release 1.0.1's die, with the same pins, pin order and bumps, so that it replaces release 1.1 in the same slot. ECO 1's logic is synthesized with the rest, so its three ``replay_window`` flip-flops are in the scan chains. The next release is to be a metal-only change on this layout, which can use only spare cells, wires and vias. The respin is laid out for it.
+
+It shares with release 1.1 the function, the locked limits, the modes and their constraints, the scan budgets, the die, pins and bumps, the grid, the macro placement and the floorplan rules. Its own are a repair target below the release's period (``constraints/respin/repair.sdc``), the settings that ``flow/respin.tcl`` changes, the spare-cell stage (``flow/spares.tcl``), its layout and views, and its sign-off configuration, ``signoff/penpont_dmc_respin.toml``. Sign-off, the hand-off SDC and the timing views use the release's constraints unchanged.
+
+Goals
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Goal
+     - Bound
+     - Figure of the sign-off
+   * - Setup slack at SS in every mode
+     - at least 70 ps
+     - ``setup_slack_ns``
+   * - Hold slack at SS and FF in every mode
+     - at least 10 ps
+     - ``hold_slack_ns``
+
+A metal-only change can neither upsize the driver that it loads nor place its gates beside their register. The costly case is a new condition in a control register's next state, made from a spare NAND2 and an inverter 15 um away. The extra load on a driver that cannot be upsized costs about 16 ps at SS, and the two gates with their wires about 45 ps more, so the change costs about 60 ps. The same gates placed and sized by the router cost 15 to 20 ps. The change is planned on the router's timer, which may read up to 5 ps high, so the goal is 70 ps, 7.5% of the period. ECO 1 kept 14.4 ps only because it could resize 129 cells and place its own. The margin is per path, so changes on different paths do not add. A second change on a path already changed is not covered.
+
+A metal-only change reroutes its neighbours and the clock trunks, which moves hold by up to about 7 ps, and every hold miss that it leaves must be mended with a spare buffer or delay cell. An endpoint left at +3 ps at FF would read about -4 ps after such a reroute. The goal is 10 ps at both corners, and the flow repairs hold to 15 ps after the tree and at global route and to 13 ps on the routed layout, so that the sign-off's fast corner clears 10 ps.
+
+Repair target
+~~~~~~~~~~~~~
+
+Synthesis and every repair stage aim at a ``clk`` period of 0.850 ns, 88 ps below the release's 0.938 ns, with the release's 28.14 ps of setup uncertainty and every port budget at its absolute value, so that port paths keep the same reserve as internal ones. The 88 ps are the goal, the router's 5 ps, and 13 ps for what the spare clusters take from the placement and for the spread between the flow's last timing and the sign-off's. The sign-off measures the result at 0.938 ns in every mode. Threshold-voltage swaps stay within the SLVT cap and are made only where repair needs them.
+
+Spare pool
+~~~~~~~~~~
+
+The pool is derived from ECO 1, the one functional change that the block has had, cut where the patched functions first differ from the release's (runs/s00_divergence). That patch is 953 gates and 3 flip-flops, against ECO 1's 1,077 added and 870 removed cells, which came from cutting at equal gates of the layout. Most of it is AO32, inverters and OA211 cells, the select and next-state logic of 274 endpoints in the retry controller and the command history. The same change leaves 808 cells of the release without a load, mostly of the same families and beside the same registers (202 of the 215 AO32 cells, for example), and a metal-only change rewires those as well as its spares. A change of ECO 1's size therefore needs about 205 cells beyond what it frees, by family: 40 OA211, 36 inverters, 21 OA21, 17 OA22, 16 OR5, 15 NAND2, 15 AND2, 13 AO32, 8 OR3, 6 AND3, 4 AO331, 3 NOR2, 3 XOR2, 3 flip-flops and a few others. The pool holds each family at least twice that, so that two such changes fit, with AND2 and OR3 cells standing in for wider AND and OR gates. On top come buffers and delay cells for the hold repairs that a change leaves. ECO 1 needed none, and the release's hold repair put buffers on none of the endpoints that it changed, so one buffer and two delay cells a cluster (189 in all) are kept for that.
+
+Two changes of ECO 1's size made from spares alone would need the patch twice, about 1,900 cells, or 3.9% of the placed cells, beyond the pool's 3% bound. The pool therefore relies on the cells that a change frees, and a change of ECO 1's size that frees none of its old logic would fit only once.
+
+Every cluster holds the same cells, tied and fixed at placement:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+   * - delay cell
+     - ``HB1xp67_ASAP7_75t_R``
+     - 2
+   * - NAND2, NOR2, AND2
+     - ``NAND2x1``, ``NOR2x1``, ``AND2x2`` (LVT)
+     - 1 each
+   * - OR3, OR5
+     - ``OR3x1``, ``OR5x1`` (LVT)
+     - 1 each
+   * - AOI21, OAI21
+     - ``AOI21x1``, ``OAI21x1`` (LVT)
+     - 1 each
+   * - AO32
+     - ``AO32x1_ASAP7_75t_L``
+     - 1
+   * - OA211
+     - ``OA211x2_ASAP7_75t_L``
+     - 2
+   * - OA21, OA22
+     - ``OA21x2``, ``OA22x2`` (LVT)
+     - 1 each
+   * - XOR2
+     - ``XOR2x1_ASAP7_75t_L``
+     - 1
+   * - 2:1 multiplexer
+     - ``AO22x1_ASAP7_75t_L`` with a cluster inverter on the select
+     - 1
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+   * - tie-low, tie-high
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+
+A cluster is 22 cells. The kit has no multiplexer cell, so an AO22 with an inverter serves. Gates are LVT, like the cells that repair uses on critical paths, so that a spare costs no more delay than a sized cell. The delay cells are RVT, to be slow where a hold repair needs them. The flip-flop is the design's own scan cell.
+
+Clusters
+~~~~~~~~
+
+The control units are the retry and fence logic (``u_cmd_path.u_retry``), the command history (``u_cmd_path.u_history``), the host command (``u_cmd_path.u_host_cmd``), the register bank (``u_regbank``) and the lockstep first-cause and error outputs (``u_read_path.u_lockstep``), 4,254 registers in all. The spare stage finds their registers by name after the first global placement and its legalization, lays a grid of 16 um over each unit's extent, and keeps a point wherever a register of the units lies within 10 um of it. A register still farther than 10 um from every point gets a cluster of its own beside it. A coarse grid of 40 um covers what is left of the core, though the control units already span it. Points inside a macro's clearance move to its edge.
+
+Each cluster's cells are laid in rows of 4 um around its point on free sites and fixed there, so that the legalizer moves the logic rather than the spares. Gate inputs go to the cluster's tie-low cell and outputs stay open. Gates are kept from repair and sizing. The spare flip-flops are not, because the tree builder must take them as sinks. They are clocked from ``clk``, their data input is tied low, and they are stitched into the chains with the rest. A flip-flop taken up by a later change is then tested in scan. The planned distance is 15 um on the final layout: 10 um at placement, and about 5 um for the moves of the later placement, repair and legalization. The net between each port and its buffer is also kept from repair, so that repair cannot move a load onto a port.
+
+Correlation
+~~~~~~~~~~~
+
+A metal-only change is planned on the router's timer, so the router must agree with the sign-off within 5 ps on worst setup slack at SS and worst hold slack at FF on the same routed layout, each corner timed in a session of its own with its own parasitics. The flow's per-layer resistance and capacitance are derived once from the sign-off's extraction of release 1.0.1's layout, and the numbers stand in the respin's own settings. The releases' shared settings keep the platform's values, so releases 1.0.1 to 1.2 rebuild byte for byte, and a clean checkout needs no earlier sign-off run.

@@ -386,7 +386,27 @@ With both patches (``make eco-bench``) all twelve runs pass, in 2.0 s of simulat
 
 The sign-off's function checks on the patched copy, under the ECO's own configuration, pass: design and bench, lines and branches covered at 98.5% and 96.1% (bar 90%), and 27 of 30 mutants caught over all modules (bar 26) and 19 of 20 in control logic (bar 14). The survivors are the four listed below for the release. The draw holds no mutant of the window logic that the ECO adds, so the evidence that the sweep finds a misplaced window is the run on the frozen RTL.
 
-The DDR5-4800 grade (release 1.2) has release 1.1's sources, and its sign-off runs the same bench on them with ``clk`` at 0.833 ns, from the grade's own design description. The bench counts in cycles, so only the clock period changes. In run g02 every bench run and every gate-level run of the synthesized and final netlists passed, lines and branches were covered at 98.4% and 95.8%, and the mutant draw caught 27 of 30 and 19 of 20, with the survivors listed below. Coverage is 0.1 and 0.3 points below the ECO's run. The bench and sources are the same but the ratio of ``clk`` to ``hclk`` and ``tck`` is not, and the lines and branches that moved were not traced. The grade's netlist runs (TAP and memory BIST) and scan shift passed on its final netlist (``make grade-checks``).
+The DDR5-4800 grade (release 1.2) has release 1.1's sources, and its sign-off runs the same bench on them with ``clk`` at 0.833 ns, from the grade's own design description. The bench counts in cycles, so only the clock period changes. In run g02 every bench run and every gate-level run of the synthesized and final netlists passed, lines and branches were covered at 98.4% and 95.8%, and the mutant draw caught 27 of 30 and 19 of 20, with the survivors listed below. The grade's netlist runs (TAP and memory BIST) and scan shift passed on its final netlist (``make grade-checks``).
+
+The grade's coverage is 0.1 and 0.3 points below the ECO's run (1,534 of 1,559 lines and 635 of 663 branches, against 1,536 and 637), and the difference is exactly the two items of the replay walk in ``penpont_retry`` listed below. They are taken when the walk's first write number names a write that has just left the history, and of the sign-off's runs only ``+test=random +seed=2`` at 0.938 ns does this, once. There write 34 is released in the cycle of the alert (1,731), the registered head search still names it when the sequencer loads its first number, and the look-up in ``FIND`` in cycle 1,735 misses while write 35 of the set is pending. The period reaches the random runs through the bench's generator, which also draws ``sch_rd_ready`` at every ``clk`` edge, since the resets before a run are timed in nanoseconds (62 draws before the run at 0.938 ns, 69 at 0.833 ns) and each AHB access spans a number of ``clk`` cycles that depends on the period, so a seed gives other settings and another command stream at each period. The bench converts no DRAM value from the period, the other ten runs reach the same items at both periods, and either configuration's bench run at the other's period gives the other's items. About one random run in eight reaches the skip at either period, so the difference belongs to the two fixed seeds and not to the grade.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Line of the patched ``penpont_retry``
+     - Branch
+     - ECO 1, 0.938 ns
+     - Grade, 0.833 ns
+   * - 185, ``end else if (!set_pending) begin`` in ``FIND``
+     - else
+     - covered
+     - not covered
+   * - 275, ``if ((state == FIND) && !replay_hit && set_pending) begin``
+     - if
+     - covered
+     - not covered
+
+The trace ran 120 more random runs, seeds 1 to 60 at each period, outside the sign-off. Five failed, none with a seed that the sign-off uses, and they are listed under Not checked.
 
 The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11 minutes at four threads against 9.5 minutes for the release bench.
 
@@ -415,3 +435,5 @@ Not checked
 Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so the main bench sees only the passing result, and the netlist runs plant one in the register-file model. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one.
 
 The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. The random runs still keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took, and no run places a further alert before the order shows on the CA bus. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
+
+Random runs with seeds other than the sign-off's were tried only in the coverage trace of the grade, and five of 120 failed. Seed 14 at 0.938 ns stopped on ``sequencer CA 0x0080/0x0002, expected ACT bank 1 row 0x21 col 0x0`` with three withheld lines waiting for re-issue at once. The specification does not order waiting re-issues, so this may be a disagreement of the design and the model on that order, and it has not been diagnosed. Seeds 17, 29, 37 and 43 at 0.833 ns stopped on a line whose beat in the DRAM differs from the last write by a few bits. The likely cause is stimulus beyond what SEC-DED can correct (a double error on both channels and the random single-bit flip), but this is not confirmed.

@@ -2,7 +2,7 @@ CTS_DIR = $(BUILD)/cts
 ROUTE_DIR = $(BUILD)/route
 FINAL_DIR = $(BUILD)/final
 CHECKS_DIR = $(BUILD)/checks
-BACK_COMMON = flow/settings.tcl flow/back_settings.tcl $(GRADE_SETTINGS)
+BACK_COMMON = flow/settings.tcl flow/back_settings.tcl flow/extract.tcl $(GRADE_SETTINGS)
 BACK_KIT = $(FLOW_KIT) $(subst _SS_,_FF_,$(SS_LIBS)) $(subst _SS_,_TT_,$(SS_LIBS)) \
   $(PLATFORM_DIR)/setRC.tcl $(PLATFORM_DIR)/rcx_patterns.rules
 

@@ -22,6 +22,7 @@ proc load_stage {database} {
   foreach {layer resistance} $::upper_layer_resistance {
     set_layer_rc -layer $layer -resistance $resistance
   }
+  fitted_wire_values
   set_dont_use $::dont_use_cells
 }
 
@@ -33,10 +34,19 @@ proc read_constraints {} {
   unset_case_analysis [get_ports $::scan_enable]
 }
 
-# The extractor hands its result to the timer only through a SPEF file.
+# The extractor hands its result to the timer only through a SPEF file. A release may extract
+# its routed layout with the open extractor instead (flow/extract.tcl), which the sign-off uses.
 proc extract_wires {spef} {
-  extract_parasitics -ext_model_file $::extraction_rules
-  write_spef $spef
+  if {[info exists ::open_extraction] && $::open_extraction} {
+    set def [file rootname $spef]_extract.def
+    write_def $def
+    exec env EXTRACT_DEF=$def EXTRACT_SPEF=$spef {*}$::env(FLOW_OPEN_EXTRACTOR) flow/extract.tcl \
+      > [file rootname $spef]_extract.log 2>@1
+    file delete $def
+  } else {
+    extract_parasitics -ext_model_file $::extraction_rules
+    write_spef $spef
+  }
   read_spef $spef
 }
 

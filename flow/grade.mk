@@ -35,9 +35,10 @@ grade-start-timing: $(addprefix $(ECO_DIR)/final/$(TOP).,def gds) eco1-synth
 grade-ir-map: $(GRADE_DESIGN)
 	$(GRADE_MAKE) ir-map IR_RUN=$(BUILD)/signoff/penpont_dmc_4800/ir IR_MAP=doc/ir_map_4800.png
 
-signoff-grade: grade grade-handoff grade-equiv grade-checks grade-pins-case
+signoff-grade:
+	$(MAKE) --no-print-directory -j 1 grade grade-handoff grade-equiv grade-checks grade-pins-case
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
-	$(MAKE) --no-print-directory grade-classes
+	$(MAKE) --no-print-directory -j 1 grade-classes
 
 # misses by class at the slow corner, on the sign-off's own parasitics: the start's after make grade-start-timing,
 # with the ends within 25 ps, and the grade's after a sign-off run, with those within 60 ps

@@ -17,6 +17,7 @@ units = [
     ("test", "TAP, memory BIST", 0x6A3D9A),
 ]
 other_colour = 0xBDBDBD
+spare_colour = 0x000000
 macro_colour = 0x303030
 text_colour = 0x202020
 
@@ -148,6 +149,8 @@ for name, cell in cells.items():
     master = masters[cell["master"]]
     if master["class"].startswith("CORE SPACER"):
         cell["kind"] = "fill"
+    elif name.startswith("spare_"):
+        cell["kind"] = "spare"
     elif master["class"] == "BLOCK":
         cell["kind"] = "macro"
         cell["unit"] = unit_of(name)
@@ -172,7 +175,7 @@ for neighbours in (loads, drivers):
     while True:
         wave = {}
         for name, cell in cells.items():
-            if cell["unit"] or cell["kind"] in ("fill", "tap", "clock", "macro"):
+            if cell["unit"] or cell["kind"] in ("fill", "tap", "clock", "macro", "spare"):
                 continue
             votes = Counter(cells[other]["unit"] for other in neighbours.get(name, ()) if cells[other]["unit"])
             if votes:
@@ -199,6 +202,8 @@ for key, title, colour in units:
           f"{xs[low]:17.1f} {ys[low]:6.1f} {xs[high]:6.1f} {ys[high]:6.1f}")
 kinds = Counter(cell["kind"] for cell in cells.values())
 unmapped = sum(1 for cell in cells.values() if cell["kind"] in ("named", "logic") and not cell["unit"])
+if kinds["spare"]:
+    print(f"black: {kinds['spare']} spare cells")
 print(f"grey: {kinds['clock']} clock tree, {kinds['repair']} repair and hold, {kinds['tap']} tap, "
       f"{kinds['unmapped']} named outside the table, {unmapped} logic of no unit")
 
@@ -209,6 +214,9 @@ top = layout.create_cell("picture")
 layers = {"other": (layout.layer(20, 0), other_colour)}
 for index, (key, title, colour) in enumerate(units):
     layers[key] = (layout.layer(index + 1, 0), colour)
+spares = kinds["spare"]
+if spares:
+    layers["spare"] = (layout.layer(21, 0), spare_colour)
 die_layer = layout.layer(30, 0)
 macro_layer = layout.layer(31, 0)
 text_layer = layout.layer(32, 0)
@@ -219,7 +227,9 @@ bleed = 0.2
 for name, cell in cells.items():
     if cell["kind"] in ("fill", "macro"):
         continue
-    if cell["kind"] in ("named", "logic") and cell["unit"]:
+    if cell["kind"] == "spare":
+        top.shapes(layers["spare"][0]).insert(pya.DBox(*cell["box"]))
+    elif cell["kind"] in ("named", "logic") and cell["unit"]:
         top.shapes(layers[cell["unit"]][0]).insert(pya.DBox(*cell["box"]).enlarged(bleed, bleed))
     else:
         top.shapes(layers["other"][0]).insert(pya.DBox(*cell["box"]))
@@ -274,6 +284,8 @@ for title, pattern in pin_groups:
 # legend
 entries = [(key, title) for key, title, colour in units]
 entries += [("other", "clock tree, repair buffers, taps"), ("macro", "register file")]
+if spares:
+    entries.append(("spare", "spare cells"))
 columns = 2
 column_width = die[2] / columns
 row_height = 4.6

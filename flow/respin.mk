@@ -21,3 +21,44 @@ respin-%: $(ECO_DESIGN) $(FINAL_DEF)
 signoff-respin:
 	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares
 	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+
+# ECO 1's patch cut where the patched functions first differ from the release's, which sizes the spare pool
+DIVERGENCE_DIR = $(RESPIN_DIR)/divergence
+
+.PHONY: respin-divergence
+
+respin-divergence: $(DIVERGENCE_DIR)/figures.txt
+
+$(DIVERGENCE_DIR)/inputs.sha256: FORCE eco1-synth eco1-cones $(SYNTH_NETLIST)
+	@scripts/stamp.sh $@ '$(THREADS) $(TOOL_VERSIONS)' $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
+	  $(ECO_CONES_DIR)/changed.txt scripts/eco_divergence.py scripts/eco_cones.py $(SYNTH_LIBS)
+
+$(DIVERGENCE_DIR)/figures.txt $(DIVERGENCE_DIR)/families.txt $(DIVERGENCE_DIR)/cells.txt &: $(DIVERGENCE_DIR)/inputs.sha256
+	rm -rf $(DIVERGENCE_DIR)/miters
+	python3 scripts/eco_divergence.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_CONES_DIR)/changed.txt \
+	  $(DIVERGENCE_DIR) --solver '$(SAT)' --threads $(THREADS) --liberty $(SYNTH_LIBS) \
+	  > $(DIVERGENCE_DIR)/divergence.log 2>&1 || { tail -n 20 $(DIVERGENCE_DIR)/divergence.log; exit 1; }
+	@cat $(DIVERGENCE_DIR)/figures.txt
+
+# The wire values of flow/respin.tcl, fitted again to the sign-off's extraction of release 1.0.1's layout from
+# its last whole sign-off run, for a comparison with the committed ones
+LAYER_RC_SIGNOFF = $(BUILD)/signoff/$(TOP)
+
+.PHONY: respin-layer-rc respin-correlation
+
+respin-layer-rc: scripts/layer_rc.tcl scripts/layer_rc.py
+	@mkdir -p $(RESPIN_DIR)
+	LAYER_RC_DB=$(FINAL_DIR)/$(TOP).odb LAYER_RC_TABLE=$(RESPIN_DIR)/layer_wires.txt $(PNR) scripts/layer_rc.tcl \
+	  > $(RESPIN_DIR)/layer_rc.log 2>&1 || { tail -n 20 $(RESPIN_DIR)/layer_rc.log; exit 1; }
+	python3 scripts/layer_rc.py $(RESPIN_DIR)/layer_wires.txt $(LAYER_RC_SIGNOFF)/parasitics/SS.spef \
+	  --reference $(PLATFORM_DIR)/setRC.tcl --tcl $(RESPIN_DIR)/layer_rc.tcl
+
+# The router's timing of the respin's routed layout, one corner a session, with each kind of parasitics,
+# against the respin's last whole sign-off run
+CORRELATION_SIGNOFF = $(BUILD)/signoff/$(TOP)_$(RESPIN)
+CORRELATION_DIR = $(RESPIN_DIR)/correlation
+
+respin-correlation: scripts/correlate.tcl scripts/correlate.py
+	FLOW_GRADE_SETTINGS=flow/$(RESPIN).tcl python3 scripts/correlate.py --router '$(PNR)' \
+	  --db $(RESPIN_DIR)/final/$(TOP).odb --sdc constraints/func.sdc --signoff $(CORRELATION_SIGNOFF) \
+	  --out $(CORRELATION_DIR)

@@ -99,6 +99,20 @@ if {[info exists ::env(FLOW_GRADE_SETTINGS)] && $::env(FLOW_GRADE_SETTINGS) ne "
   source $::env(FLOW_GRADE_SETTINGS)
 }
 
+# A release may replace the platform's wire values with its own, fitted to the sign-off's extraction.
+proc fitted_wire_values {} {
+  if {![info exists ::fitted_layers]} {
+    return
+  }
+  foreach {layer resistance capacitance} $::fitted_layers {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  foreach {cut resistance} $::fitted_vias {
+    set_layer_rc -via $cut -resistance $resistance
+  }
+  set_wire_rc -signal -resistance [lindex $::fitted_signal 0] -capacitance [lindex $::fitted_signal 1]
+}
+
 # The flow repairs against the func constraints unless a release aims at a shorter period.
 if {![info exists repair_sdc]} {
   set repair_sdc $func_sdc

@@ -16,6 +16,7 @@ if {[info exists start_db]} {
 }
 
 source $platform_dir/setRC.tcl
+fitted_wire_values
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]

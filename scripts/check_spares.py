@@ -24,6 +24,7 @@ GATE_FAMILIES = {
     "and3": "AND3",
     "or2": "OR2",
     "or3": "OR3",
+    "or5": "OR5",
     "xor2": "XOR2",
     "xnor2": "XNOR2",
     "aoi21": "AOI21",
@@ -34,6 +35,8 @@ GATE_FAMILIES = {
     "oa21": "OA21",
     "ao22": "AO22",
     "oa22": "OA22",
+    "ao32": "AO32",
+    "oa211": "OA211",
     "maj": "MAJ",
     # the kit has no multiplexer, so a spare mux2 is an AO22 with its own select pair
     "mux2": "AO22",
@@ -505,14 +508,19 @@ def check(arguments):
 
     # control units
     limit_text = f"{limit:.1f} um" if limit else "no limit"
-    say(f"control unit               registers  worst um  register ({limit_text})")
+    # The clusters in reach of a unit are those within the limit of at least one of its registers.
+    say(f"control unit               registers  clusters  cells  worst um  register ({limit_text})")
     worst = None
     for unit, members in registers.items():
         measured = sorted(((distances[name], name) for name in members if name in distances), reverse=True)
         if not measured:
             say(f"{unit:<26} {len(members):>9}         -")
             continue
-        say(f"{unit:<26} {len(members):>9}  {measured[0][0]:>8.2f}  {plain(measured[0][1])}")
+        places = [layout.centre(name) for name in members]
+        reach = [cluster for cluster, (cx, cy) in centroids.items()
+                 if limit and any(math.hypot(x - cx, y - cy) <= limit for x, y in places)]
+        cells = sum(len(clusters[cluster]) for cluster in reach)
+        say(f"{unit:<26} {len(members):>9}  {len(reach):>8}  {cells:>5}  {measured[0][0]:>8.2f}  {plain(measured[0][1])}")
         if worst is None or measured[0][0] > worst[0]:
             worst = measured[0]
         beyond = [entry for entry in measured if limit and entry[0] > limit]

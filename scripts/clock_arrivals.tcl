@@ -9,6 +9,7 @@ foreach lib [concat $libs $macro_libs] {
 }
 read_db $::env(ARRIVALS_DB)
 source $platform_dir/setRC.tcl
+fitted_wire_values
 set block [ord::get_db_block]
 
 # Extracted wires once the design is routed, estimates before.
