@@ -21,6 +21,7 @@ respin-%: $(ECO_DESIGN) $(FINAL_DEF)
 signoff-respin:
 	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares
 	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+	$(MAKE) --no-print-directory -j 1 respin-correlation
 
 # ECO 1's patch cut where the patched functions first differ from the release's, which sizes the spare pool
 DIVERGENCE_DIR = $(RESPIN_DIR)/divergence
@@ -58,7 +59,24 @@ respin-layer-rc: scripts/layer_rc.tcl scripts/layer_rc.py
 CORRELATION_SIGNOFF = $(BUILD)/signoff/$(TOP)_$(RESPIN)
 CORRELATION_DIR = $(RESPIN_DIR)/correlation
 
+CORRELATION_CASES = tests/cases/correlation_setup_moved.sed
+CORRELATE = FLOW_GRADE_SETTINGS=flow/$(RESPIN).tcl python3 scripts/correlate.py --router '$(PNR)' \
+  --db $(RESPIN_DIR)/final/$(TOP).odb --sdc constraints/func.sdc
+
+# The flow's timer (the open extractor's parasitics) must lie within 5 ps of the sign-off. Each case is an edit
+# of the sign-off's figures, judged again on the same sessions, whose first line names the message that the
+# judgement must fail with.
 respin-correlation: scripts/correlate.tcl scripts/correlate.py
-	FLOW_GRADE_SETTINGS=flow/$(RESPIN).tcl python3 scripts/correlate.py --router '$(PNR)' \
-	  --db $(RESPIN_DIR)/final/$(TOP).odb --sdc constraints/func.sdc --signoff $(CORRELATION_SIGNOFF) \
-	  --out $(CORRELATION_DIR)
+	$(CORRELATE) --signoff $(CORRELATION_SIGNOFF) --out $(CORRELATION_DIR)
+	@for input in $(CORRELATION_CASES); do \
+	  reason=$$(sed -n '1s/^# fails with: //p' $$input); case=$(CORRELATION_DIR)/case; \
+	  rm -rf $$case; mkdir -p $$case; cp $(CORRELATION_DIR)/sessions.txt $$case/; \
+	  sed -E -f $$input $(CORRELATION_SIGNOFF)/report.json > $$case/report.json; \
+	  if cmp -s $$case/report.json $(CORRELATION_SIGNOFF)/report.json; then echo "$$input changes nothing"; exit 1; fi; \
+	  $(CORRELATE) --signoff $$case --out $$case --again > $$case/case.log 2>&1; status=$$?; \
+	  if [ -n "$$reason" ] && [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $$case/case.log; then \
+	    echo "correlation fails on $$input as it must"; \
+	  else \
+	    echo "correlation did not fail on $$input with '$$reason' (exit $$status)"; cat $$case/case.log; exit 1; \
+	  fi; \
+	done

@@ -41,6 +41,9 @@ def main():
     parser.add_argument("--sdc", required=True, help="the mode's constraints")
     parser.add_argument("--signoff", required=True, help="folder of a sign-off run of the same layout")
     parser.add_argument("--mode", default="func")
+    parser.add_argument("--judged", default="open", help="the parasitics that the flow's timer uses, held to --limit")
+    parser.add_argument("--limit", type=float, default=5.0, help="largest difference from the sign-off, ps")
+    parser.add_argument("--again", action="store_true", help="judge the sessions of an earlier run in --out again")
     parser.add_argument("--out", required=True, help="folder for the logs and tables")
     arguments = parser.parse_args()
 
@@ -61,17 +64,23 @@ def main():
 
     os.makedirs(arguments.out, exist_ok=True)
     table = os.path.join(arguments.out, "sessions.txt")
-    if os.path.exists(table):
-        os.remove(table)
     rows = []
-    for corner in ("SS", "FF"):
-        spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
-        if not os.path.isfile(spef):
-            sys.exit(f"correlate: no sign-off SPEF {spef}")
-        for wires, rc in (("router", "platform"), ("open", "platform"), ("global", "platform"), ("global", "fitted"),
-                          (f"spef:{spef}", "platform")):
-            setup, hold = session(arguments, corner, wires, rc, table)
-            rows.append((corner, wires.split(":")[0], rc, setup, hold))
+    if arguments.again:
+        with open(table) as handle:
+            for line in handle.read().splitlines()[1:]:
+                corner, wires, rc, setup, hold = line.split()[:5]
+                rows.append((corner, wires, rc, float(setup), float(hold)))
+    else:
+        if os.path.exists(table):
+            os.remove(table)
+        for corner in ("SS", "FF"):
+            spef = os.path.join(arguments.signoff, "parasitics", f"{corner}.spef")
+            if not os.path.isfile(spef):
+                sys.exit(f"correlate: no sign-off SPEF {spef}")
+            for wires, rc in (("router", "platform"), ("open", "platform"), ("global", "platform"),
+                              ("global", "fitted"), (f"spef:{spef}", "platform")):
+                setup, hold = session(arguments, corner, wires, rc, table)
+                rows.append((corner, wires.split(":")[0], rc, setup, hold))
 
     lines = [f"{'corner':6} {'wires':8} {'rc':10} {'setup_ps':>9} {'hold_ps':>8} {'signoff_ps':>11} {'difference_ps':>14}"]
     for corner, wires, rc, setup, hold in rows:
@@ -79,10 +88,28 @@ def main():
         lines.append(f"{corner:6} {wires:8} {rc:10} {setup:9.1f} {hold:8.1f} {signoff[corner]:11.1f} "
                      f"{round(router - signoff[corner], 1) + 0.0:14.1f}")
     lines.append(f"sign-off figures from {report}: setup at SS, hold at FF, mode {arguments.mode}")
+
+    # the flow's own timer against the sign-off
+    failures = []
+    for corner in ("SS", "FF"):
+        judged = [row for row in rows if row[0] == corner and row[1] == arguments.judged and row[2] == "platform"]
+        if len(judged) != 1:
+            failures.append(f"{corner}: no single session with {arguments.judged} parasitics")
+            continue
+        router = judged[0][3] if corner == "SS" else judged[0][4]
+        difference = router - signoff[corner]
+        if abs(difference) > arguments.limit:
+            side = "setup" if corner == "SS" else "hold"
+            failures.append(f"{corner}: the router reads {side} {router:.1f} ps with {arguments.judged} parasitics, "
+                            f"{difference:+.1f} ps from the sign-off's {signoff[corner]:.1f} ps, beyond {arguments.limit:.1f} ps")
+    lines += [f"FAIL {failure}" for failure in failures]
+    lines.append("CORRELATION FAIL" if failures else "CORRELATION PASS")
     text = "\n".join(lines) + "\n"
     with open(os.path.join(arguments.out, "correlation.txt"), "w") as handle:
         handle.write(text)
     print(text, end="")
+    if failures:
+        sys.exit(1)
 
 
 if __name__ == "__main__":
