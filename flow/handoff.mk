@@ -70,10 +70,12 @@ $(HANDOFF_DIR)/$(TOP)_%.sdc: $(VIEWS_DIR)/sdc_%.sha256
 	$(call view_session,mode_sdc,VIEW_MODE=$*,mode_sdc_$*)
 
 # Each corner's model alone against flat timing of the hand-off netlist, port group by
-# port group. The check is first run on a kept bad input, where it must fail for the
-# reason named beside it.
+# port group, with the func constraints that the models are written from (FUNC_SDC, the
+# synthesis constraints unless a release synthesizes for another period). The check is
+# first run on a kept bad input, where it must fail for the reason named beside it.
 MODEL_CHECK = THREADS=$(THREADS) python3 scripts/check_model.py
-MODEL_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(SYNTH_SDC))
+FUNC_SDC = $(SYNTH_SDC)
+MODEL_INPUTS = $(HANDOFF_DIR)/$(TOP).v $(HANDOFF_DIR)/$(TOP).spef $(patsubst constraints/%,$(VIEWS_DIR)/model_sdc/%,$(FUNC_SDC))
 MODEL_CASES = tests/cases/model_ff_at_ss.txt:'SS sch outputs hold'
 MODEL_LIBS = $(foreach corner,$(VIEW_CORNERS),$(HANDOFF_DIR)/$(TOP)_$(corner).lib)
 

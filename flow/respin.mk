@@ -6,7 +6,7 @@ RESPIN_DIR = $(BUILD)/$(RESPIN)
 RESPIN_CONFIG = signoff/penpont_dmc_respin.toml
 RESPIN_SDC = $(SDC) constraints/$(RESPIN)/repair.sdc
 RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_DIR) GRADE_SETTINGS=flow/$(RESPIN).tcl PINS_DEF=$(FINAL_DEF) \
-  RTL='$(ECO_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc DESIGN_JSON=$(ECO_DESIGN) \
+  RTL='$(ECO_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc FUNC_SDC=constraints/func.sdc DESIGN_JSON=$(ECO_DESIGN) \
   SIGNOFF_CONFIG=$(RESPIN_CONFIG) VIEWS_COMMITTED=views/$(RESPIN)
 
 .PHONY: respin signoff-respin
