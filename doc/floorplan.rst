@@ -358,3 +358,122 @@ The grade (release 1.2) keeps this floorplan: the die, core, macro places, keep-
    * - final, after routing, the ECO stage and fill
      - 58.53%
      - 58.55%
+
+Respin with spare cells
+-----------------------
+
+The respin (release 1.3) keeps this floorplan: the die, core, macro places, keep-outs, grid, bumps and scan plan are the release's, and its pins are copied from release 1.0.1's final DEF as the grade's are. What it adds is a pool of spare cells for a later metal-only change, placed by ``flow/spares.tcl`` inside the placement stage, after the first global placement and before the chains are stitched and the clock tree is built. Synthesized for 0.850 ns, its standard cells after the scan swap give 54.10% at the floorplan, within the release check's one point of 54%. The spares and the repairs for the shorter period add their area after placement.
+
+.. list-table:: Utilization of the core, with taps and macros, by stage
+   :header-rows: 1
+
+   * - Stage
+     - Release 1.0.1
+     - DDR5-4800 grade (run g02)
+     - Respin (run s02)
+   * - floorplan, after the scan swap
+     - 54.00%
+     - 54.11%
+     - 54.10%
+   * - placement and its repair, spares included
+     - 55.70%
+     - 55.86%
+     - 56.79%
+   * - clock tree and its repair
+     - 57.53%
+     - 57.62%
+     - 59.27%
+   * - final, after routing, the ECO stage and fill
+     - 58.53%
+     - 58.55%
+     - 60.87%
+
+Spare clusters
+~~~~~~~~~~~~~~
+
+The pool is 63 clusters of 22 cells, 1,386 cells or 2.80% of the 49,473 placed cells (doc/plan.rst, Respin with spare cells, derives the mix). The clusters lie on a 16 um grid over the extent of each control unit's registers, wherever a register lies within 10 um of a grid point, and at single registers that the grid leaves farther away. The control units span the core, so the coarse 40 um grid over the rest added none. Each cluster is about 4 um wide and four rows high.
+
+.. list-table:: The pool by type
+   :header-rows: 1
+
+   * - Type
+     - Cell
+     - In a cluster
+     - In the pool
+   * - inverter
+     - ``INVx2_ASAP7_75t_L``
+     - 2
+     - 126
+   * - buffer
+     - ``BUFx2_ASAP7_75t_L``
+     - 1
+     - 63
+   * - delay cell
+     - ``HB1xp67_ASAP7_75t_R``
+     - 2
+     - 126
+   * - NAND2, NOR2, AND2, OR3, OR5
+     - LVT, x1 or x2
+     - 1 each
+     - 63 each
+   * - AOI21, OAI21, OA21, OA22, AO32
+     - LVT, x1 or x2
+     - 1 each
+     - 63 each
+   * - OA211
+     - ``OA211x2_ASAP7_75t_L``
+     - 2
+     - 126
+   * - XOR2, AO22 as a multiplexer
+     - LVT, x1
+     - 1 each
+     - 63 each
+   * - scan flip-flop
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 63
+   * - tie-low, tie-high
+     - RVT
+     - 1 each
+     - 63 each
+
+.. list-table:: The pool by region: clusters within 15 um of at least one register of each control unit, on the final layout of run s02
+   :header-rows: 1
+
+   * - Control unit
+     - Registers
+     - Clusters in reach
+     - Spare cells in reach
+     - Farthest register from a cluster
+   * - retry and fence (``u_cmd_path.u_retry``)
+     - 253
+     - 39
+     - 858
+     - 10.2 um
+   * - command history (``u_cmd_path.u_history``)
+     - 1,955
+     - 37
+     - 814
+     - 14.0 um
+   * - host command (``u_cmd_path.u_host_cmd``)
+     - 249
+     - 27
+     - 594
+     - 8.4 um
+   * - register bank (``u_regbank``)
+     - 439
+     - 24
+     - 528
+     - 8.4 um
+   * - lockstep first cause and error outputs (``u_read_path.u_lockstep``)
+     - 1,358
+     - 25
+     - 550
+     - 12.2 um
+
+Every cluster holds the same mix, so the cells of each type in a region are its clusters times the column "In a cluster" above: the retry controller, for example, has 78 OA211, 39 AO32, 78 delay cells and 39 spare flip-flops within reach. ``make respin-check-spares`` prints the pool by cluster and type, the clusters in reach of each unit and the farthest register, and fails where a spare's input is not tied, its output is connected, or a control register lies farther than 15 um from every cluster. It is first run on the final DEF with cluster 040 taken out (``tests/cases/spares_cluster_removed.py``), where 32 lockstep registers fall out of reach and it must fail.
+
+Using a spare
+~~~~~~~~~~~~~
+
+Spares are named ``spare_NNN_KIND_N`` after their cluster, for example ``spare_012_oa211_1``, and each cluster has a tie-low cell ``spare_NNN_tielo`` on the net ``spare_NNN_low`` and a tie-high cell ``spare_NNN_tiehi`` whose output is open. A metal-only change finds the clusters nearest the registers that it touches in the spare check's report or by a query of ``spare_*`` cells, takes the inputs that it needs off the tie-low net, and joins them and the output to its logic with new wires and vias on the routing layers. Inputs that the function does not use stay tied, and a constant 1 comes from the cluster's tie-high cell. A spare flip-flop keeps its clock from the tree and its place in the scan chain, and only its data input moves from the tie net to the new logic. Gates that a change leaves without a load can be taken up the same way, with their inputs moved to the nearest cluster's tie net, which the pool's size assumes for a change of ECO 1's size. The buffers and delay cells of the nearest clusters mend the hold misses that the change's rerouting leaves. Spares are fixed in place, and the router is kept from sizing the gates, so a later run of the respin's flow leaves them where this table puts them.

@@ -128,3 +128,30 @@ The abstract is byte for byte release 1.0.1's, which release 1.1 also kept. The 
      - 13, setup and hold
      - 0.3 ps
      - ``dfi0_*`` outputs setup, model 326.0 ps, flat 326.2 ps
+
+Release 1.3, respin
+-------------------
+
+Release 1.3 is the respin, a new layout at 0.938 ns with spare cells (runs/s02 and r13). ``make respin-handoff`` writes its views into ``build/respin/handoff/`` with the same rules and scripts, run by a sub-make over the respin's folders, and ``make respin-views`` copies the abstract and the timing models into ``views/respin/``, which the respin's sign-off configuration holds equal to a fresh build. The timing models and the hand-off SDC are written from the release's constraints, not from the respin's repair target, and each corner's model in a session of its own. The hand-off SPEF is the router's own extraction, as for the earlier releases, while the respin's flow times its routed layout on the open extractor's parasitics, which the sign-off also uses (runs/s03_correlation).
+
+The abstract is byte for byte release 1.0.1's. ``make respin-checks`` compares each model with flat timing of the respin's layout under the func constraints:
+
+.. list-table:: Largest model and flat differences on the respin's layout
+   :header-rows: 1
+
+   * - Corner
+     - Groups
+     - Largest difference
+     - Where
+   * - SS
+     - 13, setup and hold
+     - 0.5 ps
+     - ``sch_*`` outputs setup, model 175.7 ps, flat 176.2 ps
+   * - TT
+     - 13, setup and hold
+     - 0.4 ps
+     - ``sch_*`` outputs setup, model 285.1 ps, flat 285.5 ps
+   * - FF
+     - 13, setup and hold
+     - 0.4 ps
+     - ``dfi1_*`` outputs setup, model 371.8 ps, flat 372.1 ps

@@ -485,3 +485,63 @@ The register files have a typical Liberty view only (0.70 V, 25 C). The constrai
 The register files have no measured power model either. Their Liberty draws about 5.9 mW each at the core clock, more than the specification's 3 mW for each 64x64 and 4 mW for each 128x64 macro, so the 75.9 mW at the virus load and the drop figures above are estimates on the high side.
 
 The kit ships no layout for the register files. Whatever stands in their cells in the GDS must be replaced by the real memories' layout at integration, and their timing and power views with the real ones.
+
+Release 1.3, respin
+-------------------
+
+Release 1.3 is an all-layer respin of the 1.066 GHz product: release 1.1's function in a new layout on release 1.0.1's die (run s02 and the whole sign-off run r13). It replaces release 1.1 in the same slot. For chip integration the following holds:
+
+* Outline, pins, pin order, bump landings, supply pins and the LEF view are those of releases 1.0.1 and 1.1, byte for byte (``views/respin/penpont_dmc.lef`` equals ``views/penpont_dmc.lef``), and the respin's sign-off holds its pins to release 1.0.1's layout.
+* Clocks, port budgets, modes and their constraints are release 1.1's, unchanged (``constraints/``). The shorter period of ``constraints/respin/repair.sdc`` is the flow's repair target only, and is not handed off.
+* The GDS, netlist, SPEF and timing models are new, in ``views/respin/`` and the hand-off of ``make respin-handoff`` (``build/respin/handoff/``).
+* Scan: 16 chains as in the release, now through every flip-flop on ``clk`` and ``hclk``, ECO 1's three ``replay_window`` flip-flops and the 63 spare flip-flops included, so the chain lengths and the scan table are the respin's own (``build/respin/place/scan_chains.txt``). A spare flip-flop captures 0 in functional operation.
+* Latencies in cycles, throughput and behaviour are release 1.1's.
+* The block holds at least 70 ps of setup slack at SS and 10 ps of hold slack at SS and FF on its own paths, and 1,386 spare cells, for a later metal-only change (Floorplan, Respin with spare cells). That change keeps the base layers, so the LEF view, the pins and the bump landings will stay as they are, and only the GDS, netlist, SPEF and timing models will be delivered again.
+
+.. list-table:: Worst slack of each port group in the Liberty models of release 1.3, func constraints
+   :header-rows: 1
+
+   * - Ports
+     - Setup at SS (ps)
+     - Hold at FF (ps)
+   * - ``sch_*`` inputs
+     - 149.0
+     - 15.2
+   * - ``sch_*`` outputs
+     - 175.7
+     - 63.4
+   * - ``dfi0_*`` inputs
+     - 217.5
+     - 10.6
+   * - ``dfi0_*`` outputs
+     - 234.9
+     - 57.6
+   * - ``dfi1_*`` inputs
+     - 228.9
+     - 11.9
+   * - ``dfi1_*`` outputs
+     - 234.3
+     - 58.9
+   * - ``ahb_*`` inputs
+     - 906.4
+     - 9.4
+   * - ``ahb_*`` outputs
+     - 947.8
+     - 57.7
+   * - ``hresetn``
+     - 792.5
+     - 15.5
+   * - ``err_*`` outputs
+     - 180.5
+     - 68.9
+   * - ``scan_*`` inputs
+     - 405.0
+     - 9.3
+   * - ``scan_*`` outputs
+     - 292.8
+     - 68.9
+   * - ``tdo``
+     - 5224.1
+     - 10060.3
+
+The models are written without the ports' driving cell, so their setup slack on inputs reads higher than the sign-off's flat timing with the driver (``sch_*`` inputs 149.0 ps, against 123.5 ps when the router times the layout on the sign-off's parasitics at SS with the driver). The inputs' hold slack at FF is 9.3 to 15.5 ps, against 1.4 to 16.8 ps in release 1.2.

@@ -91,6 +91,35 @@ The grade keeps the release's grid, bumps and hot-spot band. At 1.2 GHz the viru
 
 The worst points are the release's, and every figure grows by 11 to 13%, about the clock ratio. The decode, compare and checker logic still fills the band between the return-buffer groups and the write-buffer row (the grade's picture in the README), so the hot-spot square and its denser M5 band stay where they were, and the square's mean drop stays at about half the rail's worst. The grade needs no change to the grid, and ``make grade-ir-map`` draws its map from the grade's last whole sign-off run.
 
+Respin
+------
+
+The respin keeps the release's grid, bumps and hot-spot band at the release's 1.066 GHz. Its spare cells are tied and do not switch, and its 63 spare flip-flops add clock load, so power and drop were measured again on its layout:
+
+.. list-table:: Static drop at the virus load, TT (sign-off runs s02 and r13)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst point
+     - Hot spot, worst and mean
+     - Release 1.0.1 (r10)
+   * - VDD
+     - 7.27 mV (1.04%)
+     - beside channel 0's ``g_macro[2]`` (60.2, 27.3 um)
+     - 4.98 and 2.47 mV
+     - 7.21 mV, hot spot 5.05 and 2.46 mV
+   * - VSS
+     - 12.04 mV (1.72%)
+     - channel 0's ``g_macro[0]`` (6.3, 16.1 um)
+     - 7.63 and 5.53 mV
+     - 12.06 mV, hot spot 6.88 and 5.51 mV
+
+.. image:: ir_map_respin.png
+   :alt: static drop of VDD and VSS at the virus load on the respin's layout, with the bump landings, the register files and the hot spot marked
+
+The sign-off reads 76.4 mW at the virus load against the release's 75.9 mW, and the clock tree's power is 3.77 mW. The worst points and the hot spot's figures are within 0.1 mV of the release's, except the square's worst VSS point, which rises by 0.75 mV. ``make respin-ir-map`` draws the map from the respin's last whole sign-off run.
+
 History
 -------
 

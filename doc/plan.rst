@@ -331,7 +331,7 @@ A metal-only change reroutes its neighbours and the clock trunks, which moves ho
 Repair target
 ~~~~~~~~~~~~~
 
-Synthesis and every repair stage aim at a ``clk`` period of 0.850 ns, 88 ps below the release's 0.938 ns, with the release's 28.14 ps of setup uncertainty and every port budget at its absolute value, so that port paths keep the same reserve as internal ones. The 88 ps are the goal, the router's 5 ps, and 13 ps for what the spare clusters take from the placement and for the spread between the flow's last timing and the sign-off's. The sign-off measures the result at 0.938 ns in every mode. Threshold-voltage swaps stay within the SLVT cap and are made only where repair needs them.
+Synthesis and every repair stage aim at a ``clk`` period of 0.850 ns, 88 ps below the release's 0.938 ns, with the release's 28.14 ps of setup uncertainty and every port budget at its absolute value, so that port paths keep the same reserve as internal ones. The 88 ps are the goal, the router's 5 ps, and 13 ps for what the spare clusters take from the placement and for the spread between the flow's last timing and the sign-off's. The sign-off measures the result at 0.938 ns in every mode. Threshold-voltage swaps stay within the SLVT cap and are made only where repair needs them. The released layout reads +106.0 ps of setup at SS and +15.2 ps of hold at FF (run s02), with 1.4% SLVT cells, so the floorplan, macros, tree settings and grid stay the release's.
 
 Spare pool
 ~~~~~~~~~~
@@ -395,9 +395,11 @@ Clusters
 
 The control units are the retry and fence logic (``u_cmd_path.u_retry``), the command history (``u_cmd_path.u_history``), the host command (``u_cmd_path.u_host_cmd``), the register bank (``u_regbank``) and the lockstep first-cause and error outputs (``u_read_path.u_lockstep``), 4,254 registers in all. The spare stage finds their registers by name after the first global placement and its legalization, lays a grid of 16 um over each unit's extent, and keeps a point wherever a register of the units lies within 10 um of it. A register still farther than 10 um from every point gets a cluster of its own beside it. A coarse grid of 40 um covers what is left of the core, though the control units already span it. Points inside a macro's clearance move to its edge.
 
-Each cluster's cells are laid in rows of 4 um around its point on free sites and fixed there, so that the legalizer moves the logic rather than the spares. Gate inputs go to the cluster's tie-low cell and outputs stay open. Gates are kept from repair and sizing. The spare flip-flops are not, because the tree builder must take them as sinks. They are clocked from ``clk``, their data input is tied low, and they are stitched into the chains with the rest. A flip-flop taken up by a later change is then tested in scan. The planned distance is 15 um on the final layout: 10 um at placement, and about 5 um for the moves of the later placement, repair and legalization. The net between each port and its buffer is also kept from repair, so that repair cannot move a load onto a port.
+Each cluster's cells are laid in rows of 4 um around its point on free sites and fixed there, so that the legalizer moves the logic rather than the spares. Gate inputs go to the cluster's tie-low cell and outputs stay open. Gates are kept from repair and sizing. The spare flip-flops are not, because the tree builder must take them as sinks. They are clocked from ``clk``, their data input is tied low, and they are stitched into the chains with the rest, which the sign-off's equivalence accepts with ``scan_en`` held at 0 (run s02). A flip-flop taken up by a later change is then tested in scan. The planned distance is 15 um on the final layout: 10 um at placement, and about 5 um for the moves of the later placement, repair and legalization. The net between each port and its buffer is also kept from repair, so that repair cannot move a load onto a port.
 
 Correlation
 ~~~~~~~~~~~
 
 A metal-only change is planned on the router's timer, so the router must agree with the sign-off within 5 ps on worst setup slack at SS and worst hold slack at FF on the same routed layout, each corner timed in a session of its own with its own parasitics. The flow's per-layer resistance and capacitance are derived once from the sign-off's extraction of release 1.0.1's layout, and the numbers stand in the respin's own settings. The releases' shared settings keep the platform's values, so releases 1.0.1 to 1.2 rebuild byte for byte, and a clean checkout needs no earlier sign-off run.
+
+The fitted values serve the estimates that repair uses before detailed routing. The routed layout is extracted by the open extractor that the sign-off also runs, because the router's own extractor read 11% more capacitance and 9.3 ps less setup slack than the sign-off on release 1.0.1's layout, and no option of it closed the gap. On the respin's layout the flow's timing lies within 0.1 ps of the sign-off at both corners, the router's own extraction within 4.1 ps, and the global-route estimate within 2.6 ps with the fitted values against 11.9 ps with the platform's (run s03).

@@ -408,6 +408,8 @@ The grade's coverage is 0.1 and 0.3 points below the ECO's run (1,534 of 1,559 l
 
 The trace ran 120 more random runs, seeds 1 to 60 at each period, outside the sign-off. Five failed, none with a seed that the sign-off uses, and they are listed under Not checked.
 
+The respin (release 1.3) has release 1.1's sources and design description, so its sign-off runs the same bench at 0.938 ns and gives ECO 1's coverage, 98.5% of lines and 96.1% of branches, with the mutant draw catching 27 of 30 and 19 of 20 (run s02). Its netlists add 1,386 spare cells. The gate inputs are tied low and the outputs open, so the gates cannot change a result. The 63 spare flip-flops capture 0 and sit in the scan chains, where the scan shift simulation passes through every one of them on the final netlist (``make respin-checks``). The sign-off proved the final netlist, spares included, equal to the synthesized one and matched it to the RTL, and its bench passed on both netlists, all with ``scan_en`` held at 0. The project's equivalence of the patched RTL with the placed netlist passed too. The TAP and memory BIST runs passed on the respin's final netlist.
+
 The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11 minutes at four threads against 9.5 minutes for the release bench.
 
 Mutants

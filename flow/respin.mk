@@ -80,3 +80,11 @@ respin-correlation: scripts/correlate.tcl scripts/correlate.py
 	    echo "correlation did not fail on $$input with '$$reason' (exit $$status)"; cat $$case/case.log; exit 1; \
 	  fi; \
 	done
+
+# the drop map of the respin's last whole sign-off run
+RESPIN_IR_RUN = $(BUILD)/signoff/$(TOP)_$(RESPIN)/ir
+
+.PHONY: respin-ir-map
+
+respin-ir-map: $(ECO_DESIGN)
+	$(RESPIN_MAKE) ir-map IR_RUN=$(RESPIN_IR_RUN) IR_MAP=doc/ir_map_respin.png

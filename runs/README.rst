@@ -259,3 +259,58 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,106
      - :doc:`g02_release`
+   * - s00 ECO 1's patch at its divergence point
+     - 070ed46
+     - cone comparison (953 gates, 3 flip-flops)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`s00_divergence`
+   * - s01 respin trial 1, spares legalized with the logic
+     - 070ed46
+     - sign-off timing (electrical failed: ``trst_n`` without its buffer)
+     - 48,791
+     - +114.4
+     - 0
+     - +15.6
+     - 0
+     - 0
+     -
+     - :doc:`s01_first_layouts`
+   * - s01 respin trial 2, spares fixed, port nets kept
+     - 070ed46
+     - sign-off to ``equiv`` (stopped when the pool changed)
+     -
+     - +13.0 at 0.850 ns (flow)
+     - 0
+     - +16.2 (flow)
+     - 0
+     - 0
+     -
+     - :doc:`s01_first_layouts`
+   * - s02 respin as released
+     - a6af0f8, views 73dbbd1
+     - sign-off (30 passed, record not yet written)
+     - 49,473
+     - +106.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 7,492
+     - :doc:`s02_respin`
+   * - s03 correlation on the s02 layout
+     - 73dbbd1
+     - router against sign-off, one corner a session
+     -
+     - -0.1 (flow), -4.1 (router's extractor)
+     -
+     - -0.1
+     -
+     -
+     -
+     - :doc:`s03_correlation`

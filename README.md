@@ -1,10 +1,14 @@
 # Penpont-DMC
 
-Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros, and release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, a layout of its own on the same die with the same pins and bumps.
+Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros, release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, a layout of its own on the same die with the same pins and bumps, and release 1.3 is a respin of the 1.066 GHz product with spare cells and margin for metal-only changes.
 
 ![Layout](doc/layout.png)
 
 The picture shows the routed release layout (runs r09 and r10, commits 22c6950 and 6f65168) with its standard cells coloured by unit, and without fill or wiring. The write buffer's four macros stand in two back-to-back pairs in the upper middle, and each channel's three return-buffer macros in its south corner. The decode, compare and checker logic fills the band between them, the command history and the retry controller take the north-east, and the write encoders sit between the two DFI channels above the clock pin. `make readme-picture` redraws it from `build/final/penpont_dmc.def`.
+
+![Layout of the respin](doc/layout_respin.png)
+
+The respin's routed layout (run s02) keeps the macros, the die and the pins. Its 63 spare-cell clusters are drawn in black: denser over the command history and the retry controller in the north, the register bank in the east and the lockstep checker in the decode band. `make respin-readme-picture README_PICTURE=doc/layout_respin.png` redraws it.
 
 ![Layout of the DDR5-4800 grade](doc/layout_4800.png)
 
@@ -16,28 +20,40 @@ The design is **signed off** at release 1.2, the DDR5-4800 speed grade, and at r
 
 Every figure below is from run r12 on commit cc62a8e: release 1.2's from the grade's layout (the same layout, byte for byte, as run g02), release 1.1's from the ECO layout, and release 1.0.1's from the release layout, both rebuilt byte for byte as in r11.
 
-| Target | Limit | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
-|---|---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns, 0.833 ns for 1.2 | +30.4 ps worst setup slack | +14.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | +46.4 ps | sign-off |
-| Hold at SS and FF | 0 ps | +9.0 ps worst | +7.7 ps worst | +8.4 ps | sign-off |
-| Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`) | 4.0 (`+test=virus`) | 4.0, and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
-| Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 (same RTL) | 7 at every skew 0 to 8 | 7 | bench assertion, `+test=skew` |
-| Compare and select | one cycle | one cycle | one cycle | one cycle | bench assertion |
-| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements (same RTL) | 100 of 100 placements | 80 of 100 (the reason for ECO 1) | `+test=alert`, `make eco-bench-frozen` |
-| Core-clock skew | 80 ps | 23.2 ps (23.0 ps at SS by the project's script) | 27.6 ps (28.1 ps at SS by the project's script) | 27.6 ps | sign-off, `make grade-checks`, `make eco1-checks` |
-| Port registers about their mean arrival | 30 ps | 12.7 ps | 14.0 ps | 14.3 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW, 1.2 GHz | VDD 1.03%, VSS 1.72% (12.06 mV) at 76.0 mW | VDD 1.03%, VSS 1.72% at 75.9 mW | sign-off |
-| SLVT share | at most 25% | 4.9% | 3.4% | 3.1% | `make grade-checks`, `make eco1-checks`, `make checks` |
-| Outline | fixed, at most 17,800 um2 | the same, pins copied from the release and held by `frozen` | 151.848 x 116.910 um, 17,752.5 um2 | the same | sign-off goal, `make check-floorplan` |
-| Utilization | 54% at the floorplan | 54.11% at the floorplan (release check, 54% within one point), 58.55% after fill | 58.6% with taps and macros after fill | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% after fill | `make check-floorplan-tree`, `make checks` |
-| Placed cells | estimated at 50,000 | 45,335 | 45,167 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
-| Change against release 1.0.1 | ports, pins, outline, placement and clock tree kept; at most 2,150 cells added and removed, 5,300 nets rerouted | a layout of its own; ports, pins, pin order and outline kept | 1,077 added, 870 removed, 129 resized, 4 moved by repair, 4,256 nets rerouted; 3 flip-flops join the tree | | sign-off `frozen` and goals |
-| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (107,370 stock markers), pass | 0, 0 (109,680 stock markers), pass | 0, 0 (106,811), pass | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.8%; 27 of 30 (90%) and 19 of 20 (95%) | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
-| Netlist equal to RTL | proved | placed netlist equal to the patched RTL; final equal to its synthesis | ECO netlist equal to the patched RTL's synthesis and to the patched RTL | equivalent | `make eco1-equiv`, `make eco1-equiv-rtl`, sign-off |
-| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/ddr5_4800`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/eco1`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/` | sign-off |
-| Liberty models against flat timing | within 2 ps in every port group | largest difference 0.4 ps (TT) | largest difference 0.9 ps (SS) | 0.9 ps | `make grade-checks`, `make eco1-checks`, `make check-model` |
-| TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass, the planted stuck bit reported for its macro | the same | `make grade-checks`, `make eco1-checks`, `make check-netlist` |
+| Target | Limit | Release 1.3, respin | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
+|---|---|---|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns, 0.833 ns for 1.2 | +106.0 ps worst setup slack (goal 70 ps) | +30.4 ps worst setup slack | +14.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | +46.4 ps | sign-off |
+| Hold at SS and FF | 0 ps | +15.2 ps worst (goal 10 ps) | +9.0 ps worst | +7.7 ps worst | +8.4 ps | sign-off |
+| Sustained rate, any mix | 4 cycles a line | 4.0 (`+test=virus`) | 4.0 (`+test=virus`) | 4.0 (`+test=virus`) | 4.0, and 4.0 at `HISTORY_DEPTH` 16 | sign-off bench, `make bench-depth16` |
+| Read return after the later channel's last beat | 8 cycles | 7 at every skew 0 to 8 (same RTL) | 7 at every skew 0 to 8 (same RTL) | 7 at every skew 0 to 8 | 7 | bench assertion, `+test=skew` |
+| Compare and select | one cycle | one cycle | one cycle | one cycle | one cycle | bench assertion |
+| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements (same RTL) | 100 of 100 placements (same RTL) | 100 of 100 placements | 80 of 100 (the reason for ECO 1) | `+test=alert`, `make eco-bench-frozen` |
+| Core-clock skew | 80 ps | 29.7 ps (29.6 ps at SS by the project's script) | 23.2 ps (23.0 ps at SS by the project's script) | 27.6 ps (28.1 ps at SS by the project's script) | 27.6 ps | sign-off, `make respin-checks`, `make grade-checks`, `make eco1-checks` |
+| Port registers about their mean arrival | 30 ps | 18.4 ps | 12.7 ps | 14.0 ps | 14.3 ps | sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.04%, VSS 1.72% (12.04 mV) at 76.4 mW | VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW, 1.2 GHz | VDD 1.03%, VSS 1.72% (12.06 mV) at 76.0 mW | VDD 1.03%, VSS 1.72% at 75.9 mW | sign-off |
+| SLVT share | at most 25% | 1.4% | 4.9% | 3.4% | 3.1% | `make respin-checks`, `make grade-checks`, `make eco1-checks`, `make checks` |
+| Outline | fixed, at most 17,800 um2 | the same, pins copied from the release and held by `frozen` | the same, pins copied from the release and held by `frozen` | 151.848 x 116.910 um, 17,752.5 um2 | the same | sign-off goal, `make check-floorplan` |
+| Utilization | 54% at the floorplan | 54.10% at the floorplan, 60.87% after fill, spares included | 54.11% at the floorplan (release check, 54% within one point), 58.55% after fill | 58.6% with taps and macros after fill | 54.0% at the floorplan, 55.7% after placement, 57.5% after the tree, 58.5% after fill | `make check-floorplan-tree`, `make checks` |
+| Placed cells | estimated at 50,000 | 49,473, of which 1,386 spare cells | 45,335 | 45,167 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
+| Change against release 1.0.1 | ports, pins, outline, placement and clock tree kept; at most 2,150 cells added and removed, 5,300 nets rerouted | a layout of its own; ports, pins, pin order and outline kept | a layout of its own; ports, pins, pin order and outline kept | 1,077 added, 870 removed, 129 resized, 4 moved by repair, 4,256 nets rerouted; 3 flip-flops join the tree | | sign-off `frozen` and goals |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (108,151 stock markers), pass | 0, 0 (107,370 stock markers), pass | 0, 0 (109,680 stock markers), pass | 0, 0 (106,811), pass | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | 98.4% and 95.8%; 27 of 30 (90%) and 19 of 20 (95%) | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
+| Netlist equal to RTL | proved | placed netlist, spares included, equal to the patched RTL | placed netlist equal to the patched RTL; final equal to its synthesis | ECO netlist equal to the patched RTL's synthesis and to the patched RTL | equivalent | `make eco1-equiv`, `make eco1-equiv-rtl`, sign-off |
+| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/respin`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/ddr5_4800`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/eco1`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/` | sign-off |
+| Liberty models against flat timing | within 2 ps in every port group | largest difference 0.5 ps (SS) | largest difference 0.4 ps (TT) | largest difference 0.9 ps (SS) | 0.9 ps | `make respin-checks`, `make grade-checks`, `make eco1-checks`, `make check-model` |
+| TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass | 4 runs pass, the planted stuck bit reported for its macro | the same | `make respin-checks`, `make grade-checks`, `make eco1-checks`, `make check-netlist` |
+| Spare cells | 1.5 to 3% of the placed cells; every control-unit register within about 15 um of a cluster | 1,386 in 63 clusters (2.80%); farthest register 14.0 um |  |  |  | `make respin-check-spares` |
+| The router's timer against the sign-off, worst setup at SS and hold at FF | within 5 ps | 0.1 and 0.1 ps (the flow's extraction), 4.1 and 0.2 ps (the router's own) |  |  |  | `make respin-correlation` |
+
+## Release 1.3, respin
+
+Release 1.3 is an all-layer respin of the 1.066 GHz product: release 1.1's function (the frozen RTL with the patches of `eco/`, ECO 1's logic synthesized with the rest) in a new layout on release 1.0.1's die, with its pins, pin order and bumps. It replaces release 1.1 in the same slot. It is laid out for a later metal-only change, which can use only spare cells, wires and vias. `make respin` builds it in `build/respin` with the release's scripts, its repair target (`constraints/respin/repair.sdc`) and settings (`flow/respin.tcl`), and `make signoff` builds and judges it beside the three earlier releases with `signoff/penpont_dmc_respin.toml`.
+
+- What it holds for a metal-only change: at least 70 ps of setup slack at SS in every mode and 10 ps of hold at SS and FF, the goals of its configuration (+106.0 and +15.2 ps), from synthesis and repair aimed at 0.850 ns. 1,386 spare cells in 63 clusters of 22 (2.80% of the placed cells): inverters, a buffer and delay cells, NAND2, NOR2, AND2, OR3, OR5, AOI21, OAI21, AO32, OA211, OA21, OA22, XOR2, an AO22 as multiplexer, a scan flip-flop and tie cells, placed after the first global placement on a 16 um grid over the control units, so that every register of the retry, history, host command, register bank and lockstep units lies within 14.0 um of a cluster. Gate inputs are tied, outputs open, gates fixed and kept from sizing; the spare flip-flops are clocked from the tree and stitched into the chains. The mix is sized from ECO 1's patch cut at its divergence point (953 gates, runs/s00_divergence.rst) for two such changes, counting the cells that a change frees (doc/plan.rst, Respin with spare cells; doc/floorplan.rst, Spare clusters).
+- Correlation: the flow extracts its routed layout as the sign-off does and times it within 0.1 ps of the sign-off's worst setup at SS and hold at FF. Its per-layer wire values, fitted once to the sign-off's extraction of release 1.0.1 and held as numbers in `flow/respin.tcl`, bring the global-route estimate within 2.6 ps (runs/s03_correlation.rst).
+- For chip integration: outline, pins, pin order, bumps, supply pins and the LEF view are release 1.0.1's, byte for byte; clocks, port budgets and constraints are release 1.1's. The GDS, netlist, SPEF and Liberty models are new, in `views/respin/` and `make respin-handoff` (doc/integration.rst, Release 1.3). Every flip-flop on `clk` and `hclk` is in a scan chain, ECO 1's three and the 63 spares included. Power at the virus load is 76.4 mW, against the release's 75.9 mW.
+- Estimated: everything through the register files, whose only view is typical; the respin's worst setup path starts at a return-buffer register file (+106.0 ps).
+- Open: two changes of ECO 1's size fit in the pool only if each takes up the cells that it frees (about 800); made from spares alone they would need about 1,900 cells, beyond the 3% bound of the pool. The cost of a real metal-only change (the 60 ps estimate behind the 70 ps goal) is measured only by the next release. The same items as release 1.1 stay open (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits).
 
 ## Release 1.2, DDR5-4800
 
@@ -76,7 +92,7 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check; the lock check of the DDR5-4800 grade's configuration; beside these, every bench run on ECO 1's patched copy |
+| `make ci` | The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants; synthesis and the flow through placement; equivalence of the placed netlist with the RTL; early sign-off of the constraints on the placed layout; the floorplan and scan check; the four-state reset check; the lock checks of the DDR5-4800 grade's and the respin's configurations; beside these, every bench run on ECO 1's patched copy |
 | `make bench` | Every testbench run in Verilator, with a pass count |
 | `make bench-cases` | Each bench check added for a survivor or a gap, on the edited copy that it must fail on (outside CI) |
 | `make place` | Synthesis, floorplan, power grid, scan and placement into `build/` |
@@ -92,7 +108,10 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 | `make grade` | The DDR5-4800 grade from synthesis of the patched sources to GDS, in `build/ddr5_4800` |
 | `make grade-handoff`, `make grade-checks`, `make grade-equiv`, `make grade-pins-case`, `make grade-picture`, `make grade-ir-map` | The grade's views, the project's checks on its layout, equivalence of its placed netlist with the patched RTL, the pin copy seen to stop on a layout that lacks a pin, its picture and its drop map; `make grade-TARGET` runs any release rule on the grade's folder |
 | `make grade-start-timing`, `make grade-start-classes`, `make grade-classes` | Release 1.1's layout timed at the grade's limits, and the setup paths of that layout and of the grade's by class (doc/plan.rst, DDR5-4800 speed grade) |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of releases 1.0.1, 1.1 and 1.2, the project's checks on the three layouts, then the three whole sign-offs |
+| `make respin` | The respin from synthesis of the patched sources to GDS, in `build/respin`, with the spare-cell stage in placement |
+| `make respin-handoff`, `make respin-checks`, `make respin-check-spares`, `make respin-equiv`, `make respin-ir-map` | The respin's views, the project's checks on its layout, the spare-cell check (seen to fail with a cluster taken out), equivalence of its placed netlist with the patched RTL, and its drop map; `make respin-TARGET` runs any release rule on the respin's folder |
+| `make respin-divergence`, `make respin-layer-rc`, `make respin-correlation` | ECO 1's patch cut at its divergence point; the per-layer wire values fitted to the sign-off's extraction of release 1.0.1, for a comparison with those of `flow/respin.tcl`; the router's timing of the respin's layout against its last sign-off, one corner a session |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of releases 1.0.1, 1.1, 1.2 and 1.3: release 1.0.1 first, then the four configurations side by side, each with the project's checks on its layout and its whole sign-off (about three hours) |
 
 A clean checkout builds in a plain `build/` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
 
@@ -108,4 +127,4 @@ A clean checkout builds in a plain `build/` folder of its own, and every result 
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan, the netlist runs and what is not checked
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02 among them
+- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02 and the respin's s00 to s03 among them
