@@ -197,3 +197,30 @@ The grade's tree is built by the same stage script and settings as the release's
      - 41.7 ps
 
 ``hclk`` and ``tck`` stay under 5 ps of skew at every corner.
+
+Respin
+------
+
+The respin's tree is built by the same stage script and settings as the release's. Its 63 spare flip-flops are connected to ``clk`` before the tree is built and are not kept from sizing, as the spare gates are, so the builder takes them as sinks like any other register. The project's script counts 9,968 registers on ``clk``. The flow repairs for 0.850 ns, and every path meets with room at 0.938 ns (runs/s02), so the tree is balanced and takes no useful skew. Its routed layout is extracted by the open extractor, as the sign-off's is, for this check too. On the respin's final layout (run s02) the project's script reads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` skew
+     - Farthest port register from the mean
+     - Window (5% of 0.938 ns)
+   * - SS
+     - 29.6 ps
+     - 18.4 ps
+     - 46.9 ps
+   * - TT
+     - 22.9 ps
+     - 12.6 ps
+     - 46.9 ps
+   * - FF
+     - 19.8 ps
+     - 10.0 ps
+     - 46.9 ps
+
+The sign-off reads 29.7 ps of skew and 18.4 ps for the port registers. ``hclk`` and ``tck`` stay under 5 ps of skew at every corner.

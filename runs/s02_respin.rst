@@ -76,3 +76,21 @@ Every check but ``record`` passed, which fails until a run with ``--record`` wri
 The project's checks passed on the same layout: skew (29.6 ps at SS by the project's script), layout and SLVT share, floorplan and pins, scan shift through 16 chains with all 63 spare flip-flops, TAP and BIST on the final netlist, the Liberty models within 0.5 ps of flat timing, the spare check with cluster 040 taken out failing as it must, and the equivalence of the placed netlist with the patched RTL. The LEF view equals release 1.0.1's byte for byte.
 
 The first model check of this layout compared the models with flat timing under the repair target rather than the func constraints (``sch_*`` inputs read 61 ps against 0.850 ns where the func constraints give 149 ps), and commit 649a643 fixed the rule. Both readings agreed with their model within 0.5 ps.
+
+Whole sign-off run r13
+----------------------
+
+Run r13 is ``make signoff RECORD=--record`` on a fresh clone of commit 649a643 with a plain, empty ``build/``, in 122 minutes. It built release 1.0.1 with its views and checks, then ran ECO 1, the DDR5-4800 grade and the respin side by side, each building its layout, views and checks one step at a time before its sign-off run on four cores:
+
+.. code-block:: text
+
+   SIGNOFF PASS penpont_dmc: 29 passed; not applicable: frozen, antenna, levels, faults, record
+   SIGNOFF PASS penpont_dmc_respin: 30 passed; not applicable: antenna, levels, faults, record
+   CORRELATION PASS
+   correlation fails on tests/cases/correlation_setup_moved.sed as it must
+   SIGNOFF PASS penpont_dmc_eco1: 30 passed; not applicable: antenna, levels, faults, record
+   SIGNOFF PASS penpont_dmc_4800: 30 passed; not applicable: antenna, levels, faults, record
+
+Release 1.0.1's, ECO 1's and the grade's final DEF and netlist are byte for byte those of r12, and their sign-off figures equal r12's (setup +46.4, +14.4 and +30.4 ps). The respin's final DEF and netlist are byte for byte those of run s02, and of its 118 sign-off figures only the RTL simulation's run time differs. The correlation on r13's own sign-off gave the table of run s03 again. ``runs/signoff.csv`` gained the respin's rows from this run, and the other rows did not move. ``signoff run signoff/penpont_dmc_respin.toml --release`` on the same build, with its own ``--out``, then ended ``SIGNOFF PASS penpont_dmc_respin: 31 passed; not applicable: antenna, levels, faults``, its record within 2% of those rows.
+
+The GDS files carry their date, so they differ from run to run, and the byte-for-byte comparisons are of the DEF and netlist. Commits after 649a643 change documents, run records, ``runs/signoff.csv`` and a rule that draws the drop map.

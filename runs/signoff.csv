@@ -41,3 +41,17 @@ penpont_dmc_eco1,setup_slack_ns,0.014414
 penpont_dmc_eco1,synth_cells,37287
 penpont_dmc_eco1,timed_endpoints,64611
 penpont_dmc_eco1,wire_length_um,333065
+penpont_dmc_respin,bench_cycles_per_line,4
+penpont_dmc_respin,cell_area_um2,7491.83
+penpont_dmc_respin,core_area_um2,16610.2
+penpont_dmc_respin,die_area_um2,17752.5
+penpont_dmc_respin,excepted_endpoints,928
+penpont_dmc_respin,exceptions,16
+penpont_dmc_respin,hold_slack_ns,0.015153
+penpont_dmc_respin,max_delays_ns,18.438
+penpont_dmc_respin,period_ns,0.938
+penpont_dmc_respin,power_mw,76.4416
+penpont_dmc_respin,setup_slack_ns,0.106023
+penpont_dmc_respin,synth_cells,37619
+penpont_dmc_respin,timed_endpoints,64809
+penpont_dmc_respin,wire_length_um,323884

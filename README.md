@@ -8,7 +8,7 @@ The picture shows the routed release layout (runs r09 and r10, commits 22c6950 a
 
 ![Layout of the respin](doc/layout_respin.png)
 
-The respin's routed layout (run s02) keeps the macros, the die and the pins. Its 63 spare-cell clusters are drawn in black: denser over the command history and the retry controller in the north, the register bank in the east and the lockstep checker in the decode band. `make respin-readme-picture README_PICTURE=doc/layout_respin.png` redraws it.
+The respin's routed layout (run s02, the same layout as r13) keeps the macros, the die and the pins. Its 63 spare-cell clusters are drawn in black: denser over the command history and the retry controller in the north, the register bank in the east and the lockstep checker in the decode band. `make respin-readme-picture README_PICTURE=doc/layout_respin.png` redraws it.
 
 ![Layout of the DDR5-4800 grade](doc/layout_4800.png)
 
@@ -16,9 +16,9 @@ The DDR5-4800 grade's routed layout (run g02, the same layout as r12) keeps the 
 
 ## Status
 
-The design is **signed off** at release 1.2, the DDR5-4800 speed grade, and at releases 1.1 and 1.0.1. The whole sign-off run r12, `make signoff` on a fresh clone of commit cc62a8e with its own empty `build/`, rebuilt release 1.0.1 byte for byte and ended `SIGNOFF PASS penpont_dmc: 29 passed`, rebuilt ECO 1 and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, then built the grade and ended `SIGNOFF PASS penpont_dmc_4800: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. `signoff run signoff/penpont_dmc_4800.toml --release` passed on the same build with 31 checks, the record within 2% (runs/g02_release.rst). The project's own checks passed on the three layouts, and CI passed on the release commit. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the function of releases 1.1 and 1.2 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **signed off** at release 1.3, the respin, and at releases 1.2, 1.1 and 1.0.1. The whole sign-off run r13, `make signoff RECORD=--record` on a fresh clone of commit 649a643 with its own empty `build/` (122 minutes), rebuilt release 1.0.1 byte for byte and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1, the DDR5-4800 grade and the respin side by side and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, `SIGNOFF PASS penpont_dmc_4800: 30 passed` and `SIGNOFF PASS penpont_dmc_respin: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. ECO 1's and the grade's layouts are byte for byte those of r12 (final DEF and netlist), and the respin's those of run s02. `signoff run signoff/penpont_dmc_respin.toml --release` passed on the same build with 31 checks, the record within 2% (runs/s02_respin.rst). The project's own checks passed on the four layouts, and CI passed on the release commit. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the function of releases 1.1 to 1.3 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
-Every figure below is from run r12 on commit cc62a8e: release 1.2's from the grade's layout (the same layout, byte for byte, as run g02), release 1.1's from the ECO layout, and release 1.0.1's from the release layout, both rebuilt byte for byte as in r11.
+Every figure below is from run r13 on commit 649a643: release 1.3's from the respin's layout (the same layout, byte for byte, as run s02), release 1.2's from the grade's layout and release 1.1's from the ECO layout (both as r12), and release 1.0.1's from the release layout, rebuilt byte for byte as in r11 and r12.
 
 | Target | Limit | Release 1.3, respin | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
 |---|---|---|---|---|---|---|
@@ -47,13 +47,13 @@ Every figure below is from run r12 on commit cc62a8e: release 1.2's from the gra
 
 ## Release 1.3, respin
 
-Release 1.3 is an all-layer respin of the 1.066 GHz product: release 1.1's function (the frozen RTL with the patches of `eco/`, ECO 1's logic synthesized with the rest) in a new layout on release 1.0.1's die, with its pins, pin order and bumps. It replaces release 1.1 in the same slot. It is laid out for a later metal-only change, which can use only spare cells, wires and vias. `make respin` builds it in `build/respin` with the release's scripts, its repair target (`constraints/respin/repair.sdc`) and settings (`flow/respin.tcl`), and `make signoff` builds and judges it beside the three earlier releases with `signoff/penpont_dmc_respin.toml`.
+Tag `v1.3` marks the release commit. Release 1.3 is an all-layer respin of the 1.066 GHz product: release 1.1's function (the frozen RTL with the patches of `eco/`, ECO 1's logic synthesized with the rest) in a new layout on release 1.0.1's die, with its pins, pin order and bumps. It replaces release 1.1 in the same slot. It is laid out for a later metal-only change, which can use only spare cells, wires and vias. `make respin` builds it in `build/respin` with the release's scripts, its repair target (`constraints/respin/repair.sdc`) and settings (`flow/respin.tcl`), and `make signoff` builds and judges it beside the three earlier releases with `signoff/penpont_dmc_respin.toml`.
 
-- What it holds for a metal-only change: at least 70 ps of setup slack at SS in every mode and 10 ps of hold at SS and FF, the goals of its configuration (+106.0 and +15.2 ps), from synthesis and repair aimed at 0.850 ns. 1,386 spare cells in 63 clusters of 22 (2.80% of the placed cells): inverters, a buffer and delay cells, NAND2, NOR2, AND2, OR3, OR5, AOI21, OAI21, AO32, OA211, OA21, OA22, XOR2, an AO22 as multiplexer, a scan flip-flop and tie cells, placed after the first global placement on a 16 um grid over the control units, so that every register of the retry, history, host command, register bank and lockstep units lies within 14.0 um of a cluster. Gate inputs are tied, outputs open, gates fixed and kept from sizing; the spare flip-flops are clocked from the tree and stitched into the chains. The mix is sized from ECO 1's patch cut at its divergence point (953 gates, runs/s00_divergence.rst) for two such changes, counting the cells that a change frees (doc/plan.rst, Respin with spare cells; doc/floorplan.rst, Spare clusters).
+- What it holds for a metal-only change: at least 70 ps of setup slack at SS in every mode and 10 ps of hold at SS and FF, the goals of its configuration (+106.0 and +15.2 ps), from synthesis and repair aimed at 0.850 ns. 1,386 spare cells in 63 clusters of 22 (2.80% of the placed cells): inverters, a buffer and delay cells, NAND2, NOR2, AND2, OR3, OR5, AOI21, OAI21, AO32, OA211, OA21, OA22, XOR2, an AO22 as multiplexer, a scan flip-flop and tie cells, placed after the first global placement on a 16 um grid over the control units, so that every register of the retry, history, host command, register bank and lockstep units lies within 14.0 um of a cluster. Every spare is fixed in place, gate inputs are tied, outputs open, and gates kept from sizing; the spare flip-flops are clocked from the tree and stitched into the chains. The mix is sized from ECO 1's patch cut at its divergence point (953 gates, runs/s00_divergence.rst) for two such changes, counting the cells that a change frees (doc/plan.rst, Respin with spare cells; doc/floorplan.rst, Spare clusters).
 - Correlation: the flow extracts its routed layout as the sign-off does and times it within 0.1 ps of the sign-off's worst setup at SS and hold at FF. Its per-layer wire values, fitted once to the sign-off's extraction of release 1.0.1 and held as numbers in `flow/respin.tcl`, bring the global-route estimate within 2.6 ps (runs/s03_correlation.rst).
 - For chip integration: outline, pins, pin order, bumps, supply pins and the LEF view are release 1.0.1's, byte for byte; clocks, port budgets and constraints are release 1.1's. The GDS, netlist, SPEF and Liberty models are new, in `views/respin/` and `make respin-handoff` (doc/integration.rst, Release 1.3). Every flip-flop on `clk` and `hclk` is in a scan chain, ECO 1's three and the 63 spares included. Power at the virus load is 76.4 mW, against the release's 75.9 mW.
 - Estimated: everything through the register files, whose only view is typical; the respin's worst setup path starts at a return-buffer register file (+106.0 ps).
-- Open: two changes of ECO 1's size fit in the pool only if each takes up the cells that it frees (about 800); made from spares alone they would need about 1,900 cells, beyond the 3% bound of the pool. The cost of a real metal-only change (the 60 ps estimate behind the 70 ps goal) is measured only by the next release. The same items as release 1.1 stay open (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits).
+- Open: two changes of ECO 1's size fit in the pool only if each takes up the cells that it frees (about 800); made from spares alone they would need about 1,900 cells, beyond the 3% bound of the pool. The cost of a real metal-only change (the 60 ps estimate behind the 70 ps goal) is measured only by the next release. The same items as release 1.1 stay open (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits). Tracing the coverage difference between ECO 1's and the grade's runs (to the bench's random generator, doc/verification.rst) ran 120 random runs with seeds that the sign-off does not use, and five failed: one where three withheld lines wait for re-issue at once, whose order the specification does not fix, and four with read data a few bits off, likely stimulus beyond what SEC-DED corrects. Neither is diagnosed.
 
 ## Release 1.2, DDR5-4800
 
