@@ -329,7 +329,9 @@ A fenced channel's word is ignored. With one channel fenced, a clean or correcte
 
 Lines are returned in the order of their RD commands, four beats in consecutive cycles while ``sch_rd_ready`` is high. Data and ``sch_rd_last`` hold while ``sch_rd_valid`` is high and ``sch_rd_ready`` low. With ``sch_rd_ready`` high and no older line waiting, the last beat of a line is on the port exactly seven cycles after the cycle in which the later unfenced channel's word 3 arrived, for every channel skew from 0 to 8 cycles. The requirement is eight.
 
-A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. Lines behind it wait, so order is kept. A re-issue waits, as a new RD does, for any unretired WR to its line.
+A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. A re-issue waits, as a new RD does, for any unretired WR to its line.
+
+Lines are compared in the order of their RD commands, back to back, and the block holds two compared lines that have not been returned: the one at the head of the return order and the next. A line's compare starts once its words have arrived on every unfenced channel and one of the two places is free, and no compare starts while a withheld line waits for its re-issue. The withheld line keeps its place and is compared again once the words of its re-issue have arrived, and the next line in RD order can follow it. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back in this way keeps its words in the return buffer, and its counts, its withholding and a fence that its words cause come when it is compared, which can be long after its words arrived.
 
 A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data. Slots are taken in RD order, starting from slot 0 after a core reset and counting modulo 16, and a re-issue keeps its read's slot. The slot is the one that ``ERRLOG`` reports.
 
@@ -365,9 +367,9 @@ A replay runs from cycle F, the issue cycle of its first PREA, to cycle E, the i
 
 An alert that fences the last unfenced channel stops the block, as described under `Fence and stop`_.
 
-The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking the cycle in which the later channel's word 3 of the withheld read arrived, while neither sequence has issued its first PREA. The sequencer may then take either first.
+The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. When two withheld lines wait, the sequencer takes one of them each time it is idle and no replay waits, and the order between them is free: either may go next. A line is re-issued once each time it is withheld, up to ``REISSUE_MAX`` times, unless the block stops first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking the cycle in which the later channel's word 3 of the withheld read arrived (for a line held back behind a waiting line, the cycle of its compare), while neither sequence has issued its first PREA. The sequencer may then take either first.
 
-The order does not change any data. A RD waits for an unretired WR to its line, and a WR waits for an older RD of its line that has not completed, so a replay set never holds the line of a withheld read. The re-issued read therefore returns the same data in either order, the reads behind it keep their order, and the replayed writes reach both unfenced channels.
+The order does not change any data. A RD waits for an unretired WR to its line, and a WR waits for an older RD of its line that has not completed, so a replay set never holds the line of a withheld read. The re-issued read therefore returns the same data in either order, the reads behind it keep their order, and the replayed writes reach both unfenced channels. Withheld lines do not share a line with an unretired write either, so the order of their re-issues changes no data. Returns keep RD order, so a line whose re-issue comes later only returns later, together with the lines behind it.
 
 Fence and stop
 ~~~~~~~~~~~~~~

@@ -5,6 +5,8 @@ The retry and fence controller decides when a write-buffer line is freed, which 
 
 Both models are at the smallest size at which commands collide: two addresses, two write-buffer lines, two channels, and alerts, dropped words, uncorrectable words and fences at any time. Data is represented by its age, the number of writes to the same address accepted after it (0, 1, or 2 and older), so every write carries new data and any stale word can be told from the right one.
 
+At that size no more than two lines can be withheld at once. Each model therefore also runs as a wide variant (``messages-wide`` and ``pipeline-wide``), which ``make model`` generates from the same file with three history entries and a re-issue limit of 2. The wide variants check several withheld lines that wait for the sequencer together and are re-issued in any order, a line withheld a second time after its re-issue, and re-issues that meet a replay in either order. The message model at that size is cut down, as given in the table. It leaves out the line buffer, in which the block compares lines in RD order and holds at most two waiting lines, so it lets more lines wait at once and checks more orders than the block can take.
+
 Models
 ------
 
@@ -15,13 +17,13 @@ Models
      - Contents
      - Size
    * - ``messages.m``
-     - Scheduler commands (ACT, PRE, REF, RD and WR to one of two addresses, one bank each), the command skid buffer, the command mirror with its open-row table, a DRAM per channel that stores data per address and rejects commands it does not expect, write data leaving, CRC alerts for a failed write while its window is open, dropped and uncorrectable words, compare and select, read re-issue, the replay sequencer, fence, fatal stop and core reset. Every step is a separate event, so events interleave in any order.
-     - history depth 2, re-issue limit 1
+     - Scheduler commands (ACT, PRE, REF, RD and WR to one of two addresses, one bank each), the command skid buffer, the command mirror with its open-row table, a DRAM per channel that stores data per address and rejects commands it does not expect, write data leaving, CRC alerts for a failed write while its window is open, dropped and uncorrectable words, compare and select, read re-issue of any waiting line, returns to the host, the replay sequencer, fence, fatal stop and core reset. Every step is a separate event, so events interleave in any order.
+     - history depth 2, re-issue limit 1. Wide variant: depth 3, limit 2, one write-buffer line, no count-based fence (``ERR_THRESH`` = 0), both banks open from the start with no ACT, PRE or REF from the scheduler, and words dropped on channel 1 only, with no uncorrectable word
    * - ``pipeline.m``
-     - The controller cycle by cycle. One rule is one core cycle whose inputs are the scheduler command, the outcome of each channel's arriving word, alerts, the channels on which leaving write data fails, and whether a counted error reaches the threshold. Tables: the history with per-channel retire flags, failure flags and window timers, the replay set flags, the read slots with expected-arrival counters, the per-channel return pipes, and the refresh busy and quiet timer. The only stalls are those of the plan: the read-after-write and write-after-read holds, the full history, acceptance stopped from the alert to the end of the sequence, and the sequencer's waits for data, reads in flight and refresh.
-     - history depth 2, write lead 1, alert window 2, read latency 2 and 3 cycles (skew 1), refresh busy 2 and quiet 1, re-issue limit 1
+     - The controller cycle by cycle. One rule is one core cycle whose inputs are the scheduler command, the outcome of each channel's arriving word, alerts, the channels on which leaving write data fails, and whether a counted error reaches the threshold. Tables: the history with per-channel retire flags, failure flags and window timers, the replay set flags, the read slots with expected-arrival counters, the per-channel return pipes, and the refresh busy and quiet timer. In each cycle the sequencer may take any waiting line, and a re-issue holds the command bus for the cycle of its RD and two more. One compared line a cycle is returned, in read order. The only stalls are those of the plan: the read-after-write and write-after-read holds, the full history, acceptance stopped from the alert to the end of the sequence, and the sequencer's waits for data, reads in flight and refresh.
+     - history depth 2, write lead 1, alert window 2, read latency 2 and 3 cycles (skew 1), refresh busy 2 and quiet 1, re-issue limit 1. Wide variant: depth 3, limit 2
 
-Each rule of the design is a constant at the top of its model. Setting one to false gives the counterexample that the rule prevents.
+Each rule of the design is a constant at the top of its model. Setting one to false gives the counterexample that the rule prevents. The constants ``COUNT_FENCE``, ``ROW_COMMANDS`` and ``WORD_FAULTS`` are not rules. They only cut the wide message model down.
 
 Properties
 ----------
@@ -40,13 +42,15 @@ Both models check the following, and an unexpected message is an error in itself
    * - memory
      - on every unfenced channel, an address with no write outstanding holds the last accepted write, so a lost or misordered replay is caught even when no read follows
    * - order
-     - replay in the order of the original commands, checked through the memory property with two writes to one address in one replay set
+     - replay in the order of the original commands, checked through the memory property with two writes to one address in one replay set. Returns in RD order: every read carries the number of older reads not yet returned, which must be zero when it is returned
+   * - re-issue
+     - a line is re-issued at most ``REISSUE_LIMIT`` times, and no replay set holds the line of a withheld or re-issued read
    * - fence
      - the last unfenced channel is never fenced
    * - deadlock
-     - rumur's stuttering check, with the core reset allowed only when the block is quiescent after a fence or the fatal stop
+     - rumur's stuttering check, with the core reset allowed only when the block is quiescent after a fence or the fatal stop. A liveness property adds that from every reachable state a state with no withheld line can be reached, so every withheld line can still be re-issued or returned with an error even while other rules keep firing
 
-Cover points confirm that the runs reach a replay of two writes, re-issued reads, a re-issued read in flight while a replay waits, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop.
+Cover points confirm that the runs reach a replay of two writes, re-issued reads, a read re-issued up to the limit, a re-issued read in flight while a replay waits, a replay running while a line waits, a compared read waiting to return behind a re-issued one, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop. The message model also covers every history entry waiting for re-issue (three lines in the wide variant) and a replay waiting while every read in the history is withheld. The pipeline model covers two lines waiting at once in its wide variant. A cover that the smaller size or a cut-down variant cannot reach is written to hold there: the replay waiting for refresh in ``messages-wide``, and two waiting lines in ``pipeline`` at depth 2.
 
 Results
 -------
@@ -55,22 +59,44 @@ Results
    :header-rows: 1
 
    * - Model
-     - States
-     - Rules fired
-     - Time
+     - States before
+     - States after
+     - Rules fired after
+     - Time before
+     - Time after
      - Result
-   * - ``messages.m``
+   * - ``messages``
      - 1,111,262
-     - 6,930,013
-     - 20 s
+     - 1,321,772
+     - 7,863,457
+     - 18 s
+     - 30 s
      - no error
-   * - ``pipeline.m``
+   * - ``pipeline``
      - 15,602
-     - 328,230
-     - 14 s
+     - 15,035
+     - 345,422
+     - 15 s
+     - 36 s
+     - no error
+   * - ``messages-wide``
+     -
+     - 2,369,622
+     - 10,327,950
+     -
+     - 66 s
+     - no error
+   * - ``pipeline-wide``
+     -
+     - 24,796
+     - 604,554
+     -
+     - 137 s
      - no error
 
-These figures are from the run after the alert and ordering rules of ECO 1 were added to both models (rules 12, 13 and 18), with the verifier limited to four threads (``make model RUMUR="rumur --threads 4"``). The whole run, compilation included, took 56 s. Every counterexample of the table below was found again after that change. ``messages.m`` at history depth 3 was stopped at the five-minute limit with more than 11.8 million states explored, so it runs at depth 2. ``pipeline.m`` at depth 3 reaches no new state, because at its cycle scale no third entry can be live.
+Both runs used four verifier threads (``make model RUMUR="rumur --threads 4"``). Before is the run of the models as they stood after ECO 1 (rules 12, 13 and 18), which took 50 s in all. After is the run with the re-issue rules 19 to 21, the return order, the re-issue checks and the wide variants, which took 5 min 21 s in all, compilation included. Every counterexample of the table below was found again after that change. The pipeline model at depth 2 has fewer states than before: a read now keeps its history entry until it is returned and a re-issue holds the bus, so fewer commands are accepted while lines are re-issued.
+
+The message model at depth 3 did not finish within the limit while the cuts were added one at a time. With every feature, and again with one write-buffer line, it was stopped after about two minutes with more than 4 million states explored and its queue still growing. Without the count-based fence as well it was stopped after four minutes with 8.9 million states, and with the banks held open as well it reached the limit with 11.7 million. With dropped words on channel 1 alone but the row commands kept, it was stopped after three and a half minutes on two threads with 4.9 million states. ``messages-wide`` therefore runs with all four cuts. The pipeline model accepts one command every two cycles and a re-issue holds the bus for three, so at depth 3 two lines wait at once but never three. Three waiting lines are checked by ``messages-wide`` alone.
 
 Decisions
 ---------
@@ -98,6 +124,9 @@ The models also fix the following rules, which the plan left open.
 16. The sequencer finds its next write by searching the history for the oldest write of the set, not by a saved index, because a fence can free set entries while the sequence runs.
 17. Any counted error (an uncorrectable word, a missing return or an alert) can be the one that reaches ``ERR_THRESH``, so the models fence at a nondeterministic count.
 18. An alert that reaches ``ERR_THRESH`` fences its channel in every phase, and with no replay waiting or running it also starts a replay, which runs on the other channel or is dropped at the fatal stop.
+19. When several withheld lines wait, the sequencer may take any of them next. The message model has one re-issue rule per history entry and the pipeline model picks an entry in each cycle, so every order is checked. Data, memory, order and the re-issue bound hold for every order, because no withheld line shares its line with an unretired write. Whatever order the block takes, such as the lowest history entry first, is one of the orders checked.
+20. A line is re-issued once each time it is withheld, and a line withheld after ``REISSUE_MAX`` re-issues is returned with an error status.
+21. Returns keep RD order. A read that has compared is returned only after every older read, so a later re-issue delays the reads behind it and reorders nothing.
 
 Counterexamples and bench scenarios
 -----------------------------------
@@ -111,7 +140,7 @@ Each scenario below is what the model finds when the rule is removed, and it bec
      - Counterexample
      - Bench scenario and expected result
    * - ``HOLD_READ_BEHIND_WRITE`` (both)
-     - Write W to line A fails its CRC on channel 0. Read R to A issues before the alert. Channel 1's word for R is uncorrectable, so channel 0's stale word is selected with good status.
+     - Write W to line A fails its CRC on channel 0. Read R to A issues before the alert. Channel 1's word for R is uncorrectable, so channel 0's stale word is selected with good status. Both models now stop earlier, when R is withheld while W is in the replay set (the re-issue property).
      - WR A at cycle 0, RD A at cycle 4, CRC alert on channel 0 for W, uncorrectable word on channel 1 for R. Repeat with channel 1 fenced and no uncorrectable word. R must stay in the skid buffer until W's replay has retired and must return W's data.
    * - ``FREEZE_AT_ALERT`` (both)
      - The alert arrives in the last cycle of W's window. W retires in that cycle, is not in the set taken later, and channel 0 keeps the old data.
@@ -126,7 +155,7 @@ Each scenario below is what the model finds when the rule is removed, and it bec
      - A command accepted before the alert waits in the skid buffer. After the closing precharge it is issued to a closed bank (a write is lost), or the scheduler, told that its rows are stale, activates a bank that the waiting ACT has opened.
      - ACT bank of A, WR A (W1), then WR A (W2) held in the skid buffer while W1's CRC alert arrives. After the sequence W2 must be issued after the ACT that restores A's row, and A must hold W2's data on both channels.
    * - ``HOLD_WRITE_BEHIND_READ`` (both)
-     - R to A issues, then W to A. R's word is missing on channel 1, R is re-issued after W's data has landed, and it returns W's data as R's.
+     - R to A issues, then W to A. R's word is missing on channel 1, R is re-issued after W's data has landed, and it returns W's data as R's. Both models now stop earlier, when W fails its CRC and R is withheld while W is in the replay set (the re-issue property).
      - RD A at cycle 0, WR A with new data at cycle 2, R's word dropped on channel 1. W must wait until R has completed, and R must return the old data.
    * - ``REPLAY_ALL_UNRETIRED`` (both)
      - W1 and W2 to A issue back to back, and W1's alert arrives before W2's data has left. W2 is outside the set, and the first precharge cuts its data burst.
@@ -141,6 +170,16 @@ Each scenario below is what the model finds when the rule is removed, and it bec
      - Channel 1 is fenced, W to A is written only to channel 0, and the core reset returns channel 1 with the old data. A read with an uncorrectable word on channel 0 would return the old data with good status.
      - Fence channel 1, WR A, core reset, then the bench writes every line before it reads any. No read may return data other than the line's last write. The bench does not read a line before rewriting it, since that result is not specified.
 
+   * - ``KEEP_RETURN_ORDER`` (both)
+     - R1 and R2 to A issue. R1's word on channel 0 is uncorrectable and reaches the threshold, so channel 0 is fenced while R1's word on channel 1 is still in flight. R2 compares clean and is returned ahead of R1.
+     - RD A, RD B four cycles later, R1's word dropped on channel 1 so that R1 is withheld, and R2 clean. R2 must be returned after R1's re-issue has returned, and both with their own data.
+   * - ``LIMIT_REISSUES`` (both)
+     - R's words are uncorrectable on both channels, and channel 1 reaches the threshold and is fenced. R is re-issued, its word is uncorrectable again, and it is re-issued a second time with a limit of 1.
+     - ``REISSUE_MAX`` = 1, RD A with uncorrectable words on both channels for the read and for its re-issue. A must be re-issued once and then returned with ``sch_rd_err``. A second run with ``REISSUE_MAX`` = 0 returns A with ``sch_rd_err`` at once.
+   * - ``TAKE_ANY_WAITING`` (``messages``, both wide variants)
+     - Two reads fill the history and are withheld together, and a sequencer that takes a line only while it is the only one waiting takes neither. Nothing can leave the history, so the model deadlocks. With rumur's deadlock check off, ``messages`` fails the liveness property instead. ``pipeline`` at depth 2 finds no counterexample, because two lines never wait there at once.
+     - Three reads to different lines, each with a word dropped on channel 1, withheld while a replay waits and more than 8 cycles after its alert (a CRC alert on channel 0 for an earlier write to a fourth line). Every line must be re-issued exactly once after the replay and returned in RD order with its own data, and the checks must accept the re-issues in any order. A second run puts the alert within 8 cycles of the first withheld line, where that line's re-issue may also go before the replay.
+
 Limitations
 -----------
 
@@ -152,3 +191,7 @@ The models leave out the following, which the testbench covers.
 * Host read back-pressure, return-buffer credits, the register bank and the lockstep checker.
 * A core reset in mid-traffic. The reset is modelled only when the block is quiescent after a fence or the fatal stop.
 * After a reset, the old contents of a line are treated as one unknown value on both channels.
+* A read keeps its history entry until it is returned to the host, while the block frees it when the line is accepted for return. The models' history therefore fills sooner, and they do not check reads issued into entries freed by compared reads that wait to return.
+* A waiting re-issue may go ahead of a waiting replay at any time, not only within the 8 cycles of the replay-first exception, so both orders are checked at every alert.
+* The pipeline model's re-issue holds the command bus for three cycles, not for the configured sequence, and its wide variant reaches two waiting lines but not three.
+* ``messages-wide`` has one write-buffer line, no count-based fence, no row commands or refresh from the scheduler, and no uncorrectable word. The two-line and refresh cases are left to ``messages``.

@@ -3,6 +3,12 @@ const
   LINE_COUNT: 2;
   HISTORY_DEPTH: 2;
   REISSUE_LIMIT: 1;
+  -- false for ERR_THRESH = 0, where only alerts fence
+  COUNT_FENCE: true;
+  -- false opens both banks at the start, and the scheduler sends no ACT, PRE or REF
+  ROW_COMMANDS: true;
+  -- false drops only words on channel 1, and no word is uncorrectable
+  WORD_FAULTS: true;
 
   -- rules of the design, each set to false to reproduce its counterexample
   HOLD_READ_BEHIND_WRITE: true;
@@ -13,6 +19,9 @@ const
   REPLAY_ALL_UNRETIRED: true;
   WAIT_FOR_REFRESH: true;
   REWRITE_AFTER_RESET: true;
+  KEEP_RETURN_ORDER: true;
+  LIMIT_REISSUES: true;
+  TAKE_ANY_WAITING: true;
 
 type
   Channel: 0..1;
@@ -22,6 +31,8 @@ type
   Age: 0..2;
   Index: 0..HISTORY_DEPTH - 1;
   Count: 0..HISTORY_DEPTH;
+  -- reads accepted ahead of a read and not yet returned
+  Rank: 0..HISTORY_DEPTH;
 
   Command: enum { ACT, PRE, REF, RD, WR };
   WordState: enum { NONE, FLIGHT, CLEAN, BAD, MISSING };
@@ -42,8 +53,10 @@ type
     checked: boolean;
     returns: array[Channel] of WordState;
     word: array[Channel] of Age;
-    reissues: 0..REISSUE_LIMIT;
+    reissues: 0..REISSUE_LIMIT + 1;
     waiting: boolean;
+    done: boolean;
+    rank: Rank;
   end;
 
   Skid: record
@@ -53,6 +66,7 @@ type
     value: Age;
     line: Line;
     checked: boolean;
+    rank: Rank;
   end;
 
   BufferLine: record
@@ -122,6 +136,32 @@ begin
   end;
 end;
 
+function readCount(): Rank;
+var n: Rank;
+begin
+  n := 0;
+  for i: Index do
+    if isRead(i) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function waitingCount(): Count;
+var n: Count;
+begin
+  n := 0;
+  for i: Index do
+    if isRead(i) then
+      if history[i].waiting then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 function readsInFlight(): boolean;
 begin
   return exists i: Index do
@@ -139,6 +179,28 @@ begin
   end;
   historyCount := historyCount - 1;
   undefine history[historyCount];
+end;
+
+procedure returnRead(i: Index);
+var r: Rank;
+begin
+  r := history[i].rank;
+  if r != 0 then
+    error "read returned ahead of an older read";
+  end;
+  removeEntry(i);
+  for j: Index do
+    if isRead(j) then
+      if history[j].rank > r then
+        history[j].rank := history[j].rank - 1;
+      end;
+    end;
+  end;
+  if skid.full & skid.kind = RD then
+    if skid.rank > r then
+      skid.rank := skid.rank - 1;
+    end;
+  end;
 end;
 
 procedure freeLine(l: Line);
@@ -321,14 +383,14 @@ begin
   for c: Channel do
     for a: Address do
       dram[c].memory[a] := 0;
-      dram[c].open[a] := false;
+      dram[c].open[a] := !ROW_COMMANDS;
     end;
     dram[c].refreshing := false;
     fenced[c] := false;
   end;
   for a: Address do
-    rowOpen[a] := false;
-    schedulerOpen[a] := false;
+    rowOpen[a] := !ROW_COMMANDS;
+    schedulerOpen[a] := !ROW_COMMANDS;
     known[a] := true;
   end;
   refresh := READY;
@@ -339,7 +401,8 @@ end;
 -- scheduler
 ruleset a: Address do
   rule "scheduler activate"
-    !fatal & phase = IDLE & !skid.full & refresh != BUSY & !schedulerOpen[a]
+    ROW_COMMANDS & !fatal & phase = IDLE & !skid.full & refresh != BUSY &
+    !schedulerOpen[a]
   ==>
   begin
     skid.full := true;
@@ -349,7 +412,8 @@ ruleset a: Address do
   end;
 
   rule "scheduler precharge"
-    !fatal & phase = IDLE & !skid.full & refresh != BUSY & schedulerOpen[a]
+    ROW_COMMANDS & !fatal & phase = IDLE & !skid.full & refresh != BUSY &
+    schedulerOpen[a]
   ==>
   begin
     skid.full := true;
@@ -369,6 +433,7 @@ ruleset a: Address do
     if known[a] then
       skid.value := 0;
     end;
+    skid.rank := readCount();
   end;
 
   ruleset l: Line do
@@ -392,7 +457,7 @@ ruleset a: Address do
 end;
 
 rule "scheduler refresh"
-  !fatal & phase = IDLE & !skid.full & refresh != BUSY &
+  ROW_COMMANDS & !fatal & phase = IDLE & !skid.full & refresh != BUSY &
   forall a: Address do !schedulerOpen[a] end
 ==>
 begin
@@ -439,6 +504,8 @@ begin
       end;
       history[i].reissues := 0;
       history[i].waiting := false;
+      history[i].done := false;
+      history[i].rank := skid.rank;
       for c: Channel do
         if fenced[c] then
           history[i].returns[c] := NONE;
@@ -520,7 +587,7 @@ end;
 
 ruleset i: Index; c: Channel; threshold: boolean do
   rule "alert arrives"
-    isWrite(i) & history[i].failed[c] & !fatal
+    isWrite(i) & history[i].failed[c] & !fatal & (threshold -> COUNT_FENCE)
   ==>
   begin
     history[i].failed[c] := false;
@@ -548,7 +615,8 @@ end;
 ruleset i: Index; c: Channel; outcome: Outcome; threshold: boolean do
   rule "read word returns"
     isRead(i) & history[i].returns[c] = FLIGHT & !fenced[c] &
-    (outcome = GOOD_WORD -> !threshold)
+    (outcome = GOOD_WORD -> !threshold) & (threshold -> COUNT_FENCE) &
+    (!WORD_FAULTS -> outcome = GOOD_WORD | (c = 1 & outcome = NO_WORD))
   ==>
   begin
     switch outcome
@@ -569,7 +637,7 @@ end;
 
 ruleset i: Index do
   rule "compare and select"
-    isRead(i) & !history[i].waiting &
+    isRead(i) & !history[i].waiting & !history[i].done &
     (forall c: Channel do history[i].returns[c] != FLIGHT end) &
     (exists c: Channel do history[i].returns[c] != NONE end)
   ==>
@@ -593,16 +661,29 @@ ruleset i: Index do
       if history[i].checked & word != history[i].value then
         error "stale data returned with good status";
       end;
-      removeEntry(i);
-    elsif history[i].reissues < REISSUE_LIMIT then
+    elsif history[i].reissues < REISSUE_LIMIT | !LIMIT_REISSUES then
       history[i].waiting := true;
-      for c: Channel do
-        history[i].returns[c] := NONE;
-        undefine history[i].word[c];
-      end;
-    else
-      removeEntry(i);
     end;
+    history[i].done := !history[i].waiting;
+    if history[i].done then
+      history[i].checked := false;
+      undefine history[i].value;
+    end;
+    for c: Channel do
+      history[i].returns[c] := NONE;
+      undefine history[i].word[c];
+    end;
+  end;
+end;
+
+-- a compared read goes back to the host behind every older read
+ruleset i: Index do
+  rule "read returns"
+    isRead(i) & history[i].done &
+    (KEEP_RETURN_ORDER -> forall j: Index do j < i -> !isRead(j) end)
+  ==>
+  begin
+    returnRead(i);
   end;
 end;
 
@@ -682,11 +763,13 @@ begin
   phase := IDLE;
 end;
 
--- a re-issue taken before a replay runs while the replay waits
+-- a re-issue taken before a replay runs while the replay waits, and
+-- waiting lines go in any order
 ruleset i: Index do
   rule "sequencer reissues a read"
-    (phase = IDLE | phase = DRAIN) & isRead(i) & history[i].waiting &
-    (WAIT_FOR_REFRESH -> refresh = READY)
+    !fatal & (phase = IDLE | phase = DRAIN) & isRead(i) & history[i].waiting &
+    (WAIT_FOR_REFRESH -> refresh = READY) &
+    (!TAKE_ANY_WAITING -> waitingCount() = 1)
   ==>
   var a: Address;
   begin
@@ -721,12 +804,12 @@ begin
     fenced[c] := false;
     dram[c].refreshing := false;
     for a: Address do
-      dram[c].open[a] := false;
+      dram[c].open[a] := !ROW_COMMANDS;
     end;
   end;
   for a: Address do
-    rowOpen[a] := false;
-    schedulerOpen[a] := false;
+    rowOpen[a] := !ROW_COMMANDS;
+    schedulerOpen[a] := !ROW_COMMANDS;
     if REWRITE_AFTER_RESET then
       forget(a);
     end;
@@ -741,17 +824,42 @@ invariant "last unfenced channel is never fenced"
 cover "write replayed"
   exists i: Index do isWrite(i) & history[i].replayed end;
 
-cover "two writes in one replay set"
-  isWrite(0) & isWrite(1) & history[0].inSet & history[1].inSet;
+cover "every buffer line in one replay set"
+  forall l: Line do
+    exists i: Index do isWrite(i) & history[i].line = l & history[i].inSet end
+  end;
 
 cover "read reissued"
   exists i: Index do isRead(i) & history[i].reissues = 1 end;
+
+cover "read reissued up to the limit"
+  exists i: Index do isRead(i) & history[i].reissues = REISSUE_LIMIT end;
+
+cover "every history entry waits for re-issue"
+  forall i: Index do isRead(i) & history[i].waiting end;
+
+cover "replay waits with every read withheld"
+  phase = DRAIN & historyCount = HISTORY_DEPTH &
+  (exists i: Index do isWrite(i) end) &
+  forall i: Index do isRead(i) -> history[i].waiting end;
+
+cover "replay runs while a line waits"
+  phase = REPLAY & waitingCount() > 0;
+
+cover "compared read waits behind a re-issued read"
+  exists i: Index do
+    isRead(i) & history[i].done &
+    exists j: Index do
+      j < i & isRead(j) & !history[j].done &
+      (history[j].waiting | history[j].reissues > 0)
+    end
+  end;
 
 cover "command waits in the skid buffer during a replay"
   phase = REPLAY & skid.full;
 
 cover "replay waits for refresh"
-  phase = DRAIN & refresh != READY;
+  ROW_COMMANDS -> phase = DRAIN & refresh != READY;
 
 cover "re-issued read in flight while a replay waits"
   phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
@@ -786,3 +894,18 @@ invariant "retired memory holds the last accepted write"
       -> dram[c].memory[a] = 0
     end
   end;
+
+invariant "re-issues per line bounded"
+  forall i: Index do isRead(i) -> history[i].reissues <= REISSUE_LIMIT end;
+
+invariant "no replay set holds a withheld or re-issued line"
+  forall i: Index do
+    forall j: Index do
+      isRead(i) & (history[i].waiting | history[i].reissues > 0) &
+      isWrite(j) & history[j].inSet
+      -> history[i].address != history[j].address
+    end
+  end;
+
+liveness "withheld lines are re-issued or returned"
+  waitingCount() = 0;

@@ -12,6 +12,8 @@ const
   LATE_LIMIT: 2;
   REFRESH_BUSY: 2;
   REFRESH_QUIET: 1;
+  -- bus cycles of a re-issue sequence after its RD (PRE and the row restore)
+  REISSUE_TAIL: 2;
 
   -- rules of the design, each set to false to reproduce its counterexample
   MATCH_BY_ARRIVAL: true;
@@ -23,6 +25,9 @@ const
   REPLAY_ALL_UNRETIRED: true;
   WAIT_FOR_REFRESH: true;
   REWRITE_AFTER_RESET: true;
+  KEEP_RETURN_ORDER: true;
+  LIMIT_REISSUES: true;
+  TAKE_ANY_WAITING: true;
 
 type
   Channel: 0..1;
@@ -30,6 +35,8 @@ type
   Line: scalarset(LINE_COUNT);
   Index: 0..HISTORY_DEPTH - 1;
   Count: 0..HISTORY_DEPTH;
+  -- reads accepted ahead of a read and not yet returned
+  Rank: 0..HISTORY_DEPTH;
   Age: 0..2;
   Mask: 0..3;
   Timer: 0..3;
@@ -64,8 +71,10 @@ type
     due: array[Channel] of Due;
     returns: array[Channel] of WordState;
     word: array[Channel] of Word;
-    reissues: 0..REISSUE_LIMIT;
+    reissues: 0..REISSUE_LIMIT + 1;
     waiting: boolean;
+    done: boolean;
+    rank: Rank;
   end;
 
 var
@@ -77,6 +86,7 @@ var
     address: Address;
     line: Line;
     checked: boolean;
+    rank: Rank;
   end;
   buffer: array[Line] of record
     busy: boolean;
@@ -88,6 +98,7 @@ var
   refresh: Refresh;
   refreshTimer: Timer;
   phase: Phase;
+  reissueTail: 0..REISSUE_TAIL;
   fenced: array[Channel] of boolean;
   fatal: boolean;
   known: array[Address] of boolean;
@@ -137,6 +148,32 @@ begin
   return exists i: Index do isWrite(i) & !history[i].dataLeft end;
 end;
 
+function readCount(): Rank;
+var n: Rank;
+begin
+  n := 0;
+  for i: Index do
+    if isRead(i) then
+      n := n + 1;
+    end;
+  end;
+  return n;
+end;
+
+function waitingCount(): Count;
+var n: Count;
+begin
+  n := 0;
+  for i: Index do
+    if isRead(i) then
+      if history[i].waiting then
+        n := n + 1;
+      end;
+    end;
+  end;
+  return n;
+end;
+
 function readsInFlight(): boolean;
 begin
   return exists i: Index do
@@ -174,6 +211,28 @@ begin
   end;
   historyCount := historyCount - 1;
   undefine history[historyCount];
+end;
+
+procedure returnRead(i: Index);
+var r: Rank;
+begin
+  r := history[i].rank;
+  if r != 0 then
+    error "read returned ahead of an older read";
+  end;
+  removeEntry(i);
+  for j: Index do
+    if isRead(j) then
+      if history[j].rank > r then
+        history[j].rank := history[j].rank - 1;
+      end;
+    end;
+  end;
+  if skid.full & skid.kind = RD then
+    if skid.rank > r then
+      skid.rank := skid.rank - 1;
+    end;
+  end;
 end;
 
 procedure freeLine(l: Line);
@@ -270,6 +329,7 @@ begin
     clearPipe(c);
   end;
   phase := IDLE;
+  reissueTail := 0;
 end;
 
 procedure fence(c: Channel);
@@ -372,15 +432,18 @@ begin
   refresh := READY;
   undefine refreshTimer;
   phase := IDLE;
+  reissueTail := 0;
   fatal := false;
 end;
 
 -- one core cycle
 ruleset command: Command; a: Address;
         outcome0: Outcome; outcome1: Outcome;
-        alerts: Mask; failures: Mask; threshold: boolean; reissueFirst: boolean do
+        alerts: Mask; failures: Mask; threshold: boolean; reissueFirst: boolean;
+        pick: Index do
   rule "cycle"
     !fatal &
+    (pick > 0 -> exists j: Index do j >= pick & isRead(j) end) &
     (command != NOP -> !skid.full & phase = IDLE & refresh != BUSY) &
     (command = WR -> exists l: Line do !buffer[l].busy end) &
     (forall c: Channel do
@@ -401,7 +464,10 @@ ruleset command: Command; a: Address;
   var target: Index;
   var matched: boolean;
   var busUsed: boolean;
+  var tail: boolean;
   var reissueFree: boolean;
+  var returned: boolean;
+  var chosen: Index;
   var free: Line;
   begin
     outcome[0] := outcome0;
@@ -504,7 +570,7 @@ ruleset command: Command; a: Address;
     -- compare and select
     for k := HISTORY_DEPTH - 1 to 0 by -1 do
       if isRead(k) then
-        if !history[k].waiting &
+        if !history[k].waiting & !history[k].done &
            (forall c: Channel do history[k].returns[c] != FLIGHT end) &
            (exists c: Channel do history[k].returns[c] != NONE end) then
           good := false;
@@ -524,16 +590,31 @@ ruleset command: Command; a: Address;
                (word.address != history[k].address | word.value != history[k].value) then
               error "wrong or stale data returned with good status";
             end;
-            removeEntry(k);
-          elsif history[k].reissues < REISSUE_LIMIT then
+          elsif history[k].reissues < REISSUE_LIMIT | !LIMIT_REISSUES then
             history[k].waiting := true;
-            for c: Channel do
-              history[k].returns[c] := NONE;
-              undefine history[k].word[c];
-            end;
-          else
-            removeEntry(k);
           end;
+          history[k].done := !history[k].waiting;
+          if history[k].done then
+            history[k].checked := false;
+            undefine history[k].value;
+          end;
+          for c: Channel do
+            history[k].returns[c] := NONE;
+            undefine history[k].word[c];
+          end;
+        end;
+      end;
+    end;
+
+    -- host return, one line a cycle in read order
+    returned := false;
+    for k: Index do
+      if isRead(k) & !returned then
+        if history[k].done then
+          returned := true;
+          returnRead(k);
+        elsif KEEP_RETURN_ORDER then
+          returned := true;
         end;
       end;
     end;
@@ -603,10 +684,15 @@ ruleset command: Command; a: Address;
     endswitch;
 
     -- replay sequencer owns the command bus
-    busUsed := phase != IDLE;
+    tail := reissueTail > 0;
+    if tail then
+      sequencerCommand();
+      reissueTail := reissueTail - 1;
+    end;
+    busUsed := phase != IDLE | tail;
     switch phase
     case DRAIN:
-      if !readsInFlight() &
+      if !tail & !readsInFlight() &
          (WAIT_FOR_REFRESH -> refresh = READY) &
          (REPLAY_ALL_UNRETIRED -> !dataOutstanding()) then
         sequencerCommand();
@@ -655,19 +741,29 @@ ruleset command: Command; a: Address;
     endswitch;
 
     -- read reissue, also while a replay waits, for a re-issue that the sequencer took first
-    reissueFree := !busUsed | (reissueFirst & phase = DRAIN);
+    reissueFree := !busUsed | (reissueFirst & phase = DRAIN & !tail);
+    if !TAKE_ANY_WAITING & waitingCount() > 1 then
+      reissueFree := false;
+    end;
     if reissueFree & (WAIT_FOR_REFRESH -> refresh = READY) then
-      for i: Index do
-        if isRead(i) & reissueFree then
-          if history[i].waiting then
-            sequencerCommand();
-            busUsed := true;
-            reissueFree := false;
-            history[i].waiting := false;
-            history[i].reissues := history[i].reissues + 1;
-            issueRead(i);
+      -- any waiting line may go, the picked one if it waits, else the lowest
+      chosen := pick;
+      if !(isRead(chosen) & history[chosen].waiting) then
+        for k := HISTORY_DEPTH - 1 to 0 by -1 do
+          if isRead(k) then
+            if history[k].waiting then
+              chosen := k;
+            end;
           end;
         end;
+      end;
+      if isRead(chosen) & history[chosen].waiting then
+        sequencerCommand();
+        busUsed := true;
+        history[chosen].waiting := false;
+        history[chosen].reissues := history[chosen].reissues + 1;
+        issueRead(chosen);
+        reissueTail := REISSUE_TAIL;
       end;
     end;
 
@@ -692,6 +788,8 @@ ruleset command: Command; a: Address;
           end;
           history[target].reissues := 0;
           history[target].waiting := false;
+          history[target].done := false;
+          history[target].rank := skid.rank;
           issueRead(target);
           undefine skid;
           skid.full := false;
@@ -726,6 +824,7 @@ ruleset command: Command; a: Address;
       skid.kind := RD;
       skid.address := a;
       skid.checked := known[a];
+      skid.rank := readCount();
     case WR:
       for l: Line do
         if !buffer[l].busy then
@@ -750,7 +849,8 @@ end;
 
 -- core reset after a fence or the fatal stop
 rule "core reset"
-  (fatal | fenced[0] | fenced[1]) & historyCount = 0 & !skid.full & phase = IDLE
+  (fatal | fenced[0] | fenced[1]) & historyCount = 0 & !skid.full & phase = IDLE &
+  reissueTail = 0
 ==>
 begin
   refresh := READY;
@@ -774,11 +874,32 @@ invariant "last unfenced channel is never fenced"
 cover "write replayed"
   exists i: Index do isWrite(i) & history[i].replayed end;
 
-cover "two writes in one replay set"
-  isWrite(0) & isWrite(1) & history[0].inSet & history[1].inSet;
+cover "every buffer line in one replay set"
+  forall l: Line do
+    exists i: Index do isWrite(i) & history[i].line = l & history[i].inSet end
+  end;
 
 cover "read reissued"
   exists i: Index do isRead(i) & history[i].reissues = 1 end;
+
+cover "read reissued up to the limit"
+  exists i: Index do isRead(i) & history[i].reissues = REISSUE_LIMIT end;
+
+-- at depth 2 with one re-issue a withheld line is taken before a second one is withheld
+cover "two lines wait for re-issue"
+  (HISTORY_DEPTH = 2 & REISSUE_LIMIT = 1) | waitingCount() >= 2;
+
+cover "replay runs while a line waits"
+  phase != IDLE & phase != DRAIN & waitingCount() > 0;
+
+cover "compared read waits behind a re-issued read"
+  exists i: Index do
+    isRead(i) & history[i].done &
+    exists j: Index do
+      j < i & isRead(j) & !history[j].done &
+      (history[j].waiting | history[j].reissues > 0)
+    end
+  end;
 
 cover "re-issued read in flight while a replay waits"
   phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
@@ -811,3 +932,18 @@ invariant "retired memory holds the last accepted write"
       -> memory[c][a] = 0
     end
   end;
+
+invariant "re-issues per line bounded"
+  forall i: Index do isRead(i) -> history[i].reissues <= REISSUE_LIMIT end;
+
+invariant "no replay set holds a withheld or re-issued line"
+  forall i: Index do
+    forall j: Index do
+      isRead(i) & (history[i].waiting | history[i].reissues > 0) &
+      isWrite(j) & history[j].inSet
+      -> history[i].address != history[j].address
+    end
+  end;
+
+liveness "withheld lines are re-issued or returned"
+  waitingCount() = 0;
