@@ -77,6 +77,7 @@ include flow/flow.mk
 include flow/back.mk
 include flow/handoff.mk
 include eco/eco.mk
+include eco2/eco2.mk
 
 # the scan shift simulation of the final netlist runs in Verilator
 SCAN_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS)
@@ -201,13 +202,13 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 # Everything CI runs, in order. Coverage runs from RTL freeze on.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
-# The ECO's bench builds beside the release's checks, and each one's output is printed when it ends.
+# The benches of both patched copies build beside the release's checks, and each one's output is printed when it ends.
 .PHONY: ci-release
 
 ci: deps
-	$(MAKE) --no-print-directory -j 2 --output-sync=target ci-release eco-bench
+	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-release eco-bench eco2-bench
 
-ci-release:
+ci-release: $(ECO2_DESIGN)
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
 	signoff run $(GRADE_CONFIG) --only lock -j $(THREADS)
 	signoff run $(RESPIN_CONFIG) --only lock -j $(THREADS)
@@ -248,7 +249,7 @@ RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck b
 .PHONY: signoff-release signoff-eco1
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN)
+	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(ECO2_DESIGN)
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade signoff-respin
 
 signoff-release:
