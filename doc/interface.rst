@@ -331,7 +331,7 @@ Lines are returned in the order of their RD commands, four beats in consecutive 
 
 A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. A re-issue waits, as a new RD does, for any unretired WR to its line.
 
-Lines are compared in the order of their RD commands, back to back, and the block holds two compared lines that have not been returned: the one at the head of the return order and the next. A line's compare starts once its words have arrived on every unfenced channel and one of the two places is free, and no compare starts while a withheld line waits for its re-issue. The withheld line keeps its place and is compared again once the words of its re-issue have arrived, and the next line in RD order can follow it. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back in this way keeps its words in the return buffer, and its counts, its withholding and a fence that its words cause come when it is compared, which can be long after its words arrived.
+Lines are compared in the order of their RD commands, back to back, and the block holds two compared lines that have not been returned: the one at the head of the return order and the next. A line's compare starts once its words have arrived on every unfenced channel and one of the two places is free, and no compare starts while a withheld line waits for its re-issue. A verdict comes a few cycles after its compare starts, so a line whose later word 3 arrives up to 6 cycles after that of the line ahead is already being compared when that line is withheld, and it is judged and can be withheld in turn. A line 7 or more cycles behind is held back. The withheld line keeps its place and is compared again once the words of its re-issue have arrived, and the next line in RD order can follow it. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back in this way keeps its words in the return buffer, and its counts, its withholding and a fence that its words cause come when it is compared, which can be long after its words arrived.
 
 A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data. Slots are taken in RD order, starting from slot 0 after a core reset and counting modulo 16, and a re-issue keeps its read's slot. The slot is the one that ``ERRLOG`` reports.
 
