@@ -155,3 +155,8 @@ The abstract is byte for byte release 1.0.1's. ``make respin-checks`` compares e
      - 13, setup and hold
      - 0.4 ps
      - ``dfi1_*`` outputs setup, model 371.8 ps, flat 372.1 ps
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 hands off release 1.3's views unchanged (``views/respin/``, ``make respin-handoff``). Only the bench changed, and the respin's sign-off configuration now reads the design description of the corrected copy (``build/eco2/design.json``), whose RTL is the same as release 1.3's.

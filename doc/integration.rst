@@ -545,3 +545,15 @@ Release 1.3 is an all-layer respin of the 1.066 GHz product: release 1.1's funct
      - 10060.3
 
 The models are written without the ports' driving cell, so their setup slack on inputs reads higher than the sign-off's flat timing with the driver (``sch_*`` inputs 149.0 ps, against 123.5 ps when the router times the layout on the sign-off's parasitics at SS with the driver). The inputs' hold slack at FF is 9.3 to 15.5 ps, against 1.4 to 16.8 ps in release 1.2.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout with a corrected bench and a specification that fixes two rules it had left open (runs/e00_diagnosis). For chip integration nothing changes: the GDS, LEF, netlist, SPEF, timing models and constraints are release 1.3's (``views/respin/``), and so are the ports, pins, latencies and registers.
+
+The two rules are the block's behaviour in every release from 1.0.1 on, now written down (:doc:`interface`, Read data and Alerts, replay and re-issue):
+
+* Lines are compared in RD order. While a withheld line waits for its re-issue, the lines behind it are not compared, so their corrected and uncorrectable counts, their own withholding and a fence that their words cause come after that re-issue. At most two lines wait for re-issue at once.
+* When two withheld lines wait, either may be re-issued first. Data and the return order do not depend on it.
+
+No design fault was found, so no release carries an erratum from this work and no register setting is needed. Software that reads ``ERRLOG`` or the counters after a burst of errors must allow for the later counts of lines held back behind a waiting line.

@@ -180,6 +180,8 @@ Each scenario below is what the model finds when the rule is removed, and it bec
      - Two reads fill the history and are withheld together, and a sequencer that takes a line only while it is the only one waiting takes neither. Nothing can leave the history, so the model deadlocks. With rumur's deadlock check off, ``messages`` fails the liveness property instead. ``pipeline`` at depth 2 finds no counterexample, because two lines never wait there at once.
      - Three reads to different lines, each with a word dropped on channel 1, withheld while a replay waits and more than 8 cycles after its alert (a CRC alert on channel 0 for an earlier write to a fourth line). Every line must be re-issued exactly once after the replay and returned in RD order with its own data, and the checks must accept the re-issues in any order. A second run puts the alert within 8 cycles of the first withheld line, where that line's re-issue may also go before the replay.
 
+The scenarios of ``KEEP_RETURN_ORDER``, ``LIMIT_REISSUES`` and ``TAKE_ANY_WAITING`` are cases of ``+test=reissue`` in the bench of release 1.3.1 (:doc:`verification`, Release 1.3.1). The block holds at most two waiting lines, so of the three reads withheld behind the replay the third is compared only after the first one's re-issue. In the sign-off's run at 0.938 ns the block took the replay first and then the three lines in RD order.
+
 Limitations
 -----------
 

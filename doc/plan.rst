@@ -403,3 +403,14 @@ Correlation
 A metal-only change is planned on the router's timer, so the router must agree with the sign-off within 5 ps on worst setup slack at SS and worst hold slack at FF on the same routed layout, each corner timed in a session of its own with its own parasitics. The flow's per-layer resistance and capacitance are derived once from the sign-off's extraction of release 1.0.1's layout, and the numbers stand in the respin's own settings. The releases' shared settings keep the platform's values, so releases 1.0.1 to 1.2 rebuild byte for byte, and a clean checkout needs no earlier sign-off run.
 
 The fitted values serve the estimates that repair uses before detailed routing. The routed layout is extracted by the open extractor that the sign-off also runs, because the router's own extractor read 11% more capacitance and 9.3 ps less setup slack than the sign-off on release 1.0.1's layout, and no option of it closed the gap. On the respin's layout the flow's timing lies within 0.1 ps of the sign-off at both corners, the router's own extraction within 4.1 ps, and the global-route estimate within 2.6 ps with the fitted values against 11.9 ps with the platform's (run s03).
+
+Release 1.3.1
+-------------
+
+Random runs of the bench with seeds that the sign-off does not use failed on release 1.3, 16 of 400 at seeds 1 to 200 at the release's and the grade's periods (runs/e00_diagnosis). Every failure was traced to its cause. Twelve were triple errors of the bench's own stimulus, a random bit flipped in a code word that the bench had already made uncorrectable, which SEC-DED miscorrects as the specification allows. Four came from two rules that the specification did not fix and for which the bench's model had assumed other ones: when a line behind a withheld line is compared, and in which order two waiting lines are re-issued. No run showed a fault of the design.
+
+The specification now fixes both rules as the block has always behaved (:doc:`interface`, Read data and Alerts, replay and re-issue). Lines are compared in RD order through the two-entry line buffer, no compare starts while a withheld line waits for its re-issue, and so at most two lines wait at once, the two oldest not yet returned. The order between them is free. It changes no data, because a withheld line never shares its line with an unretired write and returns keep RD order, and no port shows the history entry by which the block chooses. Fixing an order would put a comparison of slot ages in front of the retry entry, the block's slowest path, for no change at the ports. The Murphi models take the order first (:doc:`model_checking`, rules 19 to 21).
+
+The bench is corrected by the patches of ``eco2/``, each with its reason: random flips kept out of planned code words, a model that follows the compare order and accepts either waiting line, wider random stimulus (alerts while reads are in flight, and alerts within 10 cycles of a withheld line), and directed cases of the re-issue limit and of lines waiting behind a replay in ``+test=reissue``. These patches stay apart from ``eco/``, which releases 1.1 to 1.3 apply, and go on top of it in a copy of their own (``build/eco2``) with its own design description, so that releases 1.0.1 to 1.3 still rebuild byte for byte. A later change of the RTL would join the same set.
+
+With no fault of the design, nothing changes in the layout. Release 1.3.1 is release 1.3's layout and views, judged by the respin's configuration with the corrected bench, and it takes release 1.3's slot. The setup and hold reserve and the spare pool of the respin are still unused, so the cost of a metal-only change (the 60 ps behind the 70 ps goal) is still an estimate.

@@ -412,6 +412,31 @@ The respin (release 1.3) has release 1.1's sources and design description, so it
 
 The simulator expands a timed task at every call, so the build time grows with the number of AHB calls in the bench source. The register checks therefore read from one call in a loop, and the bench now builds in about 11 minutes at four threads against 9.5 minutes for the release bench.
 
+Release 1.3.1
+-------------
+
+The random test at seeds 1 to 200 at both periods failed 16 times on release 1.3's bench (runs/e00_diagnosis). Twelve failures were triple errors of the stimulus and four came from two rules that the specification had not fixed, the compare order of the line buffer and the order of waiting re-issues. The bench of release 1.3.1 is release 1.3's with the patches of ``eco2/``, applied on top of ``eco/`` in ``build/eco2``. The locked bench files stay as they are.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Patch
+     - Reason and change
+   * - ``01-planned-flips-bench.patch``
+     - A random flip in a code word that already carries a planned flip makes three errors, which SEC-DED may miscorrect into a clean-looking word. The flip is still drawn, so the random stream is unchanged, but applied only to a code word without a planned flip.
+   * - ``02-reissue-order-bench.patch``
+     - The model compares lines in RD order: a withheld line holds back every younger compare until its re-issue has compared, except a line already in the compare pipeline (later word 3 up to 6 cycles behind). A held-back line gets its counts, fence and withholding at its compare, whose cycle the model marks as not exact. A re-issue may carry any line withheld and not yet re-issued, if it is one of the two oldest lines not yet returned. ``CNT_REISSUE`` and the ``ERRLOG`` entry are taken at the re-issue's RD, a re-issue is checked against unretired writes to its line, and the end of every run checks that each withheld line was re-issued or returned with an error. An alert that comes while the model cannot yet tell a replay from a re-issue is held and applied at its cycle once the order shows.
+   * - ``03-alert-read-stimulus-bench.patch``
+     - ``+test=random`` places alerts while reads are in flight, and after four in ten reads that the bench makes withheld, an alert from 10 cycles before to 10 cycles after the line's later word 3, from a generator of its own so that the rest of the stream is unchanged. Each such alert must give one replay, one count and no fence. An alert more than 8 cycles before must replay first, and one more than 8 cycles after, with the sequencer idle at the withholding, must come after the re-issue.
+   * - ``04-reissue-limits-bench.patch``
+     - ``+test=reissue`` adds ``REISSUE_MAX`` of 1 and 0 (one re-issue and then an error return, or an error return at once, with ``CNT_REISSUE`` and ``CNT_RDERR``), three withheld lines behind a waiting replay, and a line held back behind a waiting line, each returned in RD order with its own data.
+
+The random test runs at seeds 1 to 200 at 0.938 and 0.833 ns on this bench with ``make eco2-seeds`` (about a minute on four threads once the bench is built), outside the sign-off and CI. On commit 53bb43c all 400 runs passed. They placed 991 alerts beside withheld lines and met a replay with a re-issue 752 times. The model compared 2,580 lines at a cycle it cannot fix exactly (held back, or possibly without a free place under back-pressure), and for those it left 174 orders unjudged (runs/e00_diagnosis).
+
+Each new check of the model and the bench keeps its bad input in ``tests/cases/eco2_*.patch``, an edit of the RTL that the named run must fail on, and ``make eco2-bench-cases`` runs them. A re-issue of a line that does not wait (``eco2_reissue_not_waiting``) fails on a CA command the model did not expect, a younger compare while a line waits (``eco2_compare_while_waiting``) on a sequencer that is busy with nothing to run, and a line buffer that takes the re-issue limit as 2 whatever ``REISSUE_MAX`` holds (``eco2_reissue_limit``) in ``+test=reissue`` on the same message. With the error limit raised so that the run goes on, the new counter and ``sch_rd_err`` checks of ``+test=reissue`` fail on that edit as well. In ``make eco2-bench-cases`` on commit 53bb43c all three failed as named. The check that a re-issued line is one of the two oldest lines not yet returned, the end-of-run check and the check of a re-issue against unretired writes have not been seen to fail, since no small edit of the RTL was found that reaches them before another check fails. The Murphi models take the order case (:doc:`model_checking`).
+
+Not checked by the 1.3.1 bench: the exact cycle at which a held-back line is compared, so for such a line the 8-cycle band and the rule that an idle sequencer takes a waiting line at once are not judged, and its counts, fence and completion may stand a few cycles from the block's. Two waiting re-issues of the same line cannot be told apart at the pins, and the model takes the older. ``ERRLOG`` is written at the sequencer's choice, about two cycles before the re-issue's RD, so an alert or read error within those cycles could leave the other code in the register; no run met it. The 6-cycle pipeline figure comes from the RTL and is stated in the specification.
+
 Mutants
 -------
 
@@ -436,6 +461,6 @@ Not checked
 
 Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so the main bench sees only the passing result, and the netlist runs plant one in the register-file model. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one.
 
-The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. The random runs still keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took, and no run places a further alert before the order shows on the CA bus. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
+The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. In the bench of releases 1.0.1 to 1.3 the random runs keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``, and no run places a further alert before the order shows on the CA bus. The bench of release 1.3.1 places both. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
 
-Random runs with seeds other than the sign-off's were tried only in the coverage trace of the grade, and five of 120 failed. Seed 14 at 0.938 ns stopped on ``sequencer CA 0x0080/0x0002, expected ACT bank 1 row 0x21 col 0x0`` with three withheld lines waiting for re-issue at once. The specification does not order waiting re-issues, so this may be a disagreement of the design and the model on that order, and it has not been diagnosed. Seeds 17, 29, 37 and 43 at 0.833 ns stopped on a line whose beat in the DRAM differs from the last write by a few bits. The likely cause is stimulus beyond what SEC-DED can correct (a double error on both channels and the random single-bit flip), but this is not confirmed.
+Random runs with seeds other than the sign-off's found 16 failures on release 1.3's bench at seeds 1 to 200 (runs/e00_diagnosis), all traced to the bench and to rules that the specification had left open, and none to the design. The bench of release 1.3.1 corrects them (Release 1.3.1, above). The sign-off of releases 1.0.1 to 1.2 still uses the bench as it was, with the two fixed seeds, which pass.

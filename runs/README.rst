@@ -336,3 +336,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,492
      - :doc:`s02_respin`
+   * - e00 random runs of release 1.3, seeds 1 to 200 at 0.938 and 0.833 ns
+     - 91167ce
+     - bench (16 of 400 fail: 12 triple errors of the stimulus, 4 open rules)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`e00_diagnosis`
+   * - e00 the same seeds on the bench of release 1.3.1
+     - 53bb43c
+     - bench (400 of 400 pass), 12 sign-off runs pass, 3 kept edits fail as named
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`e00_diagnosis`
