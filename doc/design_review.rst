@@ -232,3 +232,43 @@ The respin's plan (release 1.3) was reviewed against the requirements, the sign-
      - minor
      - The values are fitted once (``make respin-layer-rc``), recorded in s03, and stand as numbers in ``flow/respin.tcl`` alone
      - ``make signoff`` on a fresh clone rebuilds releases 1.0.1 to 1.2 byte for byte (r13)
+
+Metal-only ECO 2
+----------------
+
+The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the requirements by a reviewer hunting faults at limits, on errors and mode changes, and against the budgets, with the respin's measured figures and the sign-off's rules as the facts. It gave five findings, E1 to E5. The diagnosis that was to feed ECO 2 found no fault of the design (runs/e00_diagnosis), so no ECO 2 was built and release 1.3.1 keeps release 1.3's layout. Only E2 and E4 met a case in this release. E1, E3 and E5 stand as the plan's rules for a later metal-only change, and no run has covered them yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Run that covers it
+   * - E1
+     - The ``[frozen]`` key ``layers`` lists the layers that the sign-off holds unchanged, while the plan listed M1 to M7, the layers that may change. Moving a spare NAND2's input from its tie net onto a new net changes M2 to M4 and fails, while M8 and M9, the layers to protect, go unchecked
+     - serious
+     - ``layers`` holds V7, M8, V8 and M9, and changes on M1 to M7 are bounded by a goal on ``nets_rerouted``
+     - not run: no metal-only change was made. A later ECO 2's sign-off, and its frozen check on a layout with one M8 shape moved, which must fail
+   * - E2
+     - A new patch in ``eco/`` would be applied to the copy that ECO 1, the grade and the respin all synthesize, so their views would no longer match and release 1.3's final DEF would already hold the change
+     - serious
+     - The second patch set stands in ``eco2/`` and is applied on top of ``eco/`` in ``build/eco2`` with its own design description. It holds bench patches only
+     - ``make signoff`` on a fresh clone rebuilds releases 1.0.1 to 1.3 byte for byte beside release 1.3.1 (r14)
+   * - E3
+     - A divergence cut against the synthesis netlist can name nets that repair removed from the layout, which a metal-only change cannot tap
+     - serious
+     - Cut against release 1.3's routed netlist, and record the cut by cell type against the pool within reach
+     - not run: no design fault, so no patch to cut
+   * - E4
+     - A fault raised by the grade's register values at 0.833 ns would be fixed only in the 1.066 GHz product
+     - serious if the failures at 0.833 ns are a design fault
+     - Every fault's test runs at both periods, and a fault that reaches the grade with no register setting that avoids it is the grade's erratum, fixed on its own database later
+     - runs e00 at both periods: the failures at 0.833 ns were triple errors of the stimulus and the compare order, neither a fault of the design, so release 1.2 has no erratum
+   * - E5
+     - Two fixes in one cone can cost more than the setup reserve, about 125 ps against +106 ps, and nothing sent them to the all-layer fallback
+     - serious
+     - Faults that meet in one cone are cut and mapped as one change, the mapped patch is timed on the flow's correlated extraction before detailed routing, and a path below 5 ps is remapped or goes to the fallback
+     - not run: no design fault

@@ -111,7 +111,9 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 | `make respin` | The respin from synthesis of the patched sources to GDS, in `build/respin`, with the spare-cell stage in placement |
 | `make respin-handoff`, `make respin-checks`, `make respin-check-spares`, `make respin-equiv`, `make respin-ir-map` | The respin's views, the project's checks on its layout, the spare-cell check (seen to fail with a cluster taken out), equivalence of its placed netlist with the patched RTL, and its drop map; `make respin-TARGET` runs any release rule on the respin's folder |
 | `make respin-divergence`, `make respin-layer-rc`, `make respin-correlation` | ECO 1's patch cut at its divergence point; the per-layer wire values fitted to the sign-off's extraction of release 1.0.1, for a comparison with those of `flow/respin.tcl`; the router's timing of the respin's layout against its last sign-off, one corner a session |
-| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of releases 1.0.1, 1.1, 1.2 and 1.3: release 1.0.1 first, then the four configurations side by side, each with the project's checks on its layout and its whole sign-off (about three hours) |
+| `make eco2-bench`, `make eco2-bench-cases` | Every bench run on the copy with the second patch set (`eco2/`, release 1.3.1's bench; in CI), and its new checks on the kept RTL edits that they must fail on (outside CI) |
+| `make eco2-seeds`, `make eco2-seeds-release`, `make eco2-triple-errors` | The random test at seeds 1 to 200 at 0.938 and 0.833 ns on release 1.3.1's bench (all must pass) and on release 1.3's (failures listed, not judged), and the explanation of each data failure of the latter as a triple error (runs/e00_diagnosis.rst) |
+| `make signoff` | Everything from a clean checkout to GDS and the hand-off views of releases 1.0.1, 1.1, 1.2 and 1.3, the respin judged with release 1.3.1's bench: release 1.0.1 first, then the four configurations side by side, each with the project's checks on its layout and its whole sign-off (about three hours) |
 
 A clean checkout builds in a plain `build/` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes.
 
@@ -127,4 +129,4 @@ A clean checkout builds in a plain `build/` folder of its own, and every result 
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan, the netlist runs and what is not checked
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02 and the respin's s00 to s03 among them
+- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02, the respin's s00 to s03 and the diagnosis e00 among them
