@@ -1,7 +1,7 @@
 Runs
 ====
 
-Every run that decided something is listed here, failed ones too, with a record of its cause and outcome where it changed the design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty (25 ps for the DDR5-4800 grade, runs g00 on, whose period is 0.833 ns). The respin's runs s01 to s03 and r13 are timed at 0.938 ns unless a figure names the flow's repair target of 0.850 ns. Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the standard-cell area without taps and macros.
+Every run that decided something is listed here, failed ones too, with a record of its cause and outcome where it changed the design or the flow. Slack is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV and 3% setup uncertainty (25 ps for the DDR5-4800 grade, runs g00 on, whose period is 0.833 ns). The respin's runs s01 to s03, r13 and r14 are timed at 0.938 ns unless a figure names the flow's repair target of 0.850 ns. Before the clock tree the clocks are ideal and the parasitics are estimated from placement. Area is the standard-cell area without taps and macros.
 
 .. list-table::
    :header-rows: 1
@@ -358,3 +358,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      -
      -
      - :doc:`e00_diagnosis`
+   * - r14 whole sign-off, releases 1.0.1 to 1.2 rebuilt
+     - 445373d
+     - sign-off (PASS, PASS, PASS)
+     - 44,960 / 45,167 / 45,335
+     - +46.4 / +14.4 / +30.4
+     - 0
+     - +8.4 / +7.7 / +9.0
+     - 0
+     - 0
+     - 7,103 / 7,121 / 7,106
+     - :doc:`e01_release_131`
+   * - r14 release 1.3.1 (the respin's layout with release 1.3.1's bench)
+     - 445373d
+     - sign-off (PASS), release bars PASS, correlation PASS
+     - 49,473
+     - +106.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 7,492
+     - :doc:`e01_release_131`

@@ -50,7 +50,7 @@ penpont_dmc_respin,exceptions,16
 penpont_dmc_respin,hold_slack_ns,0.015153
 penpont_dmc_respin,max_delays_ns,18.438
 penpont_dmc_respin,period_ns,0.938
-penpont_dmc_respin,power_mw,76.4416
+penpont_dmc_respin,power_mw,76.4403
 penpont_dmc_respin,setup_slack_ns,0.106023
 penpont_dmc_respin,synth_cells,37619
 penpont_dmc_respin,timed_endpoints,64809

@@ -16,11 +16,11 @@ The DDR5-4800 grade's routed layout (run g02, the same layout as r12) keeps the 
 
 ## Status
 
-The design is **signed off** at release 1.3, the respin, and at releases 1.2, 1.1 and 1.0.1. The whole sign-off run r13, `make signoff RECORD=--record` on a fresh clone of commit 649a643 with its own empty `build/` (122 minutes), rebuilt release 1.0.1 byte for byte and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1, the DDR5-4800 grade and the respin side by side and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, `SIGNOFF PASS penpont_dmc_4800: 30 passed` and `SIGNOFF PASS penpont_dmc_respin: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF. ECO 1's and the grade's layouts are byte for byte those of r12 (final DEF and netlist), and the respin's those of run s02. `signoff run signoff/penpont_dmc_respin.toml --release` passed on the same build with 31 checks, the record within 2% (runs/s02_respin.rst). The project's own checks passed on the four layouts, and CI passed on the release commit. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, and the function of releases 1.1 to 1.3 is the patch set of `eco/`. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
+The design is **signed off** at release 1.3.1 (release 1.3's respin layout, judged with a corrected bench) and at releases 1.2, 1.1 and 1.0.1. The whole sign-off run r14, `make signoff RECORD=--record` on a fresh clone of commit 445373d with its own empty `build/` (108 minutes), rebuilt release 1.0.1 and ended `SIGNOFF PASS penpont_dmc: 29 passed`, then built ECO 1, the DDR5-4800 grade and the respin side by side and ended `SIGNOFF PASS penpont_dmc_eco1: 30 passed`, `SIGNOFF PASS penpont_dmc_4800: 30 passed` and `SIGNOFF PASS penpont_dmc_respin: 30 passed`, each in the func, shift and mbist modes at SS, TT and FF; the respin's configuration reads release 1.3.1's bench. Of the 56 recorded sign-off figures of the four layouts, 55 equal run r13's to the last digit; the respin's power at the virus load moved from 76.4416 to 76.4403 mW with its bench (runs/e01_release_131.rst). `signoff run signoff/penpont_dmc_respin.toml --release` passed on the same build with its own `--out` and ended `SIGNOFF PASS penpont_dmc_respin: 31 passed`, its record within 2% of r14's rows. The project's own checks passed on the four layouts, and CI passed on commit 445373d. RTL freeze was declared at commit 99d1119; the release's RTL stays frozen, the function of releases 1.1 to 1.3.1 is the patch set of `eco/`, and release 1.3.1's bench adds the patches of `eco2/`, which change no RTL. The register files' timing and power rest on the kit's typical-only views, so figures through them are estimates.
 
-Every figure below is from run r13 on commit 649a643: release 1.3's from the respin's layout (the same layout, byte for byte, as run s02), release 1.2's from the grade's layout and release 1.1's from the ECO layout (both as r12), and release 1.0.1's from the release layout, rebuilt byte for byte as in r11 and r12.
+Every figure below is from run r14 on commit 445373d: release 1.3.1's from the respin's layout (release 1.3's layout, judged with release 1.3.1's bench), release 1.2's from the grade's layout, release 1.1's from the ECO layout, and release 1.0.1's from the release layout. Release 1.3's own figures (run r13, commit 649a643) are those of release 1.3.1 but for coverage (98.5% and 96.1%) and power (76.4 mW), both from its bench.
 
-| Target | Limit | Release 1.3, respin | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
+| Target | Limit | Release 1.3.1 (release 1.3's respin layout) | Release 1.2, DDR5-4800 | Release 1.1 | Release 1.0.1 | Source |
 |---|---|---|---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns, 0.833 ns for 1.2 | +106.0 ps worst setup slack (goal 70 ps) | +30.4 ps worst setup slack | +14.4 ps worst setup slack (func, shift, mbist at SS, TT, FF) | +46.4 ps | sign-off |
 | Hold at SS and FF | 0 ps | +15.2 ps worst (goal 10 ps) | +9.0 ps worst | +7.7 ps worst | +8.4 ps | sign-off |
@@ -37,13 +37,25 @@ Every figure below is from run r13 on commit 649a643: release 1.3's from the res
 | Placed cells | estimated at 50,000 | 49,473, of which 1,386 spare cells | 45,335 | 45,167 | 44,960 at `HISTORY_DEPTH` 32, the top of the accepted range; nothing added to reach the estimate | sign-off, runs/r01_sizing.rst |
 | Change against release 1.0.1 | ports, pins, outline, placement and clock tree kept; at most 2,150 cells added and removed, 5,300 nets rerouted | a layout of its own; ports, pins, pin order and outline kept | a layout of its own; ports, pins, pin order and outline kept | 1,077 added, 870 removed, 129 resized, 4 moved by repair, 4,256 nets rerouted; 3 flip-flops join the tree | | sign-off `frozen` and goals |
 | Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (108,151 stock markers), pass | 0, 0 (107,370 stock markers), pass | 0, 0 (109,680 stock markers), pass | 0, 0 (106,811), pass | sign-off |
-| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | 98.4% and 95.8%; 27 of 30 (90%) and 19 of 20 (95%) | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
+| Coverage, mutants | 90% lines and branches; 85% and 70% | 98.4% and 95.8% with release 1.3.1's bench; 27 of 30 (90%) and 19 of 20 (95%) | 98.4% and 95.8%; 27 of 30 (90%) and 19 of 20 (95%) | 98.5% and 96.1%; 27 of 30 (90%) and 19 of 20 (95%) | the same | sign-off |
 | Netlist equal to RTL | proved | placed netlist, spares included, equal to the patched RTL | placed netlist equal to the patched RTL; final equal to its synthesis | ECO netlist equal to the patched RTL's synthesis and to the patched RTL | equivalent | `make eco1-equiv`, `make eco1-equiv-rtl`, sign-off |
 | Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/respin`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/ddr5_4800`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/eco1`: LEF (as 1.0.1's, byte for byte) and the three Liberty models | `views/` | sign-off |
 | Liberty models against flat timing | within 2 ps in every port group | largest difference 0.5 ps (SS) | largest difference 0.4 ps (TT) | largest difference 0.9 ps (SS) | 0.9 ps | `make respin-checks`, `make grade-checks`, `make eco1-checks`, `make check-model` |
 | TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass | 4 runs pass, the planted stuck bit reported for its macro | the same | `make respin-checks`, `make grade-checks`, `make eco1-checks`, `make check-netlist` |
 | Spare cells | 1.5 to 3% of the placed cells; every control-unit register within about 15 um of a cluster | 1,386 in 63 clusters (2.80%); farthest register 14.0 um |  |  |  | `make respin-check-spares` |
 | The router's timer against the sign-off, worst setup at SS and hold at FF | within 5 ps | 0.1 and 0.1 ps (the flow's extraction), 4.1 and 0.2 ps (the router's own) |  |  |  | `make respin-correlation` |
+| Random test at seeds 1 to 200, at 0.938 and 0.833 ns | every run passes | 400 of 400 (release 1.3's bench: 16 failures, all traced to the bench and to open rules, none to the design) |  |  |  | `make eco2-seeds`, `make eco2-seeds-release`, runs/e00_diagnosis.rst |
+
+## Release 1.3.1
+
+Tag `v1.3.1` marks the release commit. Release 1.3.1 is release 1.3's layout and hand-off views, unchanged, judged with a corrected bench and a specification that fixes two rules it had left open. It replaces release 1.3 in the same slot, and nothing changes at the ports, pins, latencies or registers.
+
+- What was wrong: random runs with seeds that the sign-off does not use failed on release 1.3's bench, 16 of 400 at seeds 1 to 200 at 0.938 and 0.833 ns (runs/e00_diagnosis.rst). Twelve were triple errors of the bench's own stimulus: a random bit flipped in a code word that the bench had already made uncorrectable, which SEC-DED miscorrects, as the specification allows. Four came from two rules that the specification did not fix, for which the bench's model assumed other ones: that a line behind a withheld line is compared at the arrival of its words, and that waiting lines are re-issued in the order they were withheld. No run showed a fault of the design, so there is no erratum for releases 1.0.1 to 1.3 and no metal-only change.
+- What changed: doc/interface.rst now states that lines are compared in RD order through the two-entry line buffer, that no compare starts while a withheld line waits for its re-issue, so at most two lines wait, the two oldest not yet returned, and that the order between them is free; the block has always worked this way. The Murphi models of `make model` take any order among waiting lines, three withheld lines and a re-issue meeting a replay, and found no fault. The bench patches of `eco2/`, each with its reason (doc/verification.rst, Release 1.3.1), keep random flips out of planned code words, make the model follow the compare order, place random alerts while reads are in flight and within 10 cycles of a withheld line, and add the re-issue limit and lines waiting behind a replay to `+test=reissue`. They go on top of `eco/` in a copy of their own (`build/eco2`), so releases 1.0.1 to 1.3 still rebuild byte for byte. `make eco2-seeds` passes 400 of 400 runs on it.
+- Cost and pool: none. The layout is release 1.3's, byte for byte; the 1,386 spare cells in 63 clusters are untouched, and so are the +106.0 ps of setup and +15.2 ps of hold that the respin holds for a metal-only change. The cost of such a change (the 60 ps estimate behind the 70 ps goal) is therefore still unmeasured.
+- Sign-off: run r14 (table above) judged release 1.3's layout with the corrected bench in the respin's configuration, `signoff/penpont_dmc_respin.toml`, which now reads the design description of `build/eco2`: `SIGNOFF PASS penpont_dmc_respin: 30 passed`, with coverage 98.4% of lines and 95.8% of branches and the same four surviving mutants; every other figure, power aside (76.44 mW), equals release 1.3's to the last recorded digit (runs/e01_release_131.rst).
+- Estimated: everything through the register files, as in release 1.3.
+- Open: the model cannot place to the cycle the compare of a line held back behind a waiting line or under back-pressure, so for such lines it accepts either order where the 8-cycle band or the idle-sequencer rule would decide, and 174 orders in the 400 runs stayed unjudged. Two waiting re-issues of the same line cannot be told apart at the pins. The check that a re-issued line is one of the two oldest waiting, the end-of-run check and the check of a re-issue against unretired writes have not been seen to fail on an edit of the RTL. The sign-off of releases 1.0.1 to 1.2 still uses their bench as it was, with the two fixed random seeds, which pass. The items of release 1.3 stay open.
 
 ## Release 1.3, respin
 
@@ -53,7 +65,7 @@ Tag `v1.3` marks the release commit. Release 1.3 is an all-layer respin of the 1
 - Correlation: the flow extracts its routed layout as the sign-off does and times it within 0.1 ps of the sign-off's worst setup at SS and hold at FF. Its per-layer wire values, fitted once to the sign-off's extraction of release 1.0.1 and held as numbers in `flow/respin.tcl`, bring the global-route estimate within 2.6 ps (runs/s03_correlation.rst).
 - For chip integration: outline, pins, pin order, bumps, supply pins and the LEF view are release 1.0.1's, byte for byte; clocks, port budgets and constraints are release 1.1's. The GDS, netlist, SPEF and Liberty models are new, in `views/respin/` and `make respin-handoff` (doc/integration.rst, Release 1.3). Every flip-flop on `clk` and `hclk` is in a scan chain, ECO 1's three and the 63 spares included. Power at the virus load is 76.4 mW, against the release's 75.9 mW.
 - Estimated: everything through the register files, whose only view is typical; the respin's worst setup path starts at a return-buffer register file (+106.0 ps).
-- Open: two changes of ECO 1's size fit in the pool only if each takes up the cells that it frees (about 800); made from spares alone they would need about 1,900 cells, beyond the 3% bound of the pool. The cost of a real metal-only change (the 60 ps estimate behind the 70 ps goal) is measured only by the next release. The same items as release 1.1 stay open (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits). Tracing the coverage difference between ECO 1's and the grade's runs (to the bench's random generator, doc/verification.rst) ran 120 random runs with seeds that the sign-off does not use, and five failed: one where three withheld lines wait for re-issue at once, whose order the specification does not fix, and four with read data a few bits off, likely stimulus beyond what SEC-DED corrects. Neither is diagnosed.
+- Open: two changes of ECO 1's size fit in the pool only if each takes up the cells that it frees (about 800); made from spares alone they would need about 1,900 cells, beyond the 3% bound of the pool. The cost of a real metal-only change (the 60 ps estimate behind the 70 ps goal) is measured only by the next release. The same items as release 1.1 stay open (four mutants that no port can show, the CA opcodes not compared with a DRAM data sheet, the bench's sweep limits). Tracing the coverage difference between ECO 1's and the grade's runs (to the bench's random generator, doc/verification.rst) ran 120 random runs with seeds that the sign-off does not use, and five failed: one where three withheld lines wait for re-issue at once, whose order the specification does not fix, and four with read data a few bits off. Release 1.3.1 diagnoses these and every other failure of seeds 1 to 200 at both periods: none is a fault of the design (runs/e00_diagnosis.rst).
 
 ## Release 1.2, DDR5-4800
 
@@ -129,4 +141,4 @@ A clean checkout builds in a plain `build/` folder of its own, and every result 
 - `doc/model_checking.rst`: the replay and ordering models and what they found
 - `doc/verification.rst`: the test plan, the netlist runs and what is not checked
 - `doc/design_review.rst`: the review findings and the tests that cover them
-- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02, the respin's s00 to s03 and the diagnosis e00 among them
+- `runs/README.rst`: the run table and the record of each run that decided something, the grade's runs g00 to g02, the respin's s00 to s03, the diagnosis e00 and release 1.3.1's sign-off e01 among them
