@@ -77,7 +77,8 @@ include flow/flow.mk
 include flow/back.mk
 include flow/handoff.mk
 include eco/eco.mk
-include eco2/eco2.mk
+include eco/copies.mk
+include eco/metal_bench.mk
 
 # the scan shift simulation of the final netlist runs in Verilator
 SCAN_SIM = verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --x-initial unique --x-assign unique -j $(THREADS)
@@ -130,7 +131,10 @@ BENCH_FILES = $(shell $(DESIGN) 'design["files"] + design["bench"]["files"]')
 BENCH_INCLUDES = $(shell $(DESIGN) 'design["inc"] + design["bench"]["inc"]')
 BENCH_PERIOD = $(shell $(DESIGN) '[design["clocks"][0]["period_ns"]]')
 BENCH_MODELS = $(sort $(wildcard sim/*.v))
-BENCH_SETTINGS = $(THREADS) $(shell verilator --version)
+# CI builds the benches with the C++ unoptimised (BENCH_OPT=-O0): about a minute to build, where the optimised
+# build of a patched copy took 17 to 27 minutes, and the runs still take seconds.
+BENCH_OPT =
+BENCH_SETTINGS = $(THREADS) $(shell verilator --version) $(BENCH_OPT)
 
 $(BENCH_DIR)/inputs.sha256: FORCE
 	@scripts/stamp.sh $@ '$(BENCH_SETTINGS)' $(DESIGN_JSON) $(BENCH_MODELS) $(BENCH_FILES)
@@ -139,6 +143,7 @@ $(BENCH_DIR)/bench: $(BENCH_DIR)/inputs.sha256
 	rm -rf $(BENCH_DIR)/obj
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style --timescale 1ns/1ps \
 	  --top-module $(BENCH_TOP) -j $(THREADS) --Mdir $(BENCH_DIR)/obj -o ../bench \
+	  $(if $(BENCH_OPT),-MAKEFLAGS "OPT_FAST=$(BENCH_OPT) OPT_SLOW=$(BENCH_OPT) OPT_GLOBAL=$(BENCH_OPT)") \
 	  $(addprefix -I,$(BENCH_INCLUDES)) $(BENCH_MODELS) $(BENCH_FILES) > $(BENCH_DIR)/build.log 2>&1 \
 	  || { tail -n 30 $(BENCH_DIR)/build.log; exit 1; }
 
@@ -202,16 +207,21 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 # Everything CI runs, in order. Coverage runs from RTL freeze on.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
-# The benches of both patched copies build beside the release's checks, and each one's output is printed when it ends.
+# The benches of the patched copies (releases 1.4, 1.2.1, 1.3.1 and 1.1) build beside the release's checks, one
+# job each, and each one's output is printed when it ends.
+CI_BENCHES = metal-bench release121-bench release131-bench eco-bench
+CI_LOCKS = $(ECO_SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/penpont_dmc_4800_start.toml $(RESPIN_CONFIG) \
+  $(wildcard signoff/penpont_dmc_metal.toml)
+
 .PHONY: ci-release
 
 ci: deps
-	$(MAKE) --no-print-directory -j 3 --output-sync=target ci-release eco-bench eco2-bench
+	$(MAKE) --no-print-directory -j $(words ci-release $(CI_BENCHES)) --output-sync=target ci-release $(CI_BENCHES) \
+	  BENCH_OPT=-O0
 
-ci-release: $(ECO2_DESIGN)
+ci-release:
 	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
-	signoff run $(GRADE_CONFIG) --only lock -j $(THREADS)
-	signoff run $(RESPIN_CONFIG) --only lock -j $(THREADS)
+	for config in $(CI_LOCKS); do signoff run $$config --only lock -j $(THREADS) || exit 1; done
 	$(MAKE) place
 	$(MAKE) equiv
 	$(MAKE) early
@@ -249,7 +259,7 @@ RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck b
 .PHONY: signoff-release signoff-eco1
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(RELEASE131_DESIGN) $(RELEASE121_DESIGN)
 	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade signoff-respin
 
 signoff-release:

@@ -331,7 +331,30 @@ Lines are returned in the order of their RD commands, four beats in consecutive 
 
 A withheld line is re-issued by the replay sequencer, on both unfenced channels, up to ``REISSUE_MAX`` times. If it is withheld again after that, it is returned with ``sch_rd_err`` high, so with ``REISSUE_MAX`` = 0 the first withheld line is returned with an error at once. Every arrival is compared and counted once, so a re-issued line counts its corrected and uncorrectable words again. A word with a corrected and an uncorrectable DRAM beat counts as uncorrectable only, and a missing word counts as neither. A re-issue waits, as a new RD does, for any unretired WR to its line.
 
-Lines are compared in the order of their RD commands, back to back, and the block holds two compared lines that have not been returned: the one at the head of the return order and the next. A line's compare starts once its words have arrived on every unfenced channel and one of the two places is free, and no compare starts while a withheld line waits for its re-issue. A verdict comes a few cycles after its compare starts, so a line whose later word 3 arrives up to 6 cycles after that of the line ahead is already being compared when that line is withheld, and it is judged and can be withheld in turn. A line 7 or more cycles behind is held back. The withheld line keeps its place and is compared again once the words of its re-issue have arrived, and the next line in RD order can follow it. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back in this way keeps its words in the return buffer, and its counts, its withholding and a fence that its words cause come when it is compared, which can be long after its words arrived.
+Lines are compared in the order of their RD commands, one at a time, and the line buffer holds two compared lines that have not been returned: the one at the head of the return order and the next. These are its two places. A compare takes one cycle per beat, and its start is the cycle of beat 0, called s below.
+
+The next line to compare is the oldest line that waits for re-issue, from cycle s + 7 of the compare that withheld it, and otherwise the oldest line without a place. A waiting line is compared only after the RD of its re-issue has issued, and no other line is compared before it. A compare can start in cycle s if the previous compare started in cycle s − 4 or earlier, in one of two ways:
+
+- On time, if word 0 of the next line's read (its re-issue's, for a waiting line) is due at the trigger channel's pins in cycle s. The trigger channel is the unfenced channel with the larger RDLAT, or channel 0 where the two are equal.
+- From the return buffer, if in cycle s − 1 the next line's windows have ended on every unfenced channel (two cycles after its later word 3 at the earliest), a place is free or the line waits for re-issue, and no word 0 of any read is due at the trigger channel's pins. The previous compare must then have started in cycle s − 5 or earlier.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Event
+   * - s + 3
+     - A line compared on time takes its place. If both places are held in this cycle, the compare is dropped, with no counts and no verdict, and the line is compared from the return buffer later.
+   * - s + 6
+     - Verdict. The line is clean, withheld, or returned with an error status.
+   * - s + 7
+     - A withheld line is the next line to compare, so younger lines start only up to s + 6.
+   * - The cycle after the later of s + 6 and A
+     - First beat of a clean line or of a line returned with an error status on the port, where A is the cycle in which the previous line's last beat was accepted.
+
+A place is held from the cycle after its line takes it until the cycle in which that line's last beat is first on the port (``sch_rd_valid`` and ``sch_rd_last`` high), whether ``sch_rd_ready`` is high in that cycle or not. A withheld line keeps its place, and its re-issue's compare needs no free place.
+
+A line compared on time has its later word 3 at the pins in cycle s + 3, and with ``sch_rd_ready`` high and the port free its last beat is on the port in cycle s + 10, the seven cycles given above. A line whose later word 3 arrives up to 6 cycles after that of a withheld line is still compared and can be withheld in turn, and a line 7 or more cycles behind is held back until the withheld line's re-issue has compared. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back keeps its words in the return buffer, and its counts and a fence that its words cause come with its compare, which can be long after its words arrived.
 
 A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data. Slots are taken in RD order, starting from slot 0 after a core reset and counting modulo 16, and a re-issue keeps its read's slot. The slot is the one that ``ERRLOG`` reports.
 
@@ -367,7 +390,7 @@ A replay runs from cycle F, the issue cycle of its first PREA, to cycle E, the i
 
 An alert that fences the last unfenced channel stops the block, as described under `Fence and stop`_.
 
-The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. When two withheld lines wait, the sequencer takes one of them each time it is idle and no replay waits, and the order between them is free: either may go next. A line is re-issued once each time it is withheld, up to ``REISSUE_MAX`` times, unless the block stops first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking the cycle in which the later channel's word 3 of the withheld read arrived (for a line held back behind a waiting line, the cycle of its compare), while neither sequence has issued its first PREA. The sequencer may then take either first.
+The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. When two withheld lines wait, the sequencer takes one of them each time it is idle and no replay waits, and the order between them is free: either may go next. A line is re-issued once each time it is withheld, up to ``REISSUE_MAX`` times, unless the block stops first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking cycle s + 3 of the compare that withheld the line (the cycle in which the later channel's word 3 arrived, for a line compared on time), while neither sequence has issued its first PREA. The sequencer may then take either first.
 
 The order does not change any data. A RD waits for an unretired WR to its line, and a WR waits for an older RD of its line that has not completed, so a replay set never holds the line of a withheld read. The re-issued read therefore returns the same data in either order, the reads behind it keep their order, and the replayed writes reach both unfenced channels. Withheld lines do not share a line with an unretired write either, so the order of their re-issues changes no data. Returns keep RD order, so a line whose re-issue comes later only returns later, together with the lines behind it.
 
@@ -418,7 +441,7 @@ The injection register (``INJECT``) flips one input bit of the checker copy for 
 Registers
 ---------
 
-The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. A counter event in the cycle of a clearing write leaves the counter at 1, and a log event in the cycle of an ``ERRLOG`` clear is kept. Clearing ``ERRLOG`` leaves ``ERRADDR`` as it is. Latency and window fields must be changed only while the block is idle.
+The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. A counter event in the cycle of a clearing write leaves the counter at 1. `Error log`_ gives the rules of ``ERRLOG`` and ``ERRADDR``. Latency and window fields must be changed only while the block is idle.
 
 .. list-table::
    :header-rows: 1
@@ -474,7 +497,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x030
      - ``ERRLOG``
      - RO, write clears
-     - [0] valid, [4:1] code, [5] channel, [9:6] slot of the newest logged event
+     - [0] valid, [4:1] code, [5] channel, [9:6] slot of the newest logged event, [15:12] sequence (0). A write with bit 31 clear clears the entry. A write with bit 31 set clears it only if its bits 15 to 12 equal the sequence
    * - 0x034
      - ``ERRADDR``
      - RO
@@ -520,6 +543,44 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - lines returned with an error status
 
 The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it. Reads returned with an error status after a stop are logged after the stop entry, so the register may end on either code. A withheld line that stops the block is not counted as a re-issue. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
+
+Error log
+~~~~~~~~~
+
+``ERRLOG`` holds the newest logged event. Its sequence, bits 15 to 12, is the number of events logged since the core reset, modulo 16, so each entry carries the count of its own event and the first entry after a core reset has sequence 1. Every logged event advances the sequence, including one that replaces an unread entry. The sequence is zero after the core reset and a clear leaves it as it is. ``ERRADDR`` takes the line of every logged event, zero for alert, fence and stop entries, and a clear leaves it as it is.
+
+A write to ``ERRLOG`` with bit 31 clear clears valid, code, channel and slot, whatever its other bits hold, as in release 1.3. A write with bit 31 set clears them only if its bits 15 to 12 equal the sequence, and is otherwise ignored. Such a checked clear can only remove the entry that it names, so a newer entry stays to be read. Reads of ``ERRLOG`` and ``ERRADDR`` have no side effect. A read that software did not make, such as a debugger's, or a read cut short by a fabric reset therefore changes nothing.
+
+.. list-table:: Requests that meet on the log
+   :header-rows: 1
+
+   * - Case
+     - Outcome
+   * - A log event in the cycle of a write to ``ERRLOG``, with bit 31 set or clear
+     - The event is logged and the sequence counts it. The write clears nothing
+   * - A log event in an earlier cycle than a checked clear that names the previous entry
+     - The sequence has moved, so the clear is ignored and the new entry stays
+   * - A log event in an earlier cycle than a write with bit 31 clear
+     - The new entry is cleared unread. The sequence counts it, so software finds it lost at its next entry
+   * - An access to ``ERRLOG`` that ends in ERROR (a size other than a word, or the core in reset)
+     - The log and the sequence are unchanged
+   * - ``hresetn`` asserted alone during an ``ERRLOG`` read
+     - The log and the sequence are unchanged. Software reads ``ERRLOG`` again after the reset
+   * - ``hresetn`` asserted alone during a write to ``ERRLOG``
+     - The write is made if it had already been passed to the core (see `Resets`_), and is lost otherwise. Software reads ``ERRLOG`` again and repeats a checked clear, which removes at most the entry that it names
+   * - ``rst_n`` asserted alone, with an entry held or an ``ERRLOG`` access in flight
+     - The access answers ERROR unless the core had already answered it. After the reset the entry, ``ERRADDR`` and the sequence are zero, and the first event has sequence 1
+
+Software keeps the sequence of the last entry that it handled, which is 0 after a core reset, and services the log as follows:
+
+1. Read ``ERRLOG``. If valid is clear, the log is empty.
+2. Take the step from the last handled sequence to this entry's, modulo 16. A step of n means that n − 1 entries were lost since the last handled one.
+3. Handle the entry. To pair it with its line, read ``ERRADDR`` and then ``ERRLOG`` again, and take the address only when both reads of ``ERRLOG`` return the same valid value. Otherwise a newer event has replaced the entry and ``ERRADDR`` may hold the newer line, so the entry is handled without its line.
+4. Write the value read in step 1 back to ``ERRLOG`` with bit 31 set, keep its sequence as the last handled, and return to step 1.
+
+A newer entry logged at any point of this sequence survives the clear of step 4 and is read in the next pass. The step is known only modulo 16, so software that services the log at least once every 15 events sees every loss exactly. Only a stop logs 16 or more events within a few cycles, a read error for each outstanding line after the stop entry (`Fence and stop`_). After a stop the number of entries lost is therefore unknown, and ``CNT_RDERR`` gives the number of read errors. After a core reset, which software must know of, the count starts again from zero. Software that restarts without its last handled sequence, such as after a fabric reset that also resets the processor, cannot tell how many entries were logged before the first one that it then reads.
+
+The DDR5-4800 grade (release 1.2.1) keeps release 1.1's ``ERRLOG``. Its bits 15 to 12 read zero and every write clears the entry, so an event logged between software's read and its clear is lost with nothing to show it.
 
 AHB-Lite
 ~~~~~~~~

@@ -433,9 +433,120 @@ The random test at seeds 1 to 200 at both periods failed 16 times on release 1.3
 
 The random test runs at seeds 1 to 200 at 0.938 and 0.833 ns on this bench with ``make eco2-seeds`` (about a minute on four threads once the bench is built), outside the sign-off and CI. On commit 53bb43c all 400 runs passed. They placed 991 alerts beside withheld lines and met a replay with a re-issue 752 times. The model compared 2,580 lines at a cycle it cannot fix exactly (held back, or possibly without a free place under back-pressure), and for those it left 174 orders unjudged (runs/e00_diagnosis).
 
-Each new check of the model and the bench keeps its bad input in ``tests/cases/eco2_*.patch``, an edit of the RTL that the named run must fail on, and ``make eco2-bench-cases`` runs them. A re-issue of a line that does not wait (``eco2_reissue_not_waiting``) fails on a CA command the model did not expect, a younger compare while a line waits (``eco2_compare_while_waiting``) on a sequencer that is busy with nothing to run, and a line buffer that takes the re-issue limit as 2 whatever ``REISSUE_MAX`` holds (``eco2_reissue_limit``) in ``+test=reissue`` on the same message. With the error limit raised so that the run goes on, the new counter and ``sch_rd_err`` checks of ``+test=reissue`` fail on that edit as well. In ``make eco2-bench-cases`` on commit 53bb43c all three failed as named. The check that a re-issued line is one of the two oldest lines not yet returned, the end-of-run check and the check of a re-issue against unretired writes have not been seen to fail, since no small edit of the RTL was found that reaches them before another check fails. The Murphi models take the order case (:doc:`model_checking`).
+Each new check of the model and the bench keeps its bad input in ``tests/cases/release131_*.patch`` (``eco2_*.patch`` until release 1.4), an edit of the RTL that the named run must fail on, and ``make release131-bench-cases`` runs them. A re-issue of a line that does not wait (``release131_reissue_not_waiting``) fails on a CA command the model did not expect, a younger compare while a line waits (``release131_compare_while_waiting``) on a sequencer that is busy with nothing to run, and a line buffer that takes the re-issue limit as 2 whatever ``REISSUE_MAX`` holds (``release131_reissue_limit``) in ``+test=reissue`` on the same message. With the error limit raised so that the run goes on, the new counter and ``sch_rd_err`` checks of ``+test=reissue`` fail on that edit as well. In ``make eco2-bench-cases`` on commit 53bb43c all three failed as named. The Murphi models take the order case (:doc:`model_checking`).
+
+The three remaining checks of the model keep an RTL edit each, added with release 1.4. A line buffer that claims a place still holding a line not yet sent (``release131_claim_taken_place``) lets a third line be compared and withheld while two older lines wait at the port, and the random test at seed 1283 then fails first on the re-issue of a line that is not one of the two oldest lines not yet returned. That check sees the edit only where the overwritten line has not started on the port and the new line is withheld: of the 2,000 seeds 1 to 2,000, 102 fail on this edit, and at the other 101 the port's beat-order and data checks catch it first. An edit that judges a line without a place and leaves both places intact was not caught at seeds 1 to 1,000, because the re-issue's RD comes at least SEQ_QUIET and two SEQ_GAP after the withholding, and by then the port has sent both older lines even under the random test's back-pressure.
+
+The end-of-run check and the check of a re-issue against unretired writes back up earlier checks and cannot be the first to fail. Every run ends by waiting for the block to drain, which needs an empty sequence list, so a withheld line that is never re-issued fails ``block did not drain`` first, and the end-of-run check then names it. An unretired write at a re-issue needs a WR issued while the older RD of its line was not complete, or a RD issued before an older WR retired, and the checks of the scheduler's commands fail at that command. The sequencer also keeps the scheduler's commands back from the withholding to the end of the re-issue. The two cases raise the simulator's error limit (``+verilator+error+limit+1000``) so that the run goes on, and name the later failure on an ``also:`` line, which ``tests/bench_cases.sh`` requires after the first. A re-issue that clears every waiting request (``release131_reissue_request_lost``) fails in ``+test=reissue`` on the drain and then on two lines withheld and never re-issued. A write hazard that looks at older writes in place of older reads (``release131_write_passes_read``) fails on the WR behind a read and then on the re-issue issued before that WR retired.
 
 Not checked by the 1.3.1 bench: the exact cycle at which a held-back line is compared, so for such a line the 8-cycle band and the rule that an idle sequencer takes a waiting line at once are not judged, and its counts, fence and completion may stand a few cycles from the block's. Two waiting re-issues of the same line cannot be told apart at the pins, and the model takes the older. ``ERRLOG`` is written at the sequencer's choice, about two cycles before the re-issue's RD, so an alert or read error within those cycles could leave the other code in the register; no run met it. The 6-cycle pipeline figure comes from the RTL and is stated in the specification.
+
+Order checks
+------------
+
+Release 1.3.1's bench could not place a compare to the cycle for a line held back behind a waiting line or possibly without a free place under back-pressure, and it left 174 orders unjudged in its 400 random runs. The patch set ``eco/orders/`` places every compare by the rules of the specification (:doc:`interface`, Read path). It is applied after ``eco/`` and ``eco/1.3.1/`` in the copies of releases 1.2.1 and 1.4. The model decides each compare three cycles after its start and follows the two places of the line buffer, including compares dropped when both places are held, and it judges each line in cycle s + 3 of its compare. A new check times the first beat of every returned line from its verdict and the previous line's last beat. The order of an alert near a withheld line is judged against the compare that withheld it. Seeds 1 to 200 passed at 0.938 and 0.833 ns with no order left unjudged, and 26,780 returns were timed to the cycle (runs/e02_orders). A compare that starts within 16 cycles of a fence is not placed, because the specification gives a fence no exact cycle on the read path. One such compare occurred in the 400 runs, and it left no order unjudged. Each kept edit in ``tests/cases/orders_*.patch`` (a compare from the return buffer a cycle late, a place free a cycle early, a place freed at acceptance rather than when the last beat is first on the port) fails the return timing at both periods (``make orders-bench-cases`` runs them on release 1.2.1's copy at 0.833 ns), while release 1.3.1's bench passes all 400 runs on each. The alert-order check has no kept edit of its own.
+
+Release 1.4
+-----------
+
+Release 1.4 gives every ``ERRLOG`` entry a sequence and lets a write with bit 31 set clear only the entry that it names (:doc:`interface`, Error log). Its bench is release 1.3.1's with the order checks of ``eco/orders/`` and ``eco/1.4/02-errlog-bench.patch``, applied after the RTL patch ``eco/1.4/01-errlog-sequence-rtl.patch`` in ``build/metal``. The locked bench files stay as they are. ``+test=errlog`` is one of the sign-off's bench runs on that copy alone, added to its design description by ``eco/design.py --run``.
+
+The model numbers the entries in the order the block logs them, so the sequence of entry n is n modulo 16, and keeps each clear with its cycle. A write with bit 31 set clears in the model only if it names the newest entry. A read of ``ERRLOG`` passes if it shows the log as it stood at any cycle from eight cycles (``REACTION``) before the read was raised to the cycle it was answered, including the sequence in bits 15 to 12. Entries from different units that the model sees within eight cycles of each other may reach the register in either order. After a stop the count includes a read error for each line that the stop returns with an error status, and it is compared once every line has returned. Every ``ERRLOG`` read of the earlier runs, such as those of ``+test=regs``, is checked this way.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Plusargs
+     - What it checks
+   * - ``+test=errlog``
+     - With ``ERR_THRESH`` and ``REISSUE_MAX`` at 0, events are alerts with no write to replay and read errors of lines uncorrectable on both channels. A fabric reset 0 to 9 ``hclk`` cycles into the data phase of a checked clear, after which the entry is cleared or intact with its sequence, and cleared by the clear made again. A fabric reset at the same points of an ``ERRLOG`` read, after which the entry is intact, or replaced by an event that the sequence shows to be the second since the last handled entry. Checked clears naming the entry before and the next sequence, ignored, and a checked clear of an empty log. A read that software did not make between its read and its clear, alone and with an event before the clear, which the clear then leaves. An alert at each of 25 cycles from the start of a write with bit 31 clear, a checked clear naming the entry before and a checked clear naming the entry. The alert must be kept and counted after either checked clear. After the plain write it is kept or cleared, with the sequence counting it, and both outcomes must occur, which shows that the alerts crossed the write's cycle in the core. Plain writes of zero and of another sequence, and an entry replaced unread. Halfword and byte writes and a byte read answered ERROR with the entry unchanged. ``ERRLOG``, ``ERRADDR``, ``ERRLOG`` with a read error on a second line between the first two reads, where ``ERRADDR`` must hold the second line. The same reads with an alert at 21 points from the first read to past the third: when both ``ERRLOG`` reads agree the address must be the entry's line, and at least one agreeing pair and one refused pair with a moved ``ERRADDR`` must occur. The core reset with an entry held, and at ten points of an ``ERRLOG`` read or clear, which answers ERROR or completes with the entry read before, after which the log and sequence are zero and the first event has sequence 1
+   * - ``+test=random``
+     - Error-log software runs beside the random traffic from a generator of its own, so the random stream of the traffic is unchanged, and the two share the AHB port one access at a time. Every 1 to 80 cycles it reads ``ERRLOG``, handles a valid entry, makes an extra read in one of four entries, waits 1 to 30 cycles in one of two, writes the value back with bit 31 set and reads again until valid is clear. It counts the entries lost from the step of the sequence. Once the run has drained, the entries handled and counted lost must equal the model's count and the last sequence its count modulo 16, and every ``ERRLOG`` read of the run is judged against the model. An entry that reads valid with the sequence already handled fails at once
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Release 1.4 sources
+     - Release 1.3.1 sources with the 1.4 bench
+   * - ``+test=errlog``
+     - pass
+     - fails: a checked clear cut by ``hresetn`` reads sequence 0 where 1 is expected
+   * - The 12 runs of the earlier releases' sign-off
+     - 12 of 12 pass
+     - both random seeds, ``skew``, ``alert``, ``reissue``, ``fence`` and ``regs`` fail on the sequence of an ``ERRLOG`` read. ``virus``, ``lockstep``, ``resets``, ``tap_bist`` and ``buffer`` pass
+   * - ``+test=random``, seeds 1 to 200 at 0.938 ns
+     - 200 of 200 pass
+     - not run
+
+``make metal-bench-frozen`` builds the 1.4 copy without its RTL patch and requires ``+test=errlog`` to fail there, as ``make eco-bench-frozen`` does for ECO 1. In ``+test=errlog`` on release 1.4, 18 of the 25 alerts against a write with bit 31 clear were kept and 7 cleared, and of the 21 pairing reads 4 agreed and were taken, while 10 were refused with ``ERRADDR`` already moved on to the alert. In the 200 random runs the software handled 4,278 of 5,108 entries and counted the other 830 lost, in 715 steps of two, 47 of three and 7 of four, over 13,700 reads of ``ERRLOG`` of which 1,123 were extra reads.
+
+Each new check keeps a bad input in ``tests/cases/metal_*.patch``, an edit of the 1.4 copy that the named run must fail on first, and ``make metal-bench-cases`` runs them. Two are edits of the bench that move a sweep's alerts out of reach, for the two checks that the sweeps cross what they are meant to cross.
+
+.. list-table:: Kept edits of the 1.4 copy
+   :header-rows: 1
+   :widths: 30 38 32
+
+   * - Case
+     - Edit
+     - Check that fails first
+   * - ``metal_sequence_cleared``
+     - A clear also resets the sequence
+     - ``+test=errlog``, the read after a checked clear cut by ``hresetn``
+   * - ``metal_read_clears``
+     - A read of ``ERRLOG`` clears the entry
+     - ``+test=errlog``, the read after an ``ERRLOG`` read cut by ``hresetn``
+   * - ``metal_alert_channel_lost``
+     - Alert entries of channel 1 logged as channel 0
+     - ``+test=errlog``, an ``ERRLOG`` read against the model
+   * - ``metal_checked_any_sequence``
+     - A write with bit 31 set clears whatever sequence it names
+     - ``+test=errlog``, the checked clear naming the entry before
+   * - ``metal_clear_by_last_read``
+     - A checked clear compares with the sequence of the last ``ERRLOG`` read
+     - ``+test=errlog``, the clear after an extra read and a newer event
+   * - ``metal_sequence_meet_uncounted``
+     - An event in the cycle of a clear is not counted
+     - ``+test=errlog``, an alert against a write with bit 31 clear
+   * - ``metal_clear_wins_meet``
+     - A clear wins over an event in its cycle
+     - ``+test=errlog``, an alert 7 cycles after a checked clear starts
+   * - ``metal_meets_outside`` (bench)
+     - The alerts of the sweep land 60 cycles early
+     - ``+test=errlog``, the alerts did not cross the write
+   * - ``metal_error_write_passes``
+     - Writes of other sizes than a word are carried out
+     - ``+test=errlog``, the accesses answered ERROR
+   * - ``metal_address_only_empty``
+     - ``ERRADDR`` taken only by an event into an empty log
+     - ``+test=errlog``, a read error on a second line between the reads
+   * - ``metal_address_kept_on_alert``
+     - ``ERRADDR`` kept by entries without a line
+     - ``+test=errlog``, an agreeing pair with the wrong line
+   * - ``metal_pairs_outside`` (bench)
+     - The alerts of the pairing sweep all land before the first read
+     - ``+test=errlog``, no pair refused
+   * - ``metal_sequence_no_reset``
+     - The sequence has no core reset
+     - ``+test=errlog``, the read after a core reset
+   * - ``metal_reset_read_okay``
+     - An access cut by the core reset answers OKAY with zero data
+     - ``+test=errlog``, a read with ``rst_n`` asserted 5 cycles in
+   * - ``metal_checked_never_clears``
+     - A write with bit 31 set never clears
+     - ``+test=random +seed=1``, an entry valid again after it was handled
+   * - ``metal_sequence_only_empty``
+     - The sequence counts only events into an empty log
+     - ``+test=random +seed=1``, the count of entries handled and lost
+   * - ``metal_checked_any_sequence_random``
+     - As ``metal_checked_any_sequence``
+     - ``+test=random +seed=1``, an ``ERRLOG`` read judged after the run
+   * - ``metal_sequence_cleared_regs``
+     - As ``metal_sequence_cleared``
+     - ``+test=regs``, the ``ERRLOG`` read of the status check
+
+Not checked by the 1.4 bench: the pins cannot show which of the 25 alert cycles meets the write in the core's cycle, so the sweep shows only that the alerts cross it, and the same-cycle rule is judged through the checked clear, where only that cycle can lose the entry. The order of two entries from different units within eight cycles is not judged. No run makes a step of 16 or more, which needs a stop while the software runs, or restarts the software without its last handled sequence. A fabric reset during a write is judged only as made or not made.
 
 Mutants
 -------

@@ -1,7 +1,8 @@
 #!/usr/bin/env python3
 """Writes the design description of the ECO's patched copy: RTL, bench and model paths point into it.
 
-A speed grade also gives its clocks' periods, which become their targets too, and its flow constraints.
+A speed grade also gives its clocks' periods, which become their targets too, and its flow constraints. A
+release whose bench has a run of its own names it with --run, which adds it to the bench runs of the sign-off.
 """
 
 import argparse
@@ -20,6 +21,7 @@ def main():
     parser.add_argument("out")
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS")
     parser.add_argument("--flow-sdc")
+    parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS")
     args = parser.parse_args()
 
     with open(args.design) as file:
@@ -39,6 +41,10 @@ def main():
         sys.exit(f"design.py: no clock on {', '.join(periods)}")
     if args.flow_sdc:
         design["flow"]["sdc"] = [args.flow_sdc]
+    for run in args.run:
+        if run in design["bench"]["plusargs"]:
+            sys.exit(f"design.py: the bench already runs {run}")
+        design["bench"]["plusargs"].append(run)
 
     with open(args.out, "w") as file:
         json.dump(design, file, indent=2)

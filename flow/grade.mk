@@ -4,7 +4,7 @@
 GRADE = ddr5_4800
 GRADE_PERIOD_NS = 0.833
 GRADE_DIR = $(BUILD)/$(GRADE)
-GRADE_DESIGN = $(GRADE_DIR)/design.json
+GRADE_DESIGN = $(RELEASE121_DESIGN)
 GRADE_CONFIG = signoff/penpont_dmc_4800.toml
 GRADE_SDC = constraints/boundary.sdc constraints/crossings.sdc $(sort $(wildcard constraints/$(GRADE)/*.sdc))
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE_SETTINGS=flow/$(GRADE).tcl PINS_DEF=$(FINAL_DEF) \
@@ -13,10 +13,9 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE_SETTINGS=flow
 
 .PHONY: grade grade-start-timing signoff-grade
 
-# the grade's design description: the patched copy's files, with the grade's core clock
-$(GRADE_DESIGN): $(ECO_DESIGN) eco/design.py
-	@mkdir -p $(@D)
-	python3 eco/design.py design.json $(ECO_SRC) $@ --period clk=$(GRADE_PERIOD_NS) --flow-sdc constraints/$(GRADE)/func.sdc
+# The grade's design description is release 1.2.1's, whose copy adds bench patches only. The layout keeps
+# synthesizing build/eco1 (ECO_RTL) and reads the description for the clocks of its netlist runs alone.
+$(GRADE_DESIGN): | $(ECO_DESIGN)
 
 grade: $(GRADE_DESIGN) $(FINAL_DEF)
 	$(GRADE_MAKE) final gds

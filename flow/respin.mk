@@ -19,7 +19,7 @@ respin-%: $(ECO_DESIGN) $(FINAL_DEF)
 	$(RESPIN_MAKE) $*
 
 signoff-respin:
-	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares $(ECO2_DESIGN)
+	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares $(RELEASE131_DESIGN)
 	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 	$(MAKE) --no-print-directory -j 1 respin-correlation
 

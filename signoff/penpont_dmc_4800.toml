@@ -1,8 +1,9 @@
 # Release 1.2, the DDR5-4800 speed grade: release 1.1's function in a layout of its own at 1.2 GHz, on the
-# release's die with its pins and bumps
+# release's die with its pins and bumps. Release 1.2.1 is the same layout judged at 0.833 ns with release 1.3.1's
+# bench and the order checks, whose copy holds the same RTL.
 include = ["signoff/penpont_dmc_4800.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_4800_modes.toml",
   "signoff/penpont_dmc_common.toml"]
-design = "build/ddr5_4800/design.json"
+design = "build/release121/design.json"
 
 [files]
 synth = "build/ddr5_4800/synth/penpont_dmc.v"

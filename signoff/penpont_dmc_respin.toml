@@ -1,9 +1,9 @@
 # Release 1.3, the respin: release 1.1's function in a new layout on release 1.0.1's die, with its pins and bumps,
 # and with the setup and hold reserve and spare cells that a later metal-only change needs. Release 1.3.1 is the
-# same layout judged with the bench of the second patch set, whose copy holds the same RTL.
+# same layout judged with the bench patches of eco/1.3.1, whose copy holds the same RTL.
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
   "signoff/penpont_dmc_common.toml"]
-design = "build/eco2/design.json"
+design = "build/release131/design.json"
 
 [files]
 synth = "build/respin/synth/penpont_dmc.v"

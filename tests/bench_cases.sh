@@ -8,7 +8,8 @@ work=${1:-build/bench-cases}
 source=${SOURCE:-.}
 cases=${CASES:-tests/cases/bench_*.patch}
 files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
-period=$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
+# a copy judged at another core clock gives its period as PERIOD
+period=${PERIOD:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
 failed=0
 passed=0
 
@@ -16,6 +17,8 @@ for case in $cases; do
   name=$(basename "$case" .patch)
   run=$(sed -n 's/^run: //p' "$case")
   expect=$(sed -n 's/^expect: //p' "$case")
+  # a check that another one always precedes is named on an also: line, which a later failure must match
+  also=$(sed -n 's/^also: //p' "$case")
   copy=$work/$name
   rm -rf "$copy"
   mkdir -p "$copy"
@@ -35,12 +38,19 @@ for case in $cases; do
   # shellcheck disable=SC2086
   "$copy/bench" $run +period_ns="$period" > "$copy/run.log" 2>&1
   first=$(grep -m1 "BENCH FAIL" "$copy/run.log")
-  if [ -n "$first" ] && [[ "$first" == *"$expect"* ]]; then
-    echo "pass  $name: $first"
-    passed=$((passed + 1))
-  else
+  later=""
+  if [ -n "$also" ]; then
+    later=$(grep "BENCH FAIL" "$copy/run.log" | tail -n +2 | grep -m1 -F -- "$also")
+  fi
+  if [ -z "$first" ] || [[ "$first" != *"$expect"* ]]; then
     echo "FAIL  $name: expected BENCH FAIL with '$expect', got '${first:-no failure}'"
     failed=$((failed + 1))
+  elif [ -n "$also" ] && [ -z "$later" ]; then
+    echo "FAIL  $name: '$expect' came first as expected, but no later BENCH FAIL with '$also'"
+    failed=$((failed + 1))
+  else
+    echo "pass  $name: $first${later:+, then $later}"
+    passed=$((passed + 1))
   fi
 done
 

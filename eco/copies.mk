@@ -1,0 +1,82 @@
+# Releases after 1.1 apply further patch sets on top of eco/, each in a copy of its own with its own design
+# description. The layouts of releases 1.1, 1.2 and 1.3 keep synthesizing build/eco1, so they do not move.
+
+# patch sets in the order applied
+RELEASE131_SETS = eco eco/1.3.1
+RELEASE121_SETS = eco eco/1.3.1 eco/orders
+METAL_SETS = eco eco/1.3.1 eco/orders eco/1.4
+
+# release 1.2.1 is the DDR5-4800 grade's layout, judged at its core clock
+RELEASE121_OPTIONS = --period clk=$(GRADE_PERIOD_NS) --flow-sdc constraints/$(GRADE)/func.sdc
+
+# random runs at seeds that the sign-off does not use
+SEEDS_FIRST = 1
+SEEDS_LAST = 200
+
+# a folder that does not exist yet gives no patch
+patch_sets = $(foreach set,$(1),$(sort $(wildcard $(set)/*.patch)))
+
+# $(1) variable prefix, $(2) copy, $(3) periods of the random runs
+define patched_copy
+$(1)_DIR = $(BUILD)/$(2)
+$(1)_SRC = $$($(1)_DIR)/src
+$(1)_DESIGN = $$($(1)_DIR)/design.json
+$(1)_PATCHES = $$(call patch_sets,$$($(1)_SETS))
+$(1)_RTL = $$(patsubst rtl/%,$$($(1)_SRC)/rtl/%,$$(RTL))
+
+.PHONY: $(2)-src $(2)-bench $(2)-seeds
+
+$(2)-src: $$($(1)_DESIGN)
+
+$$($(1)_DIR)/src.sha256: FORCE
+	@scripts/stamp.sh $$@ '$$($(1)_OPTIONS)' $$(RTL) $$(wildcard tb/*.sv) design.json $$($(1)_PATCHES) eco/design.py
+
+$$($(1)_DESIGN): $$($(1)_DIR)/src.sha256
+	rm -rf $$($(1)_SRC) $$@
+	mkdir -p $$($(1)_SRC)
+	cp -r rtl tb $$($(1)_SRC)/
+	for patch in $$($(1)_PATCHES); do \
+	  patch -d $$($(1)_SRC) -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
+	done
+	python3 eco/design.py design.json $$($(1)_SRC) $$@ $$($(1)_OPTIONS)
+
+$(2)-bench: deps $$($(1)_DESIGN)
+	$$(MAKE) --no-print-directory bench DESIGN_JSON=$$($(1)_DESIGN) BENCH_DIR=$$($(1)_DIR)/bench
+
+$(2)-seeds: deps $$($(1)_DESIGN)
+	$$(MAKE) --no-print-directory $$($(1)_DIR)/bench/bench DESIGN_JSON=$$($(1)_DESIGN) BENCH_DIR=$$($(1)_DIR)/bench
+	THREADS=$$(THREADS) scripts/random_seeds.sh $$($(1)_DIR)/bench/bench $$($(1)_DIR)/seeds \
+	  $$(SEEDS_FIRST) $$(SEEDS_LAST) $(3)
+endef
+
+$(eval $(call patched_copy,RELEASE131,release131,0.938 0.833))
+$(eval $(call patched_copy,RELEASE121,release121,0.833))
+$(eval $(call patched_copy,METAL,metal,0.938))
+
+# kept edits that a set's checks must fail on, outside CI: $(1) copy, $(2) cases, $(3) work folder
+bench_cases = SOURCE=$($(1)_SRC) CASES='$(2)' THREADS=$(THREADS) \
+  PERIOD=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $($(1)_DESIGN)) \
+  tests/bench_cases.sh $(3)
+
+.PHONY: release131-bench-cases orders-bench-cases metal-bench-cases
+
+release131-bench-cases: deps $(RELEASE131_DESIGN)
+	$(call bench_cases,RELEASE131,tests/cases/release131_*.patch,$(RELEASE131_DIR)/bench-cases)
+
+orders-bench-cases: deps $(RELEASE121_DESIGN)
+	$(call bench_cases,RELEASE121,tests/cases/orders_*.patch,$(RELEASE121_DIR)/orders-cases)
+
+metal-bench-cases: deps $(METAL_DESIGN)
+	$(call bench_cases,METAL,tests/cases/metal_*.patch,$(METAL_DIR)/bench-cases)
+
+# Release 1.3's own bench at the same seeds, where runs fail. The failures are listed, not judged, and
+# release131-triple-errors explains each data failure as a third flip in a code word.
+.PHONY: release13-seeds release131-triple-errors
+
+release13-seeds: deps $(ECO_DESIGN)
+	$(MAKE) --no-print-directory $(ECO_DIR)/bench/bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
+	-THREADS=$(THREADS) scripts/random_seeds.sh $(ECO_DIR)/bench/bench $(ECO_DIR)/seeds \
+	  $(SEEDS_FIRST) $(SEEDS_LAST) 0.938 0.833
+
+release131-triple-errors: $(ECO_DESIGN)
+	python3 scripts/triple_errors.py $(ECO_SRC)/tb/penpont_tb_pkg.sv '$(ECO_DIR)/seeds/*.log'
