@@ -210,8 +210,7 @@ SIGNOFF_CI = lock,design,bench,coverage,mutants
 # The benches of the patched copies (releases 1.4, 1.2.1, 1.3.1 and 1.1) build beside the release's checks, one
 # job each, and each one's output is printed when it ends.
 CI_BENCHES = metal-bench release121-bench release131-bench eco-bench
-CI_LOCKS = $(ECO_SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/penpont_dmc_4800_start.toml $(RESPIN_CONFIG) \
-  $(wildcard signoff/penpont_dmc_metal.toml)
+CI_LOCKS = $(ECO_SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/penpont_dmc_4800_start.toml $(RESPIN_CONFIG) $(METAL_CONFIG)
 
 .PHONY: ci-release
 
@@ -246,12 +245,16 @@ include flow/grade.mk
 # release 1.3, the respin with spare cells
 include flow/respin.mk
 
-# Release 1.0.1, ECO 1 on its routed database, the DDR5-4800 grade and the respin, each judged by its own
-# configuration. The release and the patched sources are built first. The four configurations then go side by
-# side, each building its layout and running the project's checks one step at a time before its sign-off run,
-# on four cores each. RECORD=--record renews runs/signoff.csv.
-SIGNOFF_JOBS = 4
-SIGNOFF_CONFIGS = 4
+# release 1.4, the metal-only ECO on the respin's routed database
+include flow/metal.mk
+
+# Release 1.0.1, ECO 1 on its routed database, release 1.2.1 (the DDR5-4800 grade), release 1.3.1 (the respin) and
+# release 1.4 (the metal-only ECO on the respin), each judged by its own configuration. The release, the respin and
+# the patched sources are built first, so that the ECOs start from finished databases. The five configurations then
+# go side by side, each building its layout and running the project's checks one step at a time before its
+# sign-off run, on three cores each. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS = 3
+SIGNOFF_CONFIGS = 5
 RECORD =
 ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
 RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
@@ -259,8 +262,10 @@ RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck b
 .PHONY: signoff-release signoff-eco1
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(RELEASE131_DESIGN) $(RELEASE121_DESIGN)
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade signoff-respin
+	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(RELEASE131_DESIGN) $(RELEASE121_DESIGN) \
+	  $(METAL_DESIGN) respin
+	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade \
+	  signoff-respin signoff-metal
 
 signoff-release:
 	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS)

@@ -250,28 +250,35 @@ ir-map: $(FINAL_DIR)/$(TOP).def scripts/ir_map.py
 	  $(IR_RUN) signoff/power_sources.toml $(IR_MAP)
 
 # Spare cells by cluster and kind, their ties and open outputs, and their reach to the control units. A
-# layout without spares fails, so this runs on the respin's layout only (make respin-check-spares).
+# layout without spares fails, so this runs on the respin's layout (make respin-check-spares) and on
+# the metal-only ECO's (make metal-check-spares), where SPARES_TAKEN names the spares that the change took.
 SPARES_CHECK = python3 scripts/check_spares.py
 SPARES_SETTINGS = flow/settings.tcl $(GRADE_SETTINGS)
 SPARES_CASES = tests/cases/spares_cluster_removed.py
+ifneq ($(SPARES_TAKEN),)
+SPARES_CASES += tests/cases/spares_free_input_moved.py tests/cases/spares_taken_unknown.py
+endif
 
 .PHONY: check-spares check-spares-cases
 
 # Each case is an edit of the final DEF, whose first line names the message that the check must fail with.
-check-spares-cases: $(FINAL_DIR)/$(TOP).def
+# With SPARES_TAKEN a case gets a copy of the taken list too, which it may edit.
+check-spares-cases: $(FINAL_DIR)/$(TOP).def $(SPARES_TAKEN)
 	@mkdir -p $(CHECKS_DIR)
 	@for input in $(SPARES_CASES); do \
 	  reason=$$(sed -n '1s/^# fails with: //p' $$input); \
-	  python3 $$input $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/case_spares.def || exit 1; \
+	  $(if $(SPARES_TAKEN),cp $(SPARES_TAKEN) $(CHECKS_DIR)/case_taken.txt || exit 1;) \
+	  python3 $$input $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/case_spares.def $(if $(SPARES_TAKEN),$(CHECKS_DIR)/case_taken.txt) || exit 1; \
 	  $(SPARES_CHECK) $(CHECKS_DIR)/case_spares.def $(CHECKS_DIR)/case_spares.txt --settings $(SPARES_SETTINGS) \
-	    --lef $(CELL_LEFS) $(MACRO_LEFS) > $(CHECKS_DIR)/case.log 2>&1; status=$$?; \
+	    --lef $(CELL_LEFS) $(MACRO_LEFS) $(if $(SPARES_TAKEN),--taken $(CHECKS_DIR)/case_taken.txt) > $(CHECKS_DIR)/case.log 2>&1; status=$$?; \
 	  if [ -n "$$reason" ] && [ $$status -eq 1 ] && grep -q "^FAIL $$reason" $(CHECKS_DIR)/case.log; then \
 	    echo "spare check fails on $$input as it must"; \
 	  else \
 	    echo "spare check did not fail on $$input with '$$reason' (exit $$status)"; cat $(CHECKS_DIR)/case.log; exit 1; \
 	  fi; \
 	done
-	@rm -f $(CHECKS_DIR)/case_spares.def
+	@rm -f $(CHECKS_DIR)/case_spares.def $(CHECKS_DIR)/case_taken.txt
 
 check-spares: check-spares-cases $(FINAL_DIR)/$(TOP).def
-	$(SPARES_CHECK) $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/spares.txt --settings $(SPARES_SETTINGS) --lef $(CELL_LEFS) $(MACRO_LEFS)
+	$(SPARES_CHECK) $(FINAL_DIR)/$(TOP).def $(CHECKS_DIR)/spares.txt --settings $(SPARES_SETTINGS) --lef $(CELL_LEFS) $(MACRO_LEFS) \
+	  $(if $(SPARES_TAKEN),--taken $(SPARES_TAKEN))

@@ -41,12 +41,15 @@ $(HANDOFF_DIR)/$(TOP).v: $(FINAL_DIR)/$(TOP).v
 	cp $< $@
 
 # abstract and parasitics
+# A layout whose own stage extracted it as the sign-off does hands off that SPEF (VIEW_SPEF).
+VIEW_SPEF =
+
 $(VIEWS_DIR)/abstract.sha256: FORCE $(FINAL_DIR)/$(TOP).odb $(PDN_DIR)/power_sources.toml
 	@scripts/stamp.sh $@ '$(FLOW_SETTINGS)' $(FINAL_DIR)/$(TOP).odb $(PDN_DIR)/power_sources.toml \
-	  flow/settings.tcl $(GRADE_SETTINGS) flow/abstract.tcl $(PLATFORM_DIR)/rcx_patterns.rules
+	  flow/settings.tcl $(GRADE_SETTINGS) flow/abstract.tcl $(PLATFORM_DIR)/rcx_patterns.rules $(VIEW_SPEF)
 
 $(HANDOFF_DIR)/$(TOP).lef $(HANDOFF_DIR)/$(TOP).spef &: $(VIEWS_DIR)/abstract.sha256
-	$(call view_session,abstract,,abstract)
+	$(call view_session,abstract,VIEW_SPEF=$(VIEW_SPEF),abstract)
 
 # The timing models are written from the func constraints without their driving cell.
 $(VIEWS_DIR)/model_sdc/%.sdc: constraints/%.sdc

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-# usage: check_spares.py DEF REPORT --settings FILE... --lef FILE...
+# usage: check_spares.py DEF REPORT --settings FILE... --lef FILE... [--taken FILE]
 
 import argparse
 import math
@@ -342,7 +342,7 @@ def check_gate(layout, spares, name, spare):
                 fail(f"spare: {name} {pin} drives {plain(net)}, fanout {len(others)}")
 
 
-def check_flop(layout, spares, name, spare):
+def check_flop(layout, spares, name, spare, taken):
     cluster = spare["cluster"]
 
     clock = layout.net(name, "CLK")
@@ -354,7 +354,8 @@ def check_flop(layout, spares, name, spare):
     elif layout.master(drivers[0][0]).startswith(("TIELO", "TIEHI")):
         fail(f"spare: {name} CLK is tied")
 
-    problem = check_tie(layout, spares, cluster, name, "D")
+    # a taken flip-flop keeps its clock and its place in the chain, with D on the new logic
+    problem = None if taken else check_tie(layout, spares, cluster, name, "D")
     if problem:
         fail(f"spare: {name} {problem}")
 
@@ -384,11 +385,36 @@ def check_flop(layout, spares, name, spare):
     return None
 
 
+# The ECO's list of the spares it took: a header row, one row per spare, then a blank line before its pool table.
+def read_taken(path):
+    try:
+        lines = Path(path).read_text().splitlines()
+    except OSError as error:
+        fail(f"taken: {path} cannot be read ({error.strerror})")
+        return None
+    if not lines or lines[0].split()[:3] != ["patch", "kind", "spare"]:
+        fail(f"taken: {path} does not start with the row 'patch kind spare x_um y_um'")
+        return None
+    taken = set()
+    for number, line in enumerate(lines[1:], start=2):
+        words = line.split()
+        if not words:
+            break
+        if len(words) != 5:
+            fail(f"taken: line {number} of {path} is not 'patch kind spare x_um y_um'")
+            continue
+        taken.add(words[2])
+    if not taken:
+        fail(f"taken: {path} lists no spare")
+    return taken
+
+
 def check(arguments):
     settings = read_settings(arguments.settings)
     cells = read_lefs(arguments.lef)
     parsed = read_def(arguments.layout_def)
-    if settings is None or parsed is None or not cells:
+    taken = read_taken(arguments.taken) if arguments.taken else set()
+    if settings is None or parsed is None or not cells or taken is None:
         return
     layout = Layout(parsed, cells, settings.get("enable"))
 
@@ -442,7 +468,12 @@ def check(arguments):
         points = [layout.centre(name) for name in names]
         centroids[cluster] = (sum(x for x, _ in points) / len(points), sum(y for _, y in points) / len(points))
 
+    for name in sorted(taken - spares.keys()):
+        fail(f"taken: {plain(name)} is not a spare of the layout")
+    taken = {name for name in taken if name in spares}
+
     # ties, open outputs and flip-flop hookup
+    # A spare that the change took drives new logic, so only its clock and scan hookup are checked.
     modes = {}
     for cluster, names in sorted(clusters.items()):
         kinds = Counter(spares[name]["kind"] for name in names)
@@ -451,8 +482,8 @@ def check(arguments):
                 fail(f"spare: cluster {cluster} has no {kind} cell")
     for name, spare in sorted(spares.items()):
         if spare["kind"] == "flop":
-            modes[name] = check_flop(layout, spares, name, spare)
-        elif spare["kind"] not in TIE_CELLS:
+            modes[name] = check_flop(layout, spares, name, spare, name in taken)
+        elif spare["kind"] not in TIE_CELLS and name not in taken:
             check_gate(layout, spares, name, spare)
 
     # control-unit registers and their nearest cluster
@@ -505,6 +536,8 @@ def check(arguments):
         totals = Counter(mode or "faulty" for mode in modes.values())
         say("flip-flops: " + ", ".join(f"{count} {mode}" for mode, count in sorted(totals.items())))
     say()
+    if arguments.taken:
+        report_taken(spares, clusters, taken)
 
     # control units
     limit_text = f"{limit:.1f} um" if limit else "no limit"
@@ -533,12 +566,39 @@ def check(arguments):
         fail("distance: no cluster to measure the control registers from")
 
 
+def report_taken(spares, clusters, taken):
+    say(f"taken by the change: {len(taken)} cells in {len({spares[name]['cluster'] for name in taken})} clusters")
+    say("cluster  taken")
+    for cluster, names in sorted(clusters.items()):
+        used = sorted(name for name in names if name in taken)
+        if used:
+            say(f"{cluster:<7}  " + ", ".join(f"{spares[name]['kind']} {name}" for name in used))
+    say()
+
+    # ties are left out, since they stay on the spare inputs that are left
+    kinds = sorted({spare["kind"] for spare in spares.values() if spare["kind"] not in TIE_CELLS})
+    width = max([len(kind) for kind in kinds] + [3]) + 1
+    say("kind    before  taken   left")
+    for kind in kinds:
+        total = sum(1 for spare in spares.values() if spare["kind"] == kind)
+        used = sum(1 for name in taken if spares[name]["kind"] == kind)
+        say(f"{kind:<7} {total:>6}  {used:>5}  {total - used:>5}")
+    say()
+    say("pool left by cluster and kind")
+    say("cluster" + "".join(f"{kind:>{width}}" for kind in kinds))
+    for cluster, names in sorted(clusters.items()):
+        free = Counter(spares[name]["kind"] for name in names if name not in taken)
+        say(f"{cluster:<7}" + "".join(f"{free[kind]:>{width}}" for kind in kinds))
+    say()
+
+
 def main():
     parser = argparse.ArgumentParser(description="spare cells of a layout against the respin's rules")
     parser.add_argument("layout_def")
     parser.add_argument("report")
     parser.add_argument("--settings", nargs="+", required=True, metavar="FILE")
     parser.add_argument("--lef", nargs="+", required=True, metavar="FILE")
+    parser.add_argument("--taken", metavar="FILE", help="spares that an ECO took, as its spares.txt lists them")
     arguments = parser.parse_args()
 
     try:
@@ -547,7 +607,7 @@ def main():
         fail(f"check: stopped on {type(error).__name__}: {error}")
 
     # setting, input and distance faults first, so that a long list of cells cannot push them out of view
-    failures.sort(key=lambda message: not message.startswith(("settings:", "lef:", "def:", "check:", "distance:")))
+    failures.sort(key=lambda message: not message.startswith(("settings:", "lef:", "def:", "taken:", "check:", "distance:")))
     for message in failures:
         say(f"FAIL {message}")
     say("SPARES FAIL" if failures else "SPARES PASS")
