@@ -236,7 +236,7 @@ The respin's plan (release 1.3) was reviewed against the requirements, the sign-
 Metal-only ECO 2
 ----------------
 
-The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the requirements by a reviewer hunting faults at limits, on errors and mode changes, and against the budgets, with the respin's measured figures and the sign-off's rules as the facts. It gave five findings, E1 to E5. The diagnosis that was to feed ECO 2 found no fault of the design (runs/e00_diagnosis), so no ECO 2 was built and release 1.3.1 keeps release 1.3's layout. Only E2 and E4 met a case in this release. E1, E3 and E5 stand as the plan's rules for a later metal-only change, and no run has covered them yet.
+The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the requirements by a reviewer hunting faults at limits, on errors and mode changes, and against the budgets, with the respin's measured figures and the sign-off's rules as the facts. It gave five findings, E1 to E5. The diagnosis that was to feed ECO 2 found no fault of the design (runs/e00_diagnosis), so release 1.3.1 kept release 1.3's layout and met E2 and E4. The metal-only change came with release 1.4, whose runs now cover E1, E3 and E5.
 
 .. list-table::
    :header-rows: 1
@@ -251,17 +251,17 @@ The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the 
      - The ``[frozen]`` key ``layers`` lists the layers that the sign-off holds unchanged, while the plan listed M1 to M7, the layers that may change. Moving a spare NAND2's input from its tie net onto a new net changes M2 to M4 and fails, while M8 and M9, the layers to protect, go unchecked
      - serious
      - ``layers`` holds V7, M8, V8 and M9, and changes on M1 to M7 are bounded by a goal on ``nets_rerouted``
-     - not run: no metal-only change was made. A later ECO 2's sign-off, and its frozen check on a layout with one M8 shape moved, which must fail
+     - release 1.4's sign-off with that table (r15); ``make metal-frozen-cases``, where the frozen check fails on a copy of the final DEF with one M8 shape moved and on one with an untaken spare moved by a site
    * - E2
      - A new patch in ``eco/`` would be applied to the copy that ECO 1, the grade and the respin all synthesize, so their views would no longer match and release 1.3's final DEF would already hold the change
      - serious
-     - The second patch set stands in ``eco2/`` and is applied on top of ``eco/`` in ``build/eco2`` with its own design description. It holds bench patches only
+     - The second patch set stands apart from the top of ``eco/`` (in ``eco2/``, ``eco/1.3.1/`` since release 1.4) and is applied on top of it in a copy of its own with its own design description. It holds bench patches only
      - ``make signoff`` on a fresh clone rebuilds releases 1.0.1 to 1.3 byte for byte beside release 1.3.1 (r14)
    * - E3
      - A divergence cut against the synthesis netlist can name nets that repair removed from the layout, which a metal-only change cannot tap
      - serious
      - Cut against release 1.3's routed netlist, and record the cut by cell type against the pool within reach
-     - not run: no design fault, so no patch to cut
+     - release 1.4's cut and mapping record (runs/m00_cut): the cut's 23 gates and 4 flip-flops by type against the spares in reach of each
    * - E4
      - A fault raised by the grade's register values at 0.833 ns would be fixed only in the 1.066 GHz product
      - serious if the failures at 0.833 ns are a design fault
@@ -271,4 +271,44 @@ The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the 
      - Two fixes in one cone can cost more than the setup reserve, about 125 ps against +106 ps, and nothing sent them to the all-layer fallback
      - serious
      - Faults that meet in one cone are cut and mapped as one change, the mapped patch is timed on the flow's correlated extraction before detailed routing, and a path below 5 ps is remapped or goes to the fallback
-     - not run: no design fault
+     - release 1.4's timing before detailed routing (runs/m01_metal: worst changed path +218.1 ps on the global route, so no remap and no fallback) and its sign-off (r15)
+
+Release 1.4
+-----------
+
+Release 1.4's plan (the error log's sequence and checked clear as a metal-only ECO on release 1.3, release 1.2.1, the order checks and a short README) was reviewed against the requirements by a reviewer hunting faults in ordinary operation, at limits, on errors, resets and mode changes, and against the budgets, with release 1.3's measured figures as the facts. The plan first reviewed marked an entry as read when the register bank answered a read and let a write clear only a read entry. The review gave five findings, M1 to M5, which apply together with E1 to E5 above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Run that covers it
+   * - M1
+     - A fabric reset in mid-read loses an entry unseen: the register bank counts the entry as read about two ``hclk`` cycles before ``ahb_hreadyout``, and ``hresetn`` asserts in that gap. A debugger's read marks an entry read in the same way
+     - serious
+     - Reads keep no side effect. Each entry carries a 4-bit sequence (``ERRLOG[15:12]``), and a write with bit 31 set clears only the entry whose sequence it names, while a write with bit 31 clear clears as in release 1.3
+     - ``+test=errlog`` on release 1.4's bench, with ``hresetn`` asserted alone during an ``ERRLOG`` read and an event after it, and an extra read between software's read and its clear (:doc:`verification`, Release 1.4)
+   * - M2
+     - An entry can be paired with the next entry's ``ERRADDR``, when a second event is logged between the reads of ``ERRLOG`` and ``ERRADDR``
+     - minor
+     - Software reads ``ERRLOG``, ``ERRADDR``, ``ERRLOG`` and pairs the address only when both reads show the same valid entry (:doc:`interface`, Registers)
+     - the case of ``+test=errlog`` that logs an event between the reads, where the model pairs only when the sequences agree
+   * - M3
+     - Both grades carry release 1.1's compare order, but only release 1.4's bench would place compares to the cycle, so a late compare at 0.833 ns would pass in release 1.2.1
+     - minor
+     - The order checks are a patch set of their own (``eco/orders/``), applied to both live releases
+     - release 1.2.1's bench at seeds 1 to 200 at 0.833 ns (``make release121-seeds``, runs/e02_orders) and its sign-off (r15)
+   * - M4
+     - The plan gave the wrong basis for the 60 ps estimate, a change of ECO 1's size rather than two spare gates 15 um from a control register, so the record would not have compared this change with it
+     - minor
+     - The measured loss of the changed paths (the checked clear, read data bits 15 to 12) is compared with 60 ps
+     - the cost record, runs/m02_cost: 36.5 to 87.7 ps for one spare gate, 118 to 122 ps for the clear's three
+   * - M5
+     - Release 1.3.1's bench patches sat in ``eco2/``, outside ``eco/``
+     - minor
+     - Release 1.1's set stays at the top of ``eco/``, where the lock names a file, and later sets go to ``eco/1.3.1/``, ``eco/orders/`` and ``eco/1.4/``, each copy applying its named sets
+     - ``make signoff`` from a fresh clone rebuilds releases 1.0.1 to 1.3.1 byte for byte after the move (r15)

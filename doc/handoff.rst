@@ -159,4 +159,36 @@ The abstract is byte for byte release 1.0.1's. ``make respin-checks`` compares e
 Release 1.3.1
 -------------
 
-Release 1.3.1 hands off release 1.3's views unchanged (``views/respin/``, ``make respin-handoff``). Only the bench changed, and the respin's sign-off configuration now reads the design description of the corrected copy (``build/eco2/design.json``), whose RTL is the same as release 1.3's.
+Release 1.3.1 hands off release 1.3's views unchanged (``views/respin/``, ``make respin-handoff``). Only the bench changed, and the respin's sign-off configuration now reads the design description of the corrected copy (``build/release131/design.json``, ``build/eco2`` until release 1.4), whose RTL is the same as release 1.3's.
+
+Release 1.4
+-----------
+
+Release 1.4 is the metal-only ECO on release 1.3's routed database (runs/m01_metal and r15). ``make metal-handoff`` writes its views into ``build/metal/handoff/`` with the respin's rules, run by a sub-make over the ECO's folders, and ``make metal-views`` copies the abstract and the timing models into ``views/metal/``, which release 1.4's sign-off configuration holds equal to a fresh build. The views are the GDS, the netlist, the LEF abstract, the SPEF, the timing models at SS, TT and FF, each corner written in a session of its own, and the SDC of each mode.
+
+The LEF abstract is byte for byte release 1.0.1's, as the base layers, pins and upper grid are release 1.3's. The hand-off SPEF is the ECO stage's own extraction by the open extractor, which the sign-off also runs, where the earlier releases hand off the router's own extraction, about 11% higher in capacitance. The timing models are written from that SPEF, so their slack reads a few picoseconds better than release 1.3's (``sch_*`` inputs at SS 154.4 ps, against 149.0 ps). ``make metal-checks`` compares each model with flat timing of the ECO's layout under the func constraints:
+
+.. list-table:: Largest model and flat differences on release 1.4's layout
+   :header-rows: 1
+
+   * - Corner
+     - Groups
+     - Largest difference
+     - Where
+   * - SS
+     - 13, setup and hold
+     - 0.5 ps
+     - ``dfi1_*`` outputs setup, model 236.2 ps, flat 236.7 ps
+   * - TT
+     - 13, setup and hold
+     - 0.4 ps
+     - ``sch_*`` outputs setup, model 286.5 ps, flat 286.9 ps
+   * - FF
+     - 13, setup and hold
+     - 0.4 ps
+     - ``dfi1_*`` outputs setup, model 376.2 ps, flat 376.5 ps
+
+Release 1.2.1
+-------------
+
+Release 1.2.1 hands off release 1.2's views unchanged (``views/ddr5_4800/``, ``make grade-handoff``). Only the bench changed: the grade's sign-off configuration reads the design description of ``build/release121``, whose RTL is release 1.2's.

@@ -557,3 +557,52 @@ The two rules are the block's behaviour in every release from 1.0.1 on, now writ
 * When two withheld lines wait, either may be re-issued first. Data and the return order do not depend on it.
 
 No design fault was found, so no release carries an erratum from this work and no register setting is needed. Software that reads ``ERRLOG`` or the counters after a burst of errors must allow for the later counts of lines held back behind a waiting line.
+
+Release 1.4
+-----------
+
+Release 1.4 is a metal-only ECO on release 1.3's routed database (runs/m00_cut to m02_cost and the whole sign-off run r15). It gives ``ERRLOG`` a sequence and a checked clear, so that software can clear exactly the entry that it handled and can count the entries that it missed (:doc:`interface`, Registers). It replaces release 1.3.1 in the 1.066 GHz slot. For chip integration the following holds:
+
+* Base layers, outline, pins, pin order, bump landings, supply pins and the upper grid (V7 to M9) are release 1.3's. The LEF view equals release 1.0.1's byte for byte (``views/metal/penpont_dmc.lef``), and the sign-off holds the base layers and M8 and M9 to release 1.3's DEF.
+* Clocks, port budgets, modes, constraints, latencies and throughput are release 1.3's.
+* The GDS, netlist, SPEF and timing models are new, in ``views/metal/`` and the hand-off of ``make metal-handoff`` (``build/metal/handoff/``). The SPEF is the extraction that the sign-off times, made by the open extractor, where earlier releases handed off the router's own extraction, which reads about 11% more capacitance.
+* Scan: the 16 chains and their lengths are the respin's. Four spare flip-flops now hold the sequence and keep their places in their chains, so a scan load and unload now passes through them as through any functional register.
+* Software written for release 1.3 keeps working: a write of ``ERRLOG`` with bit 31 clear clears it as before, and bits 15 to 12, which read zero in earlier releases, carry the sequence.
+
+The log's software sequence is:
+
+#. Read ``ERRLOG``. If valid is clear, stop.
+#. Read ``ERRADDR`` and ``ERRLOG`` again. Take the address only if both reads of ``ERRLOG`` are equal, and otherwise start again from step 1 with the second value.
+#. Handle the entry. The difference between its sequence and that of the last entry handled, modulo 16, less one, is the number of entries lost between them.
+#. Write the value read back to ``ERRLOG`` with bit 31 set. This clears the entry only if no newer one has replaced it.
+#. Read ``ERRLOG`` again, and go on from step 1 until valid is clear.
+
+A stop can log 16 or more events within a few cycles, and then the count is known only modulo 16. The sequence restarts at zero with the core reset, which software must know of. Software that restarts without its last handled sequence, such as after a fabric reset that also resets the processor, cannot tell whether the first entry it then reads followed the last one that it handled.
+
+Release 1.2.1, DDR5-4800
+------------------------
+
+Release 1.2.1 is release 1.2's layout and views, judged by the grade's configuration with release 1.3.1's corrected bench and the order checks of ``eco/orders/`` at 0.833 ns (runs/e02_orders and r15). For chip integration nothing changes: the GDS, LEF, netlist, SPEF, timing models and constraints are release 1.2's (``views/ddr5_4800/``), and so are the ports, pins, latencies and registers. The grade has no spare cells, so it keeps release 1.1's ``ERRLOG``.
+
+The two grades now differ in the error log as well as in the core clock:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Release 1.4 (1.066 GHz, 0.938 ns)
+     - Release 1.2.1 (1.2 GHz, 0.833 ns)
+   * - ``ERRLOG[15:12]``
+     - sequence of the entry
+     - reads zero
+   * - ``ERRLOG`` write with bit 31 set
+     - clears only the entry whose sequence bits 15 to 12 name
+     - clears the entry
+   * - ``ERRLOG`` write with bit 31 clear
+     - clears the entry
+     - clears the entry
+   * - Layout
+     - release 1.3's, with 27 spares taken
+     - release 1.2's
+
+Software that serves both grades can read the ``ID`` register, which is the same in both, and so must tell the grades apart by the core clock or by a build setting of its own. The sequence above runs on release 1.2.1 too, with every sequence read as zero: the checked clear then clears whatever entry it meets, as in release 1.1, so an entry logged between the read and the clear is lost without a count there.

@@ -411,6 +411,112 @@ Random runs of the bench with seeds that the sign-off does not use failed on rel
 
 The specification now fixes both rules as the block has always behaved (:doc:`interface`, Read data and Alerts, replay and re-issue). Lines are compared in RD order through the two-entry line buffer, no compare starts while a withheld line waits for its re-issue, and so at most two lines wait at once, the two oldest not yet returned. The order between them is free. It changes no data, because a withheld line never shares its line with an unretired write and returns keep RD order, and no port shows the history entry by which the block chooses. Fixing an order would put a comparison of slot ages in front of the retry entry, the block's slowest path, for no change at the ports. The Murphi models take the order first (:doc:`model_checking`, rules 19 to 21).
 
-The bench is corrected by the patches of ``eco2/``, each with its reason: random flips kept out of planned code words, a model that follows the compare order and accepts either waiting line, wider random stimulus (alerts while reads are in flight, and alerts within 10 cycles of a withheld line), and directed cases of the re-issue limit and of lines waiting behind a replay in ``+test=reissue``. These patches stay apart from ``eco/``, which releases 1.1 to 1.3 apply, and go on top of it in a copy of their own (``build/eco2``) with its own design description, so that releases 1.0.1 to 1.3 still rebuild byte for byte. A later change of the RTL would join the same set.
+The bench is corrected by the patches of ``eco/1.3.1/`` (``eco2/`` until release 1.4), each with its reason: random flips kept out of planned code words, a model that follows the compare order and accepts either waiting line, wider random stimulus (alerts while reads are in flight, and alerts within 10 cycles of a withheld line), and directed cases of the re-issue limit and of lines waiting behind a replay in ``+test=reissue``. These patches stay apart from the top of ``eco/``, which releases 1.1 to 1.3 apply, and go on top of it in a copy of their own (``build/release131``) with its own design description, so that releases 1.0.1 to 1.3 still rebuild byte for byte.
 
 With no fault of the design, nothing changes in the layout. Release 1.3.1 is release 1.3's layout and views, judged by the respin's configuration with the corrected bench, and it takes release 1.3's slot. The setup and hold reserve and the spare pool of the respin are still unused, so the cost of a metal-only change (the 60 ps behind the 70 ps goal) is still an estimate.
+
+Release 1.4
+-----------
+
+Release 1.4 gives ``ERRLOG`` a 4-bit sequence and a checked clear (:doc:`interface`, Registers), so that no log entry is lost unseen between software's read and its clear. It is made as a metal-only ECO on release 1.3's routed database, the change that the respin was laid out for, and it replaces release 1.3.1 in the 1.066 GHz slot. The DDR5-4800 grade has no spare cells and keeps release 1.1's ``ERRLOG`` (release 1.2.1).
+
+Patch sets
+~~~~~~~~~~
+
+Every change of RTL or bench after the frozen release is a patch set under ``eco/``, applied in name order to a copy of the frozen sources with its own design description (``eco/copies.mk``). Release 1.1's set stays at the top of ``eco/``, where the lock names one of its files.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Release
+     - Sets applied, in order
+     - Copy
+   * - 1.1, 1.2, 1.3 (layouts)
+     - ``eco/``
+     - ``build/eco1``
+   * - 1.3.1
+     - ``eco/``, ``eco/1.3.1/``
+     - ``build/release131``
+   * - 1.2.1
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``
+     - ``build/release121``
+   * - 1.4
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``
+     - ``build/metal``
+
+The layouts of releases 1.1 to 1.3 keep synthesizing ``build/eco1``, so they rebuild byte for byte. Release 1.4's RTL patch (``eco/1.4/01-errlog-sequence-rtl.patch``) adds four sequence flip-flops, a checked clear and the read of bits 15 to 12 to the register bank.
+
+The cut
+~~~~~~~
+
+A metal-only change can tap only wires that exist in the routed layout, and repair rewrote much of the register bank's logic after synthesis, so the patch is cut against release 1.3's routed netlist. The function changes in three places:
+
+* The hold term of the ten cleared fields (valid, code, channel, slot). Each field's next-state gate takes one net, ``keep``, high when the core runs, no entry is offered and no ``ERRLOG`` write is made. That net is the cut: its ten loads move to a new ``keep`` that is also high for a write with bit 31 set whose bits 15 to 12 differ from the sequence. ``ERRADDR`` does not take the net, so it stays as it was.
+* Read data bits 15 to 12 at the response register's next-state gate, which ``ERRLOG`` now drives with the sequence. Bits 12 and 13 enter that gate complemented (at an OAI22), bits 14 and 15 true (at an AO32).
+* The sequence itself, four new registers that count the log's entries.
+
+The script finds each tap by query from the registers that the RTL names and stops if the structure differs: ``keep`` is the one net that reaches the next-state gate of all ten cleared fields and nothing else; its driver's inputs give the ``ERRLOG`` address decode, inverted, and the term of the core reset and the offered entry; the valid register's next-state gate gives the running core; ``access_data[31]`` drives an inverter that gives bit 31 true; the other data bits are used as their registers give them, inverted.
+
+Mapping
+~~~~~~~
+
+The four sequence registers hold the count itself, so their outputs give it inverted, which is what the compare with the inverted data bits needs. The patch is 23 gates of the pool's types and 4 flip-flops:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Gates
+   * - Sequence next state: count on an offered entry, zero in reset
+     - 4 XOR2, 4 AND2, 2 OR3, 1 OR5
+   * - Checked clear: sequence against bits 15 to 12, with bit 31
+     - 4 XOR2, 1 OR5, 1 AO32
+   * - Read data bits 15 to 12
+     - 2 OA21 (bits 12, 13), 2 NOR2 and 2 OR3 (bits 14, 15)
+   * - Sequence registers
+     - 4 scan flip-flops
+
+Each gate goes to the free spare of its type nearest the cells on its nets, drivers and loads, and the patch gates around it, in two rounds so that a gate placed early can follow its neighbours. The sequence registers are the four free spare flip-flops nearest the cleared fields, and each keeps its clock from the tree and its place in its scan chain. Unused inputs stay on the cluster's tie-low net, and the AO32's second AND term takes the cluster's tie-high cell. The change frees no cell, because the old hold term and the old read data each still drive their new gate, so nothing is left dead. No cell is added, removed, moved, resized or swapped. The eight XOR2 are the scarce type, one a cluster, so four of them sit 13 to 22 um from the centre of their nets, beyond the 15 um of the respin's plan (runs/m00_cut).
+
+The changed nets are routed on M2 to M7 after an incremental global route. The mapped patch is first timed on the global route with the respin's fitted wire values, and a changed path under 5 ps of setup slack at SS would send it to remapping or to the all-layer fallback. After detailed routing the layout is extracted as the sign-off extracts it, and that SPEF is also the hand-off SPEF. Hold misses would be mended with spare buffers and delay cells alone, and an antenna by a layer change alone. The change left neither.
+
+Bound on rerouted nets
+~~~~~~~~~~~~~~~~~~~~~~
+
+The mapped patch connects 51 nets: the 23 new gate outputs, the moved ``keep`` and the four read-data taps, the nets that it taps (``keep``'s two inputs, the running core, the offered entry, bit 31 and bits 15 to 12 of the data, the four sequence outputs) and the tie nets of the clusters whose spares it takes. The goal on ``nets_rerouted`` in ``signoff/penpont_dmc_metal.toml`` is 100, about twice that, so that the router may move a few neighbours but not reroute a region.
+
+Cost
+~~~~
+
+The respin planned 70 ps of setup reserve from an estimate of about 60 ps at SS for two spare gates 15 um from a control register. The measured loss on each changed path, against the respin's own layout and extraction (runs/m02_cost):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Path
+     - Spare gates in series
+     - Slack before (ps)
+     - Slack after (ps)
+     - Loss (ps)
+   * - Checked clear, worst of the ten fields
+     - 3 (XOR2, OR5, AO32 driving ten loads)
+     - 354.8
+     - 232.5
+     - 122.3
+   * - Read data bit 12
+     - 1 (OA21)
+     - 267.4
+     - 179.7
+     - 87.7
+   * - Read data bits 13 to 15
+     - 1 or 2
+     - 247.3 to 253.2
+     - 191.6 to 213.5
+     - 36.5 to 55.7
+   * - Other registers of the register bank
+     - none
+     - 197.4
+     - 182.9
+     - 14.5
+
+The estimate of 60 ps held for three of the four read-data bits and failed for bit 12 and the checked clear. Bit 12's OA21 sits 11 um from its net's centre and its AND5 driver, an x1 cell, now drives that wire. The clear puts three spare gates in series, and the AO32, an x1 cell, drives ten loads across the fields. Both paths had far more than 70 ps to spare in the respin, so release 1.4 keeps the respin's worst setup slack, but a change of this kind on a path near the 70 ps reserve would not fit. For a later change, the measured figures are the better estimate: 37 to 88 ps for one spare gate, depending on how far it lies from its driver, and 122 ps for three in series with a wide fan-out. Hold moved by less than 1 ps on every changed endpoint and not at all on the worst, against the 7 ps planned.
