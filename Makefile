@@ -251,10 +251,11 @@ include flow/metal.mk
 # Release 1.0.1, ECO 1 on its routed database, release 1.2.1 (the DDR5-4800 grade), release 1.3.1 (the respin) and
 # release 1.4 (the metal-only ECO on the respin), each judged by its own configuration. The release, the respin and
 # the patched sources are built first, so that the ECOs start from finished databases. The five configurations then
-# go side by side, each building its layout and running the project's checks one step at a time before its
-# sign-off run, on three cores each. RECORD=--record renews runs/signoff.csv.
+# go four at a time, each building its layout and running the project's checks one step at a time before its
+# sign-off run, on three cores each. Five sign-off runs side by side took more than the machine's 47 GB, and one
+# was killed (run r15). RECORD=--record renews runs/signoff.csv.
 SIGNOFF_JOBS = 3
-SIGNOFF_CONFIGS = 5
+SIGNOFF_CONFIGS = 4
 RECORD =
 ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
 RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16

@@ -3,6 +3,7 @@
 
 A speed grade also gives its clocks' periods, which become their targets too, and its flow constraints. A
 release whose bench has a run of its own names it with --run, which adds it to the bench runs of the sign-off.
+The sign-off takes at most 12 runs, so such a release gives up one with --drop.
 """
 
 import argparse
@@ -22,6 +23,7 @@ def main():
     parser.add_argument("--period", action="append", default=[], metavar="PORT=NS")
     parser.add_argument("--flow-sdc")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS")
+    parser.add_argument("--drop", action="append", default=[], metavar="PLUSARGS")
     args = parser.parse_args()
 
     with open(args.design) as file:
@@ -41,6 +43,10 @@ def main():
         sys.exit(f"design.py: no clock on {', '.join(periods)}")
     if args.flow_sdc:
         design["flow"]["sdc"] = [args.flow_sdc]
+    for run in args.drop:
+        if run not in design["bench"]["plusargs"]:
+            sys.exit(f"design.py: the bench has no run {run}")
+        design["bench"]["plusargs"].remove(run)
     for run in args.run:
         if run in design["bench"]["plusargs"]:
             sys.exit(f"design.py: the bench already runs {run}")

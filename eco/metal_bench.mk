@@ -1,6 +1,7 @@
 # The error-log run of release 1.4's bench is one of the sign-off's bench runs on build/metal alone. The other
-# copies keep their design descriptions byte for byte.
-METAL_OPTIONS += --run +test=errlog
+# copies keep their design descriptions byte for byte. The sign-off takes at most 12 runs, so it takes the place
+# of the second random seed, which the random runs at seeds 1 to 200 (make metal-seeds) cover.
+METAL_OPTIONS += --drop "+test=random +seed=2" --run +test=errlog
 
 # Release 1.4's bench on release 1.3.1's sources: the 1.4 copy without its RTL patches, outside CI. The error-log
 # run must fail there, the reason for the release. The runs go on past the first failure, so that every
