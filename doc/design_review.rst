@@ -295,7 +295,7 @@ Release 1.4's plan (the error log's sequence and checked clear as a metal-only E
    * - M2
      - An entry can be paired with the next entry's ``ERRADDR``, when a second event is logged between the reads of ``ERRLOG`` and ``ERRADDR``
      - minor
-     - Software reads ``ERRLOG``, ``ERRADDR``, ``ERRLOG`` and pairs the address only when both reads show the same valid entry (:doc:`interface`, Registers)
+     - Software reads ``ERRLOG``, ``ERRADDR``, ``ERRLOG`` and pairs the address only when both reads show the same valid entry (:doc:`interface`, Error log)
      - the case of ``+test=errlog`` that logs an event between the reads, where the model pairs only when the sequences agree
    * - M3
      - Both grades carry release 1.1's compare order, but only release 1.4's bench would place compares to the cycle, so a late compare at 0.833 ns would pass in release 1.2.1

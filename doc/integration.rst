@@ -561,7 +561,7 @@ No design fault was found, so no release carries an erratum from this work and n
 Release 1.4
 -----------
 
-Release 1.4 is a metal-only ECO on release 1.3's routed database (runs/m00_cut to m02_cost and the whole sign-off run r15). It gives ``ERRLOG`` a sequence and a checked clear, so that software can clear exactly the entry that it handled and can count the entries that it missed (:doc:`interface`, Registers). It replaces release 1.3.1 in the 1.066 GHz slot. For chip integration the following holds:
+Release 1.4 is a metal-only ECO on release 1.3's routed database (runs/m00_cut to m02_cost and the whole sign-off run r15). It gives ``ERRLOG`` a sequence and a checked clear, so that software can clear exactly the entry that it handled and can count the entries that it missed (:doc:`interface`, Error log). It replaces release 1.3.1 in the 1.066 GHz slot. For chip integration the following holds:
 
 * Base layers, outline, pins, pin order, bump landings, supply pins and the upper grid (V7 to M9) are release 1.3's. The LEF view equals release 1.0.1's byte for byte (``views/metal/penpont_dmc.lef``), and the sign-off holds the base layers and M8 and M9 to release 1.3's DEF.
 * Clocks, port budgets, modes, constraints, latencies and throughput are release 1.3's.
@@ -569,15 +569,7 @@ Release 1.4 is a metal-only ECO on release 1.3's routed database (runs/m00_cut t
 * Scan: the 16 chains and their lengths are the respin's. Four spare flip-flops now hold the sequence and keep their places in their chains, so a scan load and unload now passes through them as through any functional register.
 * Software written for release 1.3 keeps working: a write of ``ERRLOG`` with bit 31 clear clears it as before, and bits 15 to 12, which read zero in earlier releases, carry the sequence.
 
-The log's software sequence is:
-
-#. Read ``ERRLOG``. If valid is clear, stop.
-#. Read ``ERRADDR`` and ``ERRLOG`` again. Take the address only if both reads of ``ERRLOG`` are equal, and otherwise start again from step 1 with the second value.
-#. Handle the entry. The difference between its sequence and that of the last entry handled, modulo 16, less one, is the number of entries lost between them.
-#. Write the value read back to ``ERRLOG`` with bit 31 set. This clears the entry only if no newer one has replaced it.
-#. Read ``ERRLOG`` again, and go on from step 1 until valid is clear.
-
-A stop can log 16 or more events within a few cycles, and then the count is known only modulo 16. The sequence restarts at zero with the core reset, which software must know of. Software that restarts without its last handled sequence, such as after a fabric reset that also resets the processor, cannot tell whether the first entry it then reads followed the last one that it handled.
+Software services the log as :doc:`interface` (Error log) gives it: read ``ERRLOG``, count the entries lost from the step of the sequence, pair the entry with ``ERRADDR`` only when a second read of ``ERRLOG`` returns the same value, write the value read back with bit 31 set, and read again until valid is clear. A newer entry survives that clear. The count is exact while software services the log at least once every 15 events. After a stop, which can log 16 or more events within a few cycles, the number lost is unknown, and after a core reset, which software must know of, the count starts again. Software that restarts without its last handled sequence cannot tell how many entries came before the first one that it then reads.
 
 Release 1.2.1, DDR5-4800
 ------------------------
@@ -605,4 +597,4 @@ The two grades now differ in the error log as well as in the core clock:
      - release 1.3's, with 27 spares taken
      - release 1.2's
 
-Software that serves both grades can read the ``ID`` register, which is the same in both, and so must tell the grades apart by the core clock or by a build setting of its own. The sequence above runs on release 1.2.1 too, with every sequence read as zero: the checked clear then clears whatever entry it meets, as in release 1.1, so an entry logged between the read and the clear is lost without a count there.
+The ``ID`` register is the same in both grades, so software that serves both must tell them apart by a build setting of its own. The same service routine runs on release 1.2.1, where every sequence reads zero and the checked clear clears whatever entry it meets, as in release 1.1, so an entry logged between the read and the clear is lost without a count there.

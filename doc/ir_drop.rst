@@ -120,6 +120,35 @@ The respin keeps the release's grid, bumps and hot-spot band at the release's 1.
 
 The sign-off reads 76.4 mW at the virus load against the release's 75.9 mW, and the clock tree's power is 3.77 mW. The worst points and the hot spot's figures are within 0.1 mV of the release's, except the square's worst VSS point, which rises by 0.75 mV. ``make respin-ir-map`` draws the map from the respin's last whole sign-off run.
 
+Release 1.4
+-----------
+
+Release 1.4 changes the respin's layout in M2 to M7 only, so its grid, bumps and hot-spot band are the respin's. The change adds four working flip-flops and 23 gates on the register bank, taken from the tied spares, and reroutes 97 nets, two clock leaves among them, so power and drop were measured again:
+
+.. list-table:: Static drop at the virus load, TT (sign-off run r15)
+   :header-rows: 1
+
+   * - Rail
+     - Worst drop
+     - Worst point
+     - Hot spot, worst and mean
+     - Respin (s02, r13)
+   * - VDD
+     - 7.27 mV (1.04%)
+     - beside channel 0's ``g_macro[2]`` (60.2, 27.3 um)
+     - 4.98 and 2.47 mV
+     - 7.27 mV, hot spot 4.98 and 2.47 mV
+   * - VSS
+     - 12.04 mV (1.72%)
+     - channel 0's ``g_macro[0]`` (6.3, 16.1 um)
+     - 7.63 and 5.53 mV
+     - 12.04 mV, hot spot 7.63 and 5.53 mV
+
+.. image:: ir_map_metal.png
+   :alt: static drop of VDD and VSS at the virus load on release 1.4's layout, with the bump landings, the register files and the hot spot marked
+
+The sign-off reads 76.44 mW at the virus load, as on the respin, and every figure of the drop equals the respin's to 0.01 mV: the register bank's new logic switches only on log events, which the virus load does not make. ``make metal-ir-map`` draws the map from release 1.4's last whole sign-off run.
+
 History
 -------
 

@@ -213,8 +213,14 @@ Release 1.4
    * - ``make metal-bench-frozen``
      - Release 1.4's bench on release 1.3.1's sources at 0.938 ns, where the error-log tests must fail
    * - ``make metal``
-     - The metal-only ECO on release 1.3's routed database, in ``build/metal``
-   * - ``make metal-handoff``
-     - Release 1.4's views from its layout
+     - The metal-only ECO on release 1.3's routed database (``make metal-final``, ``flow/metal.tcl``, into ``build/metal/final``), its GDS (``make metal-gds``) and the synthesis of release 1.4's sources (``make metal-synth``), the golden netlist of the sign-off's equivalence. ``make respin`` must have built the respin first
+   * - ``make metal-handoff``, ``make metal-views``
+     - Release 1.4's views from its layout into ``build/metal/handoff/``, and the abstract and timing models copied into ``views/metal/``
    * - ``make metal-checks``
-     - The project's checks on release 1.4's layout, the spares taken and the pool left among them
+     - The project's checks on release 1.4's layout (skew, floorplan and layout, scan shift of every chain, TAP and BIST on the final netlist, the Liberty models against flat timing)
+   * - ``make metal-check-spares``
+     - The spare-cell check with the list of spares that the change took (``build/metal/final/spares.txt``): the spares taken and the pool left by cluster and type, after its kept bad inputs fail
+   * - ``make metal-frozen-cases``
+     - The frozen check of ``signoff/penpont_dmc_metal.toml`` on a copy of the final DEF with one M8 stripe moved and on one with an untaken spare moved by a site, each of which must fail
+   * - ``make metal-picture``, ``make metal-ir-map``
+     - Release 1.4's layout picture (``doc/layout_metal.png``) and the drop map of its last whole sign-off run (``doc/ir_map_metal.png``)

@@ -418,7 +418,7 @@ With no fault of the design, nothing changes in the layout. Release 1.3.1 is rel
 Release 1.4
 -----------
 
-Release 1.4 gives ``ERRLOG`` a 4-bit sequence and a checked clear (:doc:`interface`, Registers), so that no log entry is lost unseen between software's read and its clear. It is made as a metal-only ECO on release 1.3's routed database, the change that the respin was laid out for, and it replaces release 1.3.1 in the 1.066 GHz slot. The DDR5-4800 grade has no spare cells and keeps release 1.1's ``ERRLOG`` (release 1.2.1).
+Release 1.4 gives ``ERRLOG`` a 4-bit sequence and a checked clear (:doc:`interface`, Error log), so that no log entry is lost unseen between software's read and its clear. It is made as a metal-only ECO on release 1.3's routed database, the change that the respin was laid out for, and it replaces release 1.3.1 in the 1.066 GHz slot. The DDR5-4800 grade has no spare cells and keeps release 1.1's ``ERRLOG`` (release 1.2.1).
 
 Patch sets
 ~~~~~~~~~~

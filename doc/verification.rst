@@ -431,7 +431,7 @@ The random test at seeds 1 to 200 at both periods failed 16 times on release 1.3
    * - ``04-reissue-limits-bench.patch``
      - ``+test=reissue`` adds ``REISSUE_MAX`` of 1 and 0 (one re-issue and then an error return, or an error return at once, with ``CNT_REISSUE`` and ``CNT_RDERR``), three withheld lines behind a waiting replay, and a line held back behind a waiting line, each returned in RD order with its own data.
 
-The random test runs at seeds 1 to 200 at 0.938 and 0.833 ns on this bench with ``make eco2-seeds`` (about a minute on four threads once the bench is built), outside the sign-off and CI. On commit 53bb43c all 400 runs passed. They placed 991 alerts beside withheld lines and met a replay with a re-issue 752 times. The model compared 2,580 lines at a cycle it cannot fix exactly (held back, or possibly without a free place under back-pressure), and for those it left 174 orders unjudged (runs/e00_diagnosis).
+The random test runs at seeds 1 to 200 at 0.938 and 0.833 ns on this bench with ``make eco2-seeds`` (now ``make release131-seeds``; about a minute on four threads once the bench is built), outside the sign-off and CI. On commit 53bb43c all 400 runs passed. They placed 991 alerts beside withheld lines and met a replay with a re-issue 752 times. The model compared 2,580 lines at a cycle it cannot fix exactly (held back, or possibly without a free place under back-pressure), and for those it left 174 orders unjudged (runs/e00_diagnosis).
 
 Each new check of the model and the bench keeps its bad input in ``tests/cases/release131_*.patch`` (``eco2_*.patch`` until release 1.4), an edit of the RTL that the named run must fail on, and ``make release131-bench-cases`` runs them. A re-issue of a line that does not wait (``release131_reissue_not_waiting``) fails on a CA command the model did not expect, a younger compare while a line waits (``release131_compare_while_waiting``) on a sequencer that is busy with nothing to run, and a line buffer that takes the re-issue limit as 2 whatever ``REISSUE_MAX`` holds (``release131_reissue_limit``) in ``+test=reissue`` on the same message. With the error limit raised so that the run goes on, the new counter and ``sch_rd_err`` checks of ``+test=reissue`` fail on that edit as well. In ``make eco2-bench-cases`` on commit 53bb43c all three failed as named. The Murphi models take the order case (:doc:`model_checking`).
 
@@ -480,7 +480,7 @@ The model numbers the entries in the order the block logs them, so the sequence 
      - 200 of 200 pass
      - not run
 
-``make metal-bench-frozen`` builds the 1.4 copy without its RTL patch and requires ``+test=errlog`` to fail there, as ``make eco-bench-frozen`` does for ECO 1. In ``+test=errlog`` on release 1.4, 18 of the 25 alerts against a write with bit 31 clear were kept and 7 cleared, and of the 21 pairing reads 4 agreed and were taken, while 10 were refused with ``ERRADDR`` already moved on to the alert. In the 200 random runs the software handled 4,278 of 5,108 entries and counted the other 830 lost, in 715 steps of two, 47 of three and 7 of four, over 13,700 reads of ``ERRLOG`` of which 1,123 were extra reads.
+``make metal-bench-frozen`` builds the 1.4 copy without its RTL patch and requires ``+test=errlog`` to fail there, as ``make eco-bench-frozen`` does for ECO 1. On commit 02884e2, with the C++ unoptimised (``BENCH_OPT=-O0``), ``+test=errlog`` gave 262 failure lines there, the first a checked clear cut by ``hresetn``, and ``+test=random +seed=1`` gave 101. In ``+test=errlog`` on release 1.4, 18 of the 25 alerts against a write with bit 31 clear were kept and 7 cleared, and of the 21 pairing reads 4 agreed and were taken, while 10 were refused with ``ERRADDR`` already moved on to the alert. In the 200 random runs the software handled 4,278 of 5,108 entries and counted the other 830 lost, in 715 steps of two, 47 of three and 7 of four, over 13,700 reads of ``ERRLOG`` of which 1,123 were extra reads.
 
 Each new check keeps a bad input in ``tests/cases/metal_*.patch``, an edit of the 1.4 copy that the named run must fail on first, and ``make metal-bench-cases`` runs them. Two are edits of the bench that move a sweep's alerts out of reach, for the two checks that the sweeps cross what they are meant to cross.
 

@@ -380,3 +380,102 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,492
      - :doc:`e01_release_131`
+   * - e02 random runs with the order checks, seeds 1 to 200 at 0.938 and 0.833 ns
+     - 02884e2
+     - bench (400 of 400 pass, 0 of 174 orders unjudged), 12 sign-off runs pass at both periods, 3 kept edits fail
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`e02_orders`
+   * - m00 release 1.4's cut against release 1.3's routed netlist and its mapping onto spares
+     - 340103d
+     - cut (3 taps, 23 gates and 4 flip-flops, 27 spares in 8 clusters)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`m00_cut`
+   * - m01 first edits of the metal-only ECO
+     - 340103d
+     - stopped (ODB-0370 on a dont-touch spare, a timing query); fixed in the script
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`m01_metal`
+   * - m01 the metal-only ECO, timed on the global route
+     - 340103d
+     - global route of 50 changed nets, changed paths +218.1 ps
+     - 49,473
+     - +102.6
+     - 0
+     - +15.1
+     - 0
+     -
+     - 7,492
+     - :doc:`m01_metal`
+   * - m01 the metal-only ECO, routed and extracted
+     - 340103d
+     - detailed route (97 nets changed), sign-off frozen, equiv, rtl, slack and layout groups PASS
+     - 49,473
+     - +105.7
+     - 0
+     - +15.1
+     - 0
+     - 0
+     - 7,492
+     - :doc:`m01_metal`
+   * - m02 the cost of the change against the respin's 60 ps estimate
+     - 340103d
+     - record (36.5 to 87.7 ps for one spare gate, 118 to 122 ps for three)
+     -
+     -
+     -
+     -
+     -
+     -
+     -
+     - :doc:`m02_cost`
+   * - r15 whole sign-off, releases 1.0.1 and 1.3.1 rebuilt byte for byte, release 1.2.1 (the grade's layout with its new bench)
+     - 001b7b9
+     - sign-off (PASS, PASS, PASS); ECO 1's run killed for memory with five side by side, run again alone
+     - 44,960 / 49,473 / 45,335
+     - +46.4 / +106.0 / +30.4
+     - 0
+     - +8.4 / +15.2 / +9.0
+     - 0
+     - 0
+     - 7,103 / 7,492 / 7,106
+     - :doc:`m03_release_14`
+   * - r15 release 1.4, the metal-only ECO
+     - 001b7b9
+     - sign-off FAIL on design (13 bench runs, at most 12); every other check passed
+     - 49,473
+     - +106.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 7,492
+     - :doc:`m03_release_14`
+   * - r15 release 1.4, sign-off again on the same build
+     - bb35c7a
+     - sign-off (PASS, 30 checks); release bars not run
+     - 49,473
+     - +106.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 7,492
+     - :doc:`m03_release_14`

@@ -22,7 +22,7 @@ penpont_dmc_4800,exceptions,16
 penpont_dmc_4800,hold_slack_ns,0.00903
 penpont_dmc_4800,max_delays_ns,18.333
 penpont_dmc_4800,period_ns,0.833
-penpont_dmc_4800,power_mw,84.8886
+penpont_dmc_4800,power_mw,84.8872
 penpont_dmc_4800,setup_slack_ns,0.030412
 penpont_dmc_4800,synth_cells,37777
 penpont_dmc_4800,timed_endpoints,64620
@@ -41,6 +41,20 @@ penpont_dmc_eco1,setup_slack_ns,0.014414
 penpont_dmc_eco1,synth_cells,37287
 penpont_dmc_eco1,timed_endpoints,64611
 penpont_dmc_eco1,wire_length_um,333065
+penpont_dmc_metal,bench_cycles_per_line,4
+penpont_dmc_metal,cell_area_um2,7491.83
+penpont_dmc_metal,core_area_um2,16610.2
+penpont_dmc_metal,die_area_um2,17752.5
+penpont_dmc_metal,excepted_endpoints,928
+penpont_dmc_metal,exceptions,16
+penpont_dmc_metal,hold_slack_ns,0.015153
+penpont_dmc_metal,max_delays_ns,18.438
+penpont_dmc_metal,period_ns,0.938
+penpont_dmc_metal,power_mw,76.4413
+penpont_dmc_metal,setup_slack_ns,0.106031
+penpont_dmc_metal,synth_cells,37818
+penpont_dmc_metal,timed_endpoints,64821
+penpont_dmc_metal,wire_length_um,324622
 penpont_dmc_respin,bench_cycles_per_line,4
 penpont_dmc_respin,cell_area_um2,7491.83
 penpont_dmc_respin,core_area_um2,16610.2

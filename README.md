@@ -2,46 +2,46 @@
 
 Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros. Its DDR5-4800 grade runs at 1.2 GHz in a layout of its own on the same die, with the same pins and bumps.
 
-![Layout](doc/layout_respin.png)
+![Layout](doc/layout_metal.png)
 
-The picture shows release 1.3's routed layout (run s02, the same as r13), which release 1.4 changes in metal only. The macros, the die and the pins are release 1.0.1's, and the 63 spare-cell clusters are drawn in black.
+The picture shows release 1.4's routed layout (run r15), which is release 1.3's with 27 of its spare cells joined by new wires on M2 to M7. The macros, the die and the pins are release 1.0.1's, and the 63 spare-cell clusters are drawn in black.
 
 ## Status
 
-Releases 1.4 and 1.2.1 are **not yet signed off**, because neither has had its sign-off run. Release 1.4 is a metal-only ECO on release 1.3's routed database (`signoff/penpont_dmc_metal.toml`) that gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names. It replaces release 1.3.1 at 1.066 GHz. Release 1.2.1 is release 1.2's DDR5-4800 layout, unchanged, judged with release 1.3.1's bench and the order checks at 0.833 ns.
+Release 1.4 (the metal-only ECO, `signoff/penpont_dmc_metal.toml`) and release 1.2.1 (the DDR5-4800 grade judged with the corrected bench and the order checks, `signoff/penpont_dmc_4800.toml`) ended **`SIGNOFF PASS`** in run r15, with 30 checks each. Release 1.4's release bars (`signoff run ... --release`) have **not been run yet**, so release 1.4 is not released and the tags `v1.4` and `v1.2.1` are not made. Release 1.4 gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names, and replaces release 1.3.1 at 1.066 GHz.
 
-Releases 1.3.1, 1.2, 1.1 and 1.0.1 are signed off. The last whole sign-off, run r14 (`make signoff RECORD=--record` on a fresh clone of commit 445373d, 108 minutes), ended `SIGNOFF PASS` for release 1.0.1 (29 passed), ECO 1 (30), the DDR5-4800 grade (30) and release 1.3's layout judged with release 1.3.1's bench (30, and 31 with `--release`). RTL freeze was declared at commit 99d1119, and the frozen RTL still rebuilds release 1.0.1. Later changes are patch sets applied to copies: `eco/` for releases 1.1 to 1.3.1, `eco/1.3.1/` for release 1.3.1's bench, `eco/orders/` for the order checks of both live releases and `eco/1.4/` for release 1.4. Figures through the register files rest on the kit's typical-only views and are estimates.
+In the same run, release 1.0.1 (29 passed) and release 1.3.1 (30 passed, correlation pass) ended `SIGNOFF PASS` again with their DEF and netlist byte for byte run r14's. ECO 1's (release 1.1's) sign-off was killed by the kernel for memory with five runs side by side and was run again alone on the same build (26 of its checks passed there before this commit, the timing groups were still running). RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Figures through the register files rest on typical-only views and are estimates.
 
 ## Targets and results
 
-Cells that read pending run are filled at sign-off. Release 1.2.1's layout figures are release 1.2's from run r14 at commit 445373d, since the layout is unchanged. Its bench figures (rate, latency, alerts, coverage, and the power and drop of the virus run) wait for the next run, because the bench has changed. The notes of every release, and the figures of the replaced releases 1.0.1 to 1.3.1, are in doc/releases.rst.
+Every figure is from the whole sign-off run r15 (runs/m03_release_14.rst) and the project's checks in it, on a fresh clone of commit 001b7b9, with release 1.4's sign-off run again at commit bb35c7a on the same build. Release 1.2.1's layout is release 1.2's, and its layout figures equal run r14's. The notes of every release, and the figures of the replaced releases 1.0.1 to 1.3.1, are in doc/releases.rst.
 
-| Target | Limit | Release 1.4 | Release 1.2.1, DDR5-4800 (r14, 445373d) | Source |
+| Target | Limit | Release 1.4 (r15, bb35c7a) | Release 1.2.1, DDR5-4800 (r15, 001b7b9) | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns (0.833 ns for the grade) | pending run | +30.4 ps worst setup slack | sign-off |
-| Hold at SS and FF | 0 ps | pending run | +9.0 ps worst | sign-off |
-| Sustained rate, any mix | 4 cycles a line | pending run | pending run | `+test=virus` |
-| Read return after the later channel's last beat | 8 cycles | pending run | pending run | `+test=skew` |
-| Compare and select | one cycle | pending run | pending run | bench assertion |
-| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | pending run | pending run | `+test=alert` |
-| Every error-log event read or its loss counted | as specified | pending run | release 1.1's rules | release 1.4's bench |
-| Core-clock skew | 80 ps | pending run | 23.2 ps (23.0 ps at SS by the project's script) | sign-off, project's checks |
-| Port registers about their mean arrival | 30 ps | pending run | 12.7 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | pending run | pending run | sign-off |
-| SLVT share | at most 25% | pending run | 4.9% | project's checks |
-| Outline | fixed, at most 17,800 um2 | pending run | release 1.0.1's, pins copied and held by `frozen` | sign-off |
-| Utilization | 54% at the floorplan | pending run | 54.11% at the floorplan, 58.55% after fill | project's checks |
-| Placed cells | estimated at 50,000 | pending run | 45,335 | sign-off |
-| Change against the base layout | the configuration's `frozen` table and goals | pending run | a layout of its own, ports, pins, pin order and outline kept | sign-off |
-| Router violations, DRC beyond stock markers, LVS | 0 | pending run | 0, 0 (107,370 stock markers), pass | sign-off |
-| Coverage, mutants | 90% lines and branches, 85% and 70% | pending run | pending run | sign-off |
-| Netlist equal to RTL | proved | pending run | placed netlist equal to the patched RTL, final equal to its synthesis | sign-off, equivalence |
-| Hand-off views equal to the committed ones | equal, Liberty within 1% | pending run | `views/ddr5_4800`: LEF (1.0.1's, byte for byte), three Liberty models | sign-off |
-| Liberty models against flat timing | within 2 ps in every port group | pending run | 0.4 ps (TT) | project's checks |
-| TAP and memory BIST on the final netlist | pass | pending run | 4 runs pass | project's checks |
-| Spare cells | every unused spare tied, its output open | pending run | none in this layout | project's checks |
-| Setup slack of each changed path before detailed routing | at least 5 ps (loss estimated at about 60 ps) | pending run | | ECO run record |
-| Random test at seeds 1 to 200, every order judged | every run passes | pending run (0.938 ns) | pending run (0.833 ns) | bench |
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns (0.833 ns for the grade) | +106.0 ps worst setup slack | +30.4 ps worst setup slack | sign-off |
+| Hold at SS and FF | 0 ps | +15.2 ps worst | +9.0 ps worst | sign-off |
+| Sustained rate, any mix | 4 cycles a line | 4.0 | 4.0 | `+test=virus` |
+| Read return after the later channel's last beat | 8 cycles | 86 returns checked, none late | 86 returns checked, none late | `+test=skew` |
+| Compare and select | one cycle | one cycle | one cycle | bench assertion |
+| Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements | 100 of 100 placements | `+test=alert` |
+| Every error-log event read or its loss counted | as specified | `+test=errlog` passes; seeds 1 to 200: 4,278 handled, 830 counted lost | release 1.1's rules | release 1.4's bench |
+| Core-clock skew | 80 ps | 29.6 ps at SS by the project's script | 23.2 ps (23.0 ps at SS by the project's script) | sign-off, project's checks |
+| Port registers about their mean arrival | 30 ps | 18.4 ps | 12.7 ps | sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.04%, VSS 1.72% (12.04 mV) at 76.4 mW | VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW | sign-off |
+| SLVT share | at most 25% | 1.40% | 4.9% | project's checks |
+| Outline | fixed, at most 17,800 um2 | release 1.0.1's, base layers and V7 to M9 held to release 1.3's by `frozen` | release 1.0.1's, pins copied and held by `frozen` | sign-off |
+| Utilization | 54% at the floorplan | 54.10% at the floorplan, 60.32% after placement and repair (release 1.3's) | 54.11% at the floorplan, 58.55% after fill | project's checks |
+| Placed cells | estimated at 50,000 | 49,473 (release 1.3's), 27 spares taken | 45,335 | sign-off |
+| Change against the base layout | the configuration's `frozen` table and goals | 0 cells added, removed, moved or resized; 97 nets rerouted (goal 100) | a layout of its own, ports, pins, pin order and outline kept | sign-off |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (108,152 stock markers), pass | 0, 0 (107,370 stock markers), pass | sign-off |
+| Coverage, mutants | 90% lines and branches, 85% and 70% | 98.6%, 95.9%; 27 of 30, 19 of 20 | 98.4%, 95.8%; 27 of 30, 19 of 20 | sign-off |
+| Netlist equal to RTL | proved | final netlist proved equal to the synthesis of release 1.4's sources and to its RTL | placed netlist equal to the patched RTL, final equal to its synthesis | sign-off, equivalence |
+| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/metal`: LEF (1.0.1's, byte for byte), three Liberty models | `views/ddr5_4800`: LEF (1.0.1's, byte for byte), three Liberty models | sign-off |
+| Liberty models against flat timing | within 2 ps in every port group | 0.5 ps (SS) | 0.4 ps (TT) | project's checks |
+| TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass | project's checks |
+| Spare cells | every unused spare tied, its output open | 27 taken in 8 clusters, 1,359 left tied with open outputs | none in this layout | project's checks |
+| Setup slack of each changed path before detailed routing | at least 5 ps (loss estimated at about 60 ps) | +218.1 ps; loss 36.5 to 122.3 ps (runs/m02_cost.rst) | | ECO run record |
+| Random test at seeds 1 to 200, every order judged | every run passes | 200 of 200 at 0.938 ns, none unjudged | 200 of 200 at 0.833 ns, none unjudged | bench |
 
 ## Tools
 
@@ -59,16 +59,4 @@ Every make target is described in doc/make_targets.rst.
 
 ## Documents
 
-- `doc/plan.rst`: the plan, with units, clocks, latency, budgets and sizes
-- `doc/interface.rst`: ports, formats, rules, registers and resets
-- `doc/floorplan.rst`: outline, floorplan, power grid and its derivation, bump alignment
-- `doc/clock_tree.rst`: the clock tree as built
-- `doc/ir_drop.rst`: the drop at the virus load, its map and the hot spot
-- `doc/integration.rst`: outline, pins, bumps, clocks, resets, port budgets, test modes and views for the chip integrator
-- `doc/handoff.rst`: the hand-off views and the check of the Liberty models
-- `doc/model_checking.rst`: the replay and ordering models and what they found
-- `doc/verification.rst`: the test plan, the netlist runs and what is not checked
-- `doc/design_review.rst`: the review findings and the tests that cover them
-- `doc/releases.rst`: the notes of every release and the figures of the replaced ones
-- `doc/make_targets.rst`: every make target
-- `runs/README.rst`: the run table and the record of each run that decided something
+The plan, specification, floorplan, clock tree, drop, integration notes, hand-off views, models, verification and review findings are in `doc/`, with every release's notes in `doc/releases.rst` and every make target in `doc/make_targets.rst`. `runs/README.rst` holds the run table and the record of each run that decided something.
