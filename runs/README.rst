@@ -448,7 +448,7 @@ Every run that decided something is listed here, failed ones too, with a record 
      - :doc:`m02_cost`
    * - r15 whole sign-off, releases 1.0.1 and 1.3.1 rebuilt byte for byte, release 1.2.1 (the grade's layout with its new bench)
      - 001b7b9
-     - sign-off (PASS, PASS, PASS); ECO 1's run killed for memory with five side by side, run again alone
+     - sign-off (PASS, PASS, PASS); ECO 1's run killed for memory with five side by side, run again alone: PASS
      - 44,960 / 49,473 / 45,335
      - +46.4 / +106.0 / +30.4
      - 0

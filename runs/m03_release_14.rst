@@ -19,8 +19,8 @@ The results:
    SIGNOFF PASS penpont_dmc_respin: 30 passed; not applicable: antenna, levels, faults, record
    CORRELATION PASS
    SIGNOFF PASS penpont_dmc_4800: 30 passed; not applicable: antenna, levels, faults, record
-   ECO 1, run again alone: lock to mutants, 26 checks, PASS or not applicable; sdc, constrained,
-   exceptions and clocks still running at this commit
+   ECO 1, run again alone on the same build:
+   SIGNOFF PASS penpont_dmc_eco1: 30 passed; not applicable: antenna, levels, faults, record
    SIGNOFF FAIL penpont_dmc_metal (not signed off): 29 passed; failed: design; not applicable: antenna, levels, faults, record
 
    after commit bb35c7a, on the same build:
