@@ -10,7 +10,7 @@ The picture shows release 1.4's routed layout (run r15), which is release 1.3's 
 
 Release 1.4 (the metal-only ECO, `signoff/penpont_dmc_metal.toml`) and release 1.2.1 (the DDR5-4800 grade judged with the corrected bench and the order checks, `signoff/penpont_dmc_4800.toml`) ended **`SIGNOFF PASS`** in run r15, with 30 checks each. Release 1.4's release bars (`signoff run ... --release`) have **not been run yet**, so release 1.4 is not released and the tags `v1.4` and `v1.2.1` are not made. Release 1.4 gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names, and replaces release 1.3.1 at 1.066 GHz.
 
-In the same run, release 1.0.1 (29 passed) and release 1.3.1 (30 passed, correlation pass) ended `SIGNOFF PASS` again with their DEF and netlist byte for byte run r14's. ECO 1's (release 1.1's) sign-off was killed by the kernel for memory with five runs side by side and was run again alone on the same build and ended `SIGNOFF PASS` with 30 checks. RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Figures through the register files rest on typical-only views and are estimates.
+In the same run, release 1.0.1 (29 passed) and release 1.3.1 (30 passed, correlation pass) ended `SIGNOFF PASS` again with their DEF and netlist byte for byte run r14's. ECO 1's (release 1.1's) sign-off was killed by the kernel for memory with five runs side by side and was run again alone on the same build and ended `SIGNOFF PASS` with 30 checks. RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Open besides the release bars: 97 rerouted nets against a goal of 100, a cost of 118 to 122 ps for three spare gates in series against the 60 ps estimate, and the bench limits listed in doc/verification.rst. Figures through the register files rest on typical-only views and are estimates.
 
 ## Targets and results
 
@@ -59,4 +59,4 @@ Every make target is described in doc/make_targets.rst.
 
 ## Documents
 
-The plan, specification, floorplan, clock tree, drop, integration notes, hand-off views, models, verification and review findings are in `doc/`, with every release's notes in `doc/releases.rst` and every make target in `doc/make_targets.rst`. `runs/README.rst` holds the run table and the record of each run that decided something.
+The plan, specification, floorplan, drop, integration, hand-off, verification and review are in `doc/`, with every release's notes in `doc/releases.rst` and every make target in `doc/make_targets.rst`. `runs/README.rst` holds the run table and the record of each run that decided something.
