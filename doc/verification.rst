@@ -444,7 +444,7 @@ Not checked by the 1.3.1 bench: the exact cycle at which a held-back line is com
 Order checks
 ------------
 
-Release 1.3.1's bench could not place a compare to the cycle for a line held back behind a waiting line or possibly without a free place under back-pressure, and it left 174 orders unjudged in its 400 random runs. The patch set ``eco/orders/`` places every compare by the rules of the specification (:doc:`interface`, Read path). It is applied after ``eco/`` and ``eco/1.3.1/`` in the copies of releases 1.2.1 and 1.4. The model decides each compare three cycles after its start and follows the two places of the line buffer, including compares dropped when both places are held, and it judges each line in cycle s + 3 of its compare. A new check times the first beat of every returned line from its verdict and the previous line's last beat. The order of an alert near a withheld line is judged against the compare that withheld it. Seeds 1 to 200 passed at 0.938 and 0.833 ns with no order left unjudged, and 26,780 returns were timed to the cycle (runs/e02_orders). A compare that starts within 16 cycles of a fence is not placed, because the specification gives a fence no exact cycle on the read path. One such compare occurred in the 400 runs, and it left no order unjudged. Each kept edit in ``tests/cases/orders_*.patch`` (a compare from the return buffer a cycle late, a place free a cycle early, a place freed at acceptance rather than when the last beat is first on the port) fails the return timing at both periods (``make orders-bench-cases`` runs them on release 1.2.1's copy at 0.833 ns), while release 1.3.1's bench passes all 400 runs on each. The alert-order check has no kept edit of its own.
+Release 1.3.1's bench could not place a compare to the cycle for a line held back behind a waiting line or possibly without a free place under back-pressure, and it left 174 orders unjudged in its 400 random runs. The patch set ``eco/orders/`` places every compare by the rules of the specification (:doc:`interface`, Read path). It is applied after ``eco/`` and ``eco/1.3.1/`` in the copies of releases 1.2.1 and 1.4. The model decides each compare three cycles after its start and follows the two places of the line buffer, including compares dropped when both places are held, and it judges each line in cycle s + 3 of its compare. A new check times the first beat of every returned line from its verdict and the previous line's last beat. The order of an alert near a withheld line is judged against the compare that withheld it. Seeds 1 to 200 passed at 0.938 and 0.833 ns with no order left unjudged, and 26,780 returns were timed to the cycle (runs/e02_orders). A compare that starts within 16 cycles of a fence is not placed, because the specification gives a fence no exact cycle on the read path. One such compare occurred in the 400 runs, and it left no order unjudged. Each kept edit in ``tests/cases/orders_*.patch`` (a compare from the return buffer a cycle late, a place free a cycle early, a place freed at acceptance rather than when the last beat is first on the port) fails the return timing at both periods (``make orders-bench-cases`` runs them on release 1.2.1's copy at 0.833 ns), while release 1.3.1's bench passes all 400 runs on each. The alert-order check has no kept edit of its own, because no RTL edit can fail it first. It judges the order that the model recorded, and outside the 8-cycle band in which either order is allowed the model expects exactly one order, so a block that takes the other fails the sequencer's command check at the first command that differs. Two sequencer edits were tried on release 1.2.1's copy at 0.833 ns, seeds 1 to 200 (a re-issue taken only on a quiet command bus, and a re-issue taken ahead of a waiting replay). They failed 16 and 21 seeds, every one first on the command check, and with the error limit raised neither reached the alert-order message. The check stays as a cross-check of the model.
 
 Release 1.4
 -----------

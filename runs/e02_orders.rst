@@ -108,4 +108,4 @@ Each edit is a patch of the RTL of the copy, kept in ``tests/cases/``, and ``tes
 Not checked
 -----------
 
-On the committed sets (commit 001b7b9, benches built with ``BENCH_OPT=-O0``), ``make release121-seeds`` passed 200 of 200 at 0.833 ns with 111 alert orders judged, none unjudged and 13,464 returns timed, and ``make metal-seeds`` on release 1.4's copy, with ``eco/1.4/`` on top, passed 200 of 200 at 0.938 ns with 119 judged, none unjudged and 13,316 returns timed, the same counts as the runs above. The one compare left unplaced near a fence is in the second set. Two waiting re-issues of the same line still cannot be told apart at the pins. The order check near an alert has no kept edit of its own; its band is measured from the same compare cycle that the return timing checks.
+On the committed sets (commit 001b7b9, benches built with ``BENCH_OPT=-O0``), ``make release121-seeds`` passed 200 of 200 at 0.833 ns with 111 alert orders judged, none unjudged and 13,464 returns timed, and ``make metal-seeds`` on release 1.4's copy, with ``eco/1.4/`` on top, passed 200 of 200 at 0.938 ns with 119 judged, none unjudged and 13,316 returns timed, the same counts as the runs above. The one compare left unplaced near a fence is in the second set. Two waiting re-issues of the same line still cannot be told apart at the pins. The order check near an alert has no kept edit of its own. Two sequencer edits in ``rtl/penpont_retry.sv`` (a re-issue taken only when the command bus is quiet, and a re-issue taken ahead of a waiting replay) failed 16 and 21 of seeds 1 to 200 at 0.833 ns, each first on the model's command check, and none printed the alert-order message with the error limit at 1,000. Outside its band the model allows one order only, so any other order is caught by the command check first. The edits were scratch copies and are not kept.
