@@ -251,7 +251,7 @@ The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the 
      - The ``[frozen]`` key ``layers`` lists the layers that the sign-off holds unchanged, while the plan listed M1 to M7, the layers that may change. Moving a spare NAND2's input from its tie net onto a new net changes M2 to M4 and fails, while M8 and M9, the layers to protect, go unchecked
      - serious
      - ``layers`` holds V7, M8, V8 and M9, and changes on M1 to M7 are bounded by a goal on ``nets_rerouted``
-     - release 1.4's sign-off with that table (r15); ``make metal-frozen-cases``, where the frozen check fails on a copy of the final DEF with one M8 shape moved and on one with an untaken spare moved by a site
+     - release 1.4's sign-off with that table (r15 and r16); ``make metal-frozen-cases``, where the frozen check fails on a copy of the final DEF with one M8 shape moved and on one with an untaken spare moved by a site
    * - E2
      - A new patch in ``eco/`` would be applied to the copy that ECO 1, the grade and the respin all synthesize, so their views would no longer match and release 1.3's final DEF would already hold the change
      - serious
@@ -271,7 +271,7 @@ The plan of a metal-only ECO 2 on release 1.3's layout was reviewed against the 
      - Two fixes in one cone can cost more than the setup reserve, about 125 ps against +106 ps, and nothing sent them to the all-layer fallback
      - serious
      - Faults that meet in one cone are cut and mapped as one change, the mapped patch is timed on the flow's correlated extraction before detailed routing, and a path below 5 ps is remapped or goes to the fallback
-     - release 1.4's timing before detailed routing (runs/m01_metal: worst changed path +218.1 ps on the global route, so no remap and no fallback) and its sign-off (r15)
+     - release 1.4's timing before detailed routing (runs/m01_metal: worst changed path +218.1 ps on the global route, so no remap and no fallback) and its sign-off (r15 and r16)
 
 Release 1.4
 -----------
@@ -301,7 +301,7 @@ Release 1.4's plan (the error log's sequence and checked clear as a metal-only E
      - Both grades carry release 1.1's compare order, but only release 1.4's bench would place compares to the cycle, so a late compare at 0.833 ns would pass in release 1.2.1
      - minor
      - The order checks are a patch set of their own (``eco/orders/``), applied to both live releases
-     - release 1.2.1's bench at seeds 1 to 200 at 0.833 ns (``make release121-seeds``, runs/e02_orders) and its sign-off (r15)
+     - release 1.2.1's bench at seeds 1 to 200 at 0.833 ns (``make release121-seeds``, runs/e02_orders) and its sign-off (r15 and r16)
    * - M4
      - The plan gave the wrong basis for the 60 ps estimate, a change of ECO 1's size rather than two spare gates 15 um from a control register, so the record would not have compared this change with it
      - minor
@@ -311,4 +311,4 @@ Release 1.4's plan (the error log's sequence and checked clear as a metal-only E
      - Release 1.3.1's bench patches sat in ``eco2/``, outside ``eco/``
      - minor
      - Release 1.1's set stays at the top of ``eco/``, where the lock names a file, and later sets go to ``eco/1.3.1/``, ``eco/orders/`` and ``eco/1.4/``, each copy applying its named sets
-     - ``make signoff`` from a fresh clone rebuilds releases 1.0.1 to 1.3.1 byte for byte after the move (r15)
+     - ``make signoff`` from a fresh clone rebuilds releases 1.0.1 to 1.3.1 byte for byte after the move (r15 and r16)

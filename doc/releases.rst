@@ -58,20 +58,23 @@ Penpont-DMC is released as hard-block layouts on one die, with one set of pins a
 Release 1.4
 -----------
 
-Release 1.4 gives every ``ERRLOG`` entry a sequence number and lets a write clear only the entry that it names, as a metal-only ECO on release 1.3's routed database that replaces release 1.3.1 in the 1.066 GHz slot.
+Tag ``v1.4`` marks the release commit. Release 1.4 gives every ``ERRLOG`` entry a sequence number and lets a write clear only the entry that it names, as a metal-only ECO on release 1.3's routed database that replaces release 1.3.1 in the 1.066 GHz slot.
 
 - What changed: ``ERRLOG[15:12]`` counts the events logged since the core reset, and a write with bit 31 set clears only the entry whose sequence it names (:doc:`interface`, Error log). Reads have no side effect. Software written for release 1.3 keeps working, because a write with bit 31 clear clears as before. The software sequence and the difference between the grades are in :doc:`integration` (Release 1.4).
 - How it was built: the RTL patch ``eco/1.4/01-errlog-sequence-rtl.patch`` was cut against release 1.3's routed netlist and mapped onto 23 spare gates and 4 spare scan flip-flops in eight clusters round the register bank by ``flow/metal.tcl`` (runs/m00_cut). Only the 50 nets whose pins changed were given to the router, on M2 to M7, and it rerouted 47 neighbours as well (97 in all, against a goal of 100). No cell was added, removed, moved, resized or swapped, and the sign-off's ``frozen`` check holds the base layers and V7 to M9 to release 1.3's DEF (runs/m01_metal).
 - Cost: the checked clear lost 118 to 122 ps of setup slack at SS and read data bits 15 to 12 lost 36.5 to 87.7 ps, against the respin's estimate of about 60 ps, on paths that had more than 240 ps. The layout's worst setup (+106.0 ps) and hold (+15.2 ps) slack are release 1.3's (runs/m02_cost).
 - Verification: the bench's model follows the new rules, ``+test=errlog`` reaches every meet that the specification fixes, the random test reads and clears the log as software would, and the bench fails on release 1.3.1's sources (:doc:`verification`, Release 1.4). The order checks of ``eco/orders/`` judge every compare order (runs/e02_orders).
 - Hand-off: ``views/metal/``. The LEF is release 1.0.1's byte for byte, and the SPEF is the open extractor's, as the sign-off extracts (:doc:`handoff`, Release 1.4).
+- Sign-off: ``SIGNOFF PASS penpont_dmc_metal`` with 30 checks in run r15 and with 31 in the whole run r16 (``make signoff`` on a fresh clone of commit 4be996d, all five configurations passing), and ``signoff run signoff/penpont_dmc_metal.toml --release`` passed on r16's build with 31 checks (runs/m04_release).
 
 Release 1.2.1
 -------------
 
-Release 1.2.1 is release 1.2's DDR5-4800 layout, unchanged, judged at 0.833 ns with release 1.3.1's bench and the order checks of ``eco/orders/``, and it replaces release 1.2 in the DDR5-4800 slot.
+Tag ``v1.2.1`` marks the release commit. Release 1.2.1 is release 1.2's DDR5-4800 layout, unchanged, judged at 0.833 ns with release 1.3.1's bench and the order checks of ``eco/orders/``, and it replaces release 1.2 in the DDR5-4800 slot.
 
 Its own bench is the one that failed on random seeds (runs/e00_diagnosis), so the grade's configuration now reads the copy ``build/release121``, with the patches of ``eco/``, ``eco/1.3.1/`` and ``eco/orders/``, at 0.833 ns. Seeds 1 to 200 pass there with every order judged (runs/e02_orders). Its layout, views and ``ERRLOG`` are release 1.2's, unchanged (:doc:`integration`, Release 1.2.1).
+
+The grade's configuration ended ``SIGNOFF PASS penpont_dmc_4800`` in runs r15 (30 checks) and r16 (31), with the same figures as release 1.2's in r14, and ``signoff run signoff/penpont_dmc_4800.toml --release`` passed on r16's build with 31 checks (runs/m04_release).
 
 Release 1.3.1
 -------------

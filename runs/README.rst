@@ -479,3 +479,25 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,492
      - :doc:`m03_release_14`
+   * - r15 release 1.4, release bars on r15's build
+     - 4be996d
+     - ``signoff run ... --release`` (PASS, 31 checks)
+     - 49,473
+     - +106.0
+     - 0
+     - +15.2
+     - 0
+     - 0
+     - 7,492
+     - :doc:`m04_release`
+   * - r16 whole sign-off, four configurations at a time, releases 1.0.1 to 1.4 rebuilt byte for byte
+     - 4be996d
+     - sign-off (five PASS, record checks against r15's rows pass); release bars of 1.4 and 1.2.1 PASS
+     - 44,960 / 49,473 / 45,335
+     - +46.4 / +106.0 / +30.4
+     - 0
+     - +8.4 / +15.2 / +9.0
+     - 0
+     - 0
+     - 7,103 / 7,492 / 7,106
+     - :doc:`m04_release`

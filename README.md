@@ -8,13 +8,13 @@ The picture shows release 1.4's routed layout (run r15), which is release 1.3's 
 
 ## Status
 
-Release 1.4 (the metal-only ECO, `signoff/penpont_dmc_metal.toml`) and release 1.2.1 (the DDR5-4800 grade judged with the corrected bench and the order checks, `signoff/penpont_dmc_4800.toml`) ended **`SIGNOFF PASS`** in run r15, with 30 checks each. Release 1.4's release bars (`signoff run ... --release`) have **not been run yet**, so release 1.4 is not released and the tags `v1.4` and `v1.2.1` are not made. Release 1.4 gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names, and replaces release 1.3.1 at 1.066 GHz.
+Release 1.4 (the metal-only ECO, `signoff/penpont_dmc_metal.toml`) and release 1.2.1 (the DDR5-4800 grade judged with the corrected bench and the order checks, `signoff/penpont_dmc_4800.toml`) are released, tagged `v1.4` and `v1.2.1`. In run r16, `make signoff` on a fresh clone of commit 4be996d ended **`SIGNOFF PASS`** for all five configurations (30 checks for release 1.0.1, 31 for each of releases 1.1, 1.2.1, 1.3.1 and 1.4), four at a time and with no run killed. `signoff run ... --release` then passed on that build for release 1.4 and for release 1.2.1 (31 passed each). Release 1.4 gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names, and replaces release 1.3.1 at 1.066 GHz.
 
-In the same run, release 1.0.1 (29 passed) and release 1.3.1 (30 passed, correlation pass) ended `SIGNOFF PASS` again with their DEF and netlist byte for byte run r14's. ECO 1's (release 1.1's) sign-off was killed by the kernel for memory with five runs side by side and was run again alone on the same build and ended `SIGNOFF PASS` with 30 checks. RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Open besides the release bars: 97 rerouted nets against a goal of 100, a cost of 118 to 122 ps for three spare gates in series against the 60 ps estimate, and the bench limits listed in doc/verification.rst. Figures through the register files rest on typical-only views and are estimates.
+The five layouts' DEF and netlist equal run r15's. RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Open: 97 rerouted nets against a goal of 100, a cost of 118 to 122 ps for three spare gates in series against the 60 ps estimate, and the bench limits listed in doc/verification.rst. Figures through the register files rest on typical-only views and are estimates.
 
 ## Targets and results
 
-Every figure is from the whole sign-off run r15 (runs/m03_release_14.rst) and the project's checks in it, on a fresh clone of commit 001b7b9, with release 1.4's sign-off run again at commit bb35c7a on the same build. Release 1.2.1's layout is release 1.2's, and its layout figures equal run r14's. The notes of every release, and the figures of the replaced releases 1.0.1 to 1.3.1, are in doc/releases.rst.
+Every figure is from the whole sign-off run r15 (runs/m03_release_14.rst) and the project's checks in it, on a fresh clone of commit 001b7b9, with release 1.4's sign-off run again at commit bb35c7a on the same build. Run r16 (runs/m04_release.rst, commit 4be996d) rebuilt the same layouts byte for byte and gave the same sign-off figures. Release 1.2.1's layout is release 1.2's, and its layout figures equal run r14's. The notes of every release, and the figures of the replaced releases 1.0.1 to 1.3.1, are in doc/releases.rst.
 
 | Target | Limit | Release 1.4 (r15, bb35c7a) | Release 1.2.1, DDR5-4800 (r15, 001b7b9) | Source |
 |---|---|---|---|---|
