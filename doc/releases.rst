@@ -3,6 +3,8 @@ Releases
 
 Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) are the 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 is a respin of the 1.066 GHz product with spare cells and margin for metal-only changes. A later release replaces an earlier one in the same slot, and the earlier releases still rebuild byte for byte. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
 
+The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
+
 .. list-table::
    :header-rows: 1
 
