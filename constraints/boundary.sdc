@@ -84,9 +84,13 @@ set_output_delay -min 0                             {*}$fabric [get_ports {scan_
 set_output_delay -max [expr {0.2 * $test_period}] {*}$test [get_ports tdo]
 set_output_delay -min 0                           {*}$test [get_ports tdo]
 
-# rst_n is asserted at any time and reaches only the core reset synchronizer, so its wire is bounded to one clk period
-# and has no hold check. Its zero delay on clk keeps the synchronizer's first stage, which it drives straight, an
-# endpoint of the timer.
+# rst_n is asserted and released at any time and drives only the asynchronous clears of the core reset synchronizer's
+# two flip-flops. Its zero delay on clk makes their recovery checks endpoints of the timer, which bound the wire to one
+# clk period. There is no hold or removal check, because a release close to an edge can only leave the first stage
+# metastable for a cycle, which the second stage resolves, while the second stage itself still takes a low input.
+# The synchronizer's output also holds the core-clock outputs idle from the assertion on. The timer does not follow
+# clear arcs, so those outputs are timed from the second stage's clock instead, whose arc is about 13 ps shorter than
+# the clear arc at SS.
 set_input_delay 0 {*}$core [get_ports rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]

@@ -124,8 +124,8 @@ All resets are active low. Each port refuses transfers while the logic behind it
      - Effect
      - First cycle after release
    * - ``rst_n``
-     - Asserted at any time. Released inside the block by a two-flop synchronizer on ``clk``. The wire to the synchronizer is bounded to one ``clk`` period and has no hold check
-     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and its lock, the registers and the BIST result in the core domain. Meanwhile ``sch_cmd_ready`` and ``sch_wr_ready`` are low, ``sch_rd_valid`` is low, the DFI outputs are idle and each AHB access completes with an ERROR response
+     - Asserted at any time. It clears both flip-flops of a two-flop synchronizer on ``clk`` at once, and the synchronizer releases it. The wire to the synchronizer is bounded to one ``clk`` period and has no hold check
+     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and its lock, and the registers except the BIST result, which holds until run is written 0. From the assertion on, ``sch_cmd_ready``, ``sch_wr_ready``, ``sch_rd_valid`` and ``err_lockstep`` are low, the read data is zero and the DFI outputs are idle, so the scheduler and the PHYs see no transfer at a ``clk`` edge one period or more after ``rst_n`` falls at the pin. Each AHB access completes with an ERROR response, one that waits for the acknowledge within six ``hclk`` cycles of the assertion
      - The ready signals rise two or three ``clk`` cycles after ``rst_n`` rises. A command or write beat is accepted in the first cycle in which they are high
    * - ``hresetn``
      - Asserted and released on a rising edge of ``hclk``, as AHB-Lite requires, and used as delivered
@@ -385,7 +385,7 @@ Test
 Scan
 ~~~~
 
-Scan flip-flops replace the plain ones after the floorplan and are stitched by location into 16 chains. Each chain stays on one clock, so no chain needs a lockup latch. The TAP's flip-flops are on ``tck`` or have an asynchronous reset, and are left out of scan.
+Scan flip-flops replace the plain ones after the floorplan and are stitched by location into 16 chains. Each chain stays on one clock, so no chain needs a lockup latch. The TAP's flip-flops are on ``tck`` or have an asynchronous reset, and are left out of scan, as are the two flip-flops of the core reset synchronizer, which ``rst_n`` clears asynchronously.
 
 .. list-table::
    :header-rows: 1
@@ -405,7 +405,7 @@ The kit's scan flip-flops have an inverted output only, and repair may put inver
 Memory BIST
 ~~~~~~~~~~~
 
-The memory BIST applies March C- to all ten register files at the core clock. It is started from the TAP with the MBIST instruction (code 1000), whose 14-bit data register captures {refused, busy, done, fail[9:0], run} and takes bit 0 as run. A run starts only when the block is idle and is refused otherwise. It holds ``sch_cmd_ready`` and ``sch_wr_ready`` low until the next core reset, because the march overwrites the buffers. The result can also be read from the ``BIST`` register over AHB-Lite. Fail bits 0 to 3 are the write buffer's macros, 4 to 6 channel 0's return buffer and 7 to 9 channel 1's. The ``mbist`` mode times the controller and the memory wrappers' multiplexers at 0.938 ns with the BIST select held by case analysis.
+The memory BIST applies March C- to all ten register files at the core clock. It is started from the TAP with the MBIST instruction (code 1000), whose 14-bit data register captures {refused, busy, done, fail[9:0], run} and takes bit 0 as run. A run starts only when the block is idle and is refused otherwise. It holds ``sch_cmd_ready`` and ``sch_wr_ready`` low until the next core reset, because the march overwrites the buffers. The result can also be read from the ``BIST`` register over AHB-Lite. It holds across that core reset until run is written 0, so the TAP takes a stable result however soon the reset follows done. Fail bits 0 to 3 are the write buffer's macros, 4 to 6 channel 0's return buffer and 7 to 9 channel 1's. The ``mbist`` mode times the controller and the memory wrappers' multiplexers at 0.938 ns with the BIST select held by case analysis.
 
 The final netlist passes four four-state simulations with zero-delay cell models (``make check-netlist``, Verification, Netlist runs): the TAP's resets, IDCODE and BYPASS, a BIST run over all ten register files with the pass status read through the TAP and over AHB-Lite, a request refused during traffic, and the same BIST run with a stuck bit planted in one register file's model, which the BIST reports for that macro alone.
 

@@ -1,7 +1,7 @@
 Interface
 =========
 
-Penpont-DMC sits between the SoC's DDR5 scheduler and the two DFI 5.0 PHYs of one mirrored channel pair. Every port on the core clock is sampled and driven at the rising edge of ``clk``. Every output is driven from a register. All resets are active low.
+Penpont-DMC sits between the SoC's DDR5 scheduler and the two DFI 5.0 PHYs of one mirrored channel pair. Every port on the core clock is sampled and driven at the rising edge of ``clk``. Every output is driven from a register, and the core-clock outputs that the core reset idles (Resets) also pass one gate driven by the reset synchronizer. All resets are active low.
 
 Ports
 -----
@@ -23,7 +23,7 @@ Clocks, resets and test
    * - ``rst_n``
      - in
      - 1
-     - Core reset. Asserted asynchronously, released inside the block by a two-flop synchronizer on ``clk``
+     - Core reset. Asserted asynchronously and acts on the ports as it is asserted. Released inside the block by a two-flop synchronizer on ``clk``
    * - ``hclk``
      - in
      - 1
@@ -275,9 +275,14 @@ Commands reach the DFI pins four cycles after acceptance when nothing waits. A c
 * it is a RD and either return buffer has no free slot, or the history holds a WR to the same line that has not retired on both channels;
 * it is a WR and the oldest unclaimed write-data line is not yet complete, or the history holds an older RD of the same line that has not completed;
 * it is a RD or WR and the history is full (``HISTORY_DEPTH`` entries);
-* the replay sequencer is busy or has work pending, the block has stopped, or memory BIST is running or waiting for its core reset.
+* it is a RD or WR and the last RD or WR, the scheduler's or the sequencer's, issued less than four cycles before;
+* the previous command from the scheduler issued fewer cycles before than this command's spacing;
+* the last command of a sequence issued less than SEQ_GAP cycles before;
+* the replay sequencer is busy or has work pending, or memory BIST is running or waiting for its core reset.
 
-The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. Write bursts closer than four cycles, which DRAM timing forbids, are delayed rather than dropped. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+The spacing of a command is the number of cycles from the acceptance of the previous command to its own acceptance, less the cycles in which it was offered while ``sch_cmd_ready`` was low, and is taken as 63 where it is larger. NOP is not counted as a command here. A command that nothing holds back issues four cycles after acceptance and so keeps its spacing exactly. Once a command has waited, the commands behind it keep the spacing that the scheduler gave them, so every DRAM timing of up to 63 cycles between consecutive commands holds at the pins (for example the 18 cycles from PRE to ACT and from ACT to RD). The delay passes on to later commands until a spacing longer than 63 cycles, or cycles in which a command is offered while ``sch_cmd_ready`` is low, take it up. A longer timing, such as the refresh time after REF, holds at the pins only where the earlier command of the pair did not wait.
+
+The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
 
 Release 1.2 is the DDR5-4800 speed grade. It is the same design with ``clk`` at 1.2 GHz (0.833 ns). Latencies, windows and DRAM timings are counted in DFI cycles, so for a DDR5-4800 part the values of WRLAT, ALERT_WIN and the DRAM timing fields are taken from that part's data sheet and converted to cycles of 0.833 ns. The fields of ``RDLAT0``, ``RDLAT1``, ``WRLAT``, ``ALERT`` and ``SEQCFG`` follow the speed grade, and their reset values are the same in both releases. At ``HISTORY_DEPTH`` = 32, writes alone at one line every four cycles do not wait for the history while WRLAT + ALERT_WIN is 120 cycles or less. At 121 cycles the stream slows to 32 lines every 129 cycles.
 
@@ -293,7 +298,7 @@ A line's alert window is the ALERT_WIN cycles that follow the cycle in which its
 Read path
 ~~~~~~~~~
 
-For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. RDLAT must be at least 1, and the two channels' RDLAT may differ by up to 8 cycles for the latency below (any difference up to 63 works). The scheduler must issue reads at least four cycles apart, as DRAM timing requires anyway. A read whose word 0 window is reached while the previous read's words are still arriving is reported missing on that channel. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
+For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. RDLAT must be at least 1, and the two channels' RDLAT may differ by up to 8 cycles for the latency below (any difference up to 63 works). A read whose word 0 window is reached while the previous read's words are still arriving is reported missing on that channel. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
 
 Host beat k of a line is formed from word k of both channels by the select rules:
 
@@ -363,7 +368,7 @@ Alerts, replay and re-issue
 
 A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. The alert's cycle is the first cycle in which ``alert_n`` is sampled low. An alert that queues a replay stops the block accepting commands. The replay set is every issued WR that has not retired at that alert, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait.
 
-The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It then issues, SEQ_GAP cycles apart on both unfenced channels:
+The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It then issues, SEQ_GAP cycles apart on both unfenced channels, except that a RD or WR also waits for four cycles after the previous RD or WR (`Commands`_):
 
 1. PREA;
 2. for each write of the replay set, in the order of the original commands, ACT of its bank and row, WR of its column with its data from the write buffer, and PRE of its bank;
@@ -413,7 +418,7 @@ An alert can itself bring its channel's count to ``ERR_THRESH``. Both rules then
    * - Any other cycle
      - The alert queues a replay and the count fences the channel in the next cycle, so the replay runs on the other channel alone
 
-The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops and drops every sequence that has not ended, and every read that has not returned is returned with ``sch_rd_err`` high, in order. An alert that brings the last unfenced channel's count to ``ERR_THRESH`` with no replay waiting or running therefore stops the block, and the replay that it queued never runs. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops and drops every sequence that has not ended, and every read that has not returned is returned with ``sch_rd_err`` high, in order. Commands that have not issued are dropped, so a RD accepted before the stop is returned with an error status, logged and counted in ``CNT_RDERR`` whether it had issued or not. An alert that brings the last unfenced channel's count to ``ERR_THRESH`` with no replay waiting or running therefore stops the block, and the replay that it queued never runs. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
@@ -441,7 +446,7 @@ The injection register (``INJECT``) flips one input bit of the checker copy for 
 Registers
 ---------
 
-The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset. A counter saturates at 0xffff, and a write of any value clears it. A counter event in the cycle of a clearing write leaves the counter at 1. `Error log`_ gives the rules of ``ERRLOG`` and ``ERRADDR``. Latency and window fields must be changed only while the block is idle.
+The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` = 2). Any other size completes with an ERROR response. Addresses not listed read zero and ignore writes. Fields not listed read zero. Every register resets with the core reset, except the result fields of ``BIST`` (Test access port). A counter saturates at 0xffff, and a write of any value clears it. A counter event in the cycle of a clearing write leaves the counter at 1. `Error log`_ gives the rules of ``ERRLOG`` and ``ERRADDR``. Latency and window fields must be changed only while the block is idle.
 
 .. list-table::
    :header-rows: 1
@@ -585,7 +590,7 @@ The DDR5-4800 grade (release 1.2.1) keeps release 1.1's ``ERRLOG``. Its bits 15 
 AHB-Lite
 ~~~~~~~~
 
-The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake, about five wait states. ``ahb_hrdata`` is zero except in the last cycle of a read. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset: the slave waits up to eight ``hclk`` cycles for the core to leave reset, then answers ERROR. An access that is waiting for the acknowledge when the core reset asserts answers ERROR at once. The fabric side learns of the core reset's release through a two-flop synchronizer, so an access that starts within a few ``hclk`` cycles of the release can still answer ERROR.
+The slave takes an access in the address phase and holds ``ahb_hreadyout`` low in the data phase until the register bank on ``clk`` has answered through a request and acknowledge handshake, about five wait states. ``ahb_hrdata`` is zero except in the last cycle of a read. An ERROR response takes two cycles, as AHB-Lite requires. An access completes with an ERROR response when its size is not a word, or when the core is in reset: the slave waits up to eight ``hclk`` cycles for the core to leave reset, then answers ERROR. An access that is waiting for the acknowledge when the core reset asserts answers ERROR, and its ERROR response ends at most six ``hclk`` cycles after the assertion. The fabric side learns of the core reset's release through a two-flop synchronizer, so an access that starts within a few ``hclk`` cycles of the release can still answer ERROR.
 
 Test access port
 ~~~~~~~~~~~~~~~~
@@ -608,7 +613,7 @@ The instruction register is four bits. Capture-IR loads 0001.
      - 1111 and every unused code
      - 1 bit
 
-Test-Logic-Reset selects IDCODE. ``tms`` must be high while ``trst_n`` is released, so the controller stays in Test-Logic-Reset whichever ``tck`` edge sees the release. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The scheduler must be quiet when a run is requested. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done and refused in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The TAP keeps its own copy of the result, taken when done is first seen with run high, so it survives that core reset. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
+Test-Logic-Reset selects IDCODE. ``tms`` must be high while ``trst_n`` is released, so the controller stays in Test-Logic-Reset whichever ``tck`` edge sees the release. ``tdo`` is zero outside Shift-IR and Shift-DR. A run bit written from 0 to 1 requests a memory BIST run, so after a core reset run must be written 0 before a new request counts. The scheduler must be quiet when a run is requested. The run starts only when the block is idle: no write line held, no read outstanding, the history empty, the sequencer idle and no command waiting. Otherwise it is refused. A run applies March C- to all ten macros at the core clock, holds ``sch_cmd_ready`` and ``sch_wr_ready`` low, and sets done and the fail bits at its end. The idle check takes eight cycles, during which the ready signals are low, so a refused request drops them for about ten cycles. Writing run as 0, or a TAP reset, stops a run, and clears done, refused and the fail bits in the core domain. After a run has started, the ready signals stay low until the next core reset, because the march has overwritten the buffers. The core reset does not clear done, refused or the fail bits, so they hold from the end of a run until run is written 0. After a core reset that follows a finished run, ``BIST`` reads done with that run's fail bits. After a core reset during a run, it reads busy and done as 0 with the fail bits found before the reset. The TAP keeps its own copy of the result, taken when done is first seen with run high. The copy is cleared by the next request, by ``trst_n`` and by Test-Logic-Reset.
 
 Resets
 ------
@@ -620,7 +625,7 @@ Resets
      - Effect
      - First cycle after release
    * - core (``rst_n``)
-     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and lock, every register and the BIST result in the core domain. While asserted and until the synchronizer releases it, ``sch_cmd_ready`` and ``sch_wr_ready`` are low, ``sch_rd_valid`` is low, the DFI outputs are idle and every AHB access completes with an ERROR response
+     - Clears all traffic state, both buffers, the history, fence and stop, the lockstep latch and lock, and every register except the BIST result, which holds until run is written 0. From the assertion until the synchronizer releases it, ``sch_cmd_ready``, ``sch_wr_ready``, ``sch_rd_valid`` and ``err_lockstep`` are low, ``sch_rd_data``, ``sch_rd_last`` and ``sch_rd_err`` are zero and the DFI outputs are idle (chip selects high, CA, parity, enables and write data zero), so no transfer completes at a ``clk`` edge one period or more after ``rst_n`` falls at the pin. Every AHB access completes with an ERROR response
      - The ready signals rise two or three cycles after ``rst_n`` rises, and a command or write beat can be accepted in the first cycle in which they are high
    * - fabric (``hresetn``)
      - Returns the AHB slave to idle and aborts the access in flight. A register write that had already been passed to the core completes there with its own address and data. Core traffic and configuration are untouched

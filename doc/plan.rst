@@ -93,7 +93,7 @@ Clocks and resets
      - 20 ns
      - TAP, asynchronous to both
 
-Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core clock enters at the south edge centre. ``rst_n`` is synchronized by two flip-flops and every core register has a synchronous reset, because no ASAP7 scan flip-flop has an asynchronous one. ``hresetn`` is used as the fabric delivers it. ``trst_n`` resets the TAP asynchronously, so the TAP's flip-flops are left out of scan.
+Setup uncertainty is 3% of each period and hold uncertainty 8 ps. The core clock enters at the south edge centre. ``rst_n`` clears a two-flop synchronizer asynchronously, and every other core register has a synchronous reset from its output, because no ASAP7 scan flip-flop has an asynchronous one. The two synchronizer flip-flops are plain asynchronous-clear cells out of scan, and their output also gates the core-clock outputs idle from the assertion. ``hresetn`` is used as the fabric delivers it. ``trst_n`` resets the TAP asynchronously, so the TAP's flip-flops are left out of scan.
 
 Every crossing is a four-phase request and acknowledge handshake with two-flop synchronizers and held data: AHB to register bank (hclk to clk and back), and TAP to memory BIST (tck to clk and back). The held address, data and direction of the AHB crossing have no reset, so a fabric reset cannot change them while the core side may still sample them. The constraints bound every crossing by ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
@@ -161,7 +161,7 @@ The size was estimated at about 50,000 placed cells, with ten macros of 2,528 um
 Test
 ----
 
-Scan flip-flops replace the plain ones after the floorplan and are stitched by location after the first global placement into 16 chains: 15 on ``clk`` and one on ``hclk``, so no chain crosses a clock and no lockup latch is needed. The TAP's asynchronous-reset flip-flops are left out. ASAP7 scan flip-flops have only an inverted output, so the chains invert. No chain ends on a synchronizer's first stage. Clock-gate test enables are tied to ``scan_en``.
+Scan flip-flops replace the plain ones after the floorplan and are stitched by location after the first global placement into 16 chains: 15 on ``clk`` and one on ``hclk``, so no chain crosses a clock and no lockup latch is needed. The asynchronous-reset flip-flops of the TAP and the core reset synchronizer are left out. ASAP7 scan flip-flops have only an inverted output, so the chains invert. No chain ends on a synchronizer's first stage. Clock-gate test enables are tied to ``scan_en``.
 
 The ``mbist`` mode times the BIST controller and the wrappers' multiplexers at 0.938 ns with the BIST select register held at 1 by case analysis. A BIST run starts only when the core is idle, holds the scheduler's ready signals low, and must be followed by a core reset.
 

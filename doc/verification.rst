@@ -36,15 +36,18 @@ Reference model
 The model takes the accepted commands and write beats, the pins of both DFI channels and the host read port, and predicts the following in every cycle:
 
 * the CA bus of both channels, in acceptance order, at least two cycles after acceptance, identical on both unfenced channels and idle on a fenced one, with CA parity;
+* each scheduler command no closer to the previous one at the pins than its spacing (:doc:`interface`, Commands), with the cycles in which it was offered while ``sch_cmd_ready`` was low left out and 63 cycles at most, and at least SEQ_GAP after the last command of a sequence;
 * the write data of every WR, encoded, on ``wrdata_p0`` and ``wrdata_p1`` in cycles t + WRLAT to t + WRLAT + 3, and zero without its enable;
 * the read-data enables of every RD at t + RDEN of each channel;
 * the words each RD expects at t + RDLAT + k, the missing and the dropped ones;
 * the select result for every host beat from the words that the DRAM model returned, the line withheld, re-issued or returned with ``sch_rd_err``;
 * the host beats in RD order, their data, ``sch_rd_last`` and ``sch_rd_err``, held while ``sch_rd_ready`` is low and zero while ``sch_rd_valid`` is low;
-* the replay and re-issue sequences, command by command, SEQ_GAP apart, starting no earlier than SEQ_QUIET after the last scheduler command, TRFC after the last REF and after every issued write's data has left;
+* the replay and re-issue sequences, command by command, SEQ_GAP apart and a RD or WR also four cycles after the previous RD or WR, starting no earlier than SEQ_QUIET after the last scheduler command, TRFC after the last REF and after every issued write's data has left;
 * ``sch_wr_ready`` low whenever all 64 write-buffer lines are held and the next beat would start a new line;
 * the error counts, fence, stop, ``err_degraded``, ``err_fatal`` and ``err_lockstep``;
 * the registers: configuration, ``STATUS``, ``LSFC``, ``INJECT``, ``ERRLOG``, ``ERRADDR`` and the thirteen counters.
+
+Apart from the model, the bench requires in every run that each RD and WR on a channel's CA bus, the scheduler's or the sequencer's, comes at least four cycles after the previous one.
 
 The slot field of ``ERRLOG`` is checked for every log code. The model numbers return-buffer slots in RD order, from slot 0 after the core reset and modulo 16, and a re-issue keeps the slot of its RD. The specification does not state this numbering, so it is an assumption of the bench.
 
@@ -99,28 +102,28 @@ Runs
      - Four reads four cycles apart at every skew from channel 0 eight cycles later to channel 1 eight cycles later, each line checked at exactly seven cycles. Then four back-to-back writes at WRLAT 4, 7, 16 and 31, read back. Then the history is filled with writes at ALERT_WIN 127 and WRLAT 40: the first 32 must issue four cycles apart and the 33rd within eight cycles of the first write's retirement. A read withheld in history entry 26 is re-issued, and an alert with all 32 entries holding writes replays every one
      - R1, R2, R3, R12
    * - ``+test=alert``
-     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0. After another core reset, an alert in the middle of a replayed write's window, after the sequence has ended, which fences channel 0, and the line, discarded by channel 1 before the replay, read back from channel 1 alone. Then the alert sweep below
+     - An alert before a write's data has left, with a second WR to the same line waiting for its data. Two writes to one line four cycles apart and an alert before the second one's data has left. An alert one cycle before a write's window closes with two reads in flight. A read waiting behind a write to its line while the write is alerted on channel 0, with the read uncorrectable on channel 1. An alert just after a REF. An alert on channel 1 during a replay, which fences it. After a core reset, an alert in the last cycle of a write's window, and an alert in the last cycle of a replayed write's window, which fences channel 0. After another core reset, an alert in the middle of a replayed write's window, after the sequence has ended, which fences channel 0, and the line, discarded by channel 1 before the replay, read back from channel 1 alone. After a third core reset, a RD accepted two cycles before an alert that replays one write must issue after the replay, at least SEQ_GAP (8) after its last command, the ACT that restores the RD's bank. Then the alert sweep below
      - R4, R5, S1, S3, S4, P1
    * - ``+test=reissue``
      - Disagreement on one beat, uncorrectable on both channels, a missing return, a line withheld on every try and returned with an error status after ``REISSUE_MAX``, a WR behind a RD of its line that is re-issued, a dropped read followed by a read four cycles later, one channel uncorrectable, one corrected, a re-issue after a REF, and words that no read expects. Then, with ``ERR_THRESH`` = 0, a single-bit error at every bit position of every DRAM beat on both channels, and double errors one and seventeen bits apart at every position on each channel in turn. Checks ``ERRLOG``, ``ERRADDR`` and every counter. Then the replays that meet a re-issue, below
      - R6, S2, S4, P2
    * - ``+test=fence``
-     - First the alerts that reach ``ERR_THRESH``, below, each after a core reset. Then channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it
+     - First the alerts that reach ``ERR_THRESH``, below, each after a core reset. Then channel 1 fenced by four uncorrectable beats at ``ERR_THRESH`` = 4, degraded writes and reads on channel 0, a read behind an alerted write on channel 0 alone, then uncorrectable beats on channel 0: the block stops, the ready signals stay low, outstanding reads return with ``sch_rd_err``. After the core reset, a line written while channel 1 was fenced reads as a disagreement until software rewrites it. After another core reset, at ``ERR_THRESH`` = 1, an alert fences channel 0 and its replay runs on channel 1. A RD is accepted, a second RD four cycles later, and an alert on channel 1 two cycles after that stops the block before the second RD issues. Both lines must return with ``sch_rd_err`` and zero data in RD order within 500 cycles, and ``CNT_RDERR`` must rise by two
      - R5, R7, S5, P3
    * - ``+test=lockstep``
      - An injected compare sets ``LSFC`` to cause 2, injected, beat 0 and raises ``err_lockstep``, and ``LSCLR`` clears it. A second injected compare before the clear sets ``later`` and the clear is refused until the core reset. With the lock set, arming is ignored and no mismatch follows. After the core reset, an arming written while read words arrive in every cycle must give exactly one injected compare, so ``later`` stays clear and ``LSCLR`` clears the latch
      - R10
    * - ``+test=resets``
-     - Core reset in mid-traffic, an AHB access during it answered ERROR, the ready signals rising two or three cycles after ``rst_n``, and a PREA and a write beat accepted in the first cycle they are high. Fabric reset in mid-traffic with an access in the first cycle after it. Fabric reset in the data phase of a write to ``ALERT``, after which ``ALERT`` holds the old or the new value and the other registers are unchanged. TAP reset in mid-traffic during a DR shift, then BYPASS loaded from the first ``tck`` cycle and IDCODE after Test-Logic-Reset
+     - Core reset in mid-traffic, an AHB access during it answered ERROR, the ready signals rising two or three cycles after ``rst_n``, and a PREA and a write beat accepted in the first cycle they are high. Fabric reset in mid-traffic with an access in the first cycle after it. Fabric reset in the data phase of a write to ``ALERT``, after which ``ALERT`` holds the old or the new value and the other registers are unchanged. TAP reset in mid-traffic during a DR shift, then BYPASS loaded from the first ``tck`` cycle and IDCODE after Test-Logic-Reset. Four core resets are asserted 0.2, 0.45, 0.7 and 0.85 of a ``clk`` period after an edge, with a command and a write beat offered in every cycle (RD and WR four cycles apart, NOPs between), ``sch_rd_ready`` high half the time and a register read waiting for its acknowledge. A tenth of a period after the assertion and at every edge while ``rst_n`` is low, the ready signals, ``sch_rd_valid``, ``sch_rd_last``, ``sch_rd_err``, ``sch_rd_data`` and ``err_lockstep`` must be low, both DFI channels idle with zero parity, and no command or write beat handshaken. The read must end its ERROR response within six ``hclk`` cycles of the assertion
      - R8, S6
    * - ``+test=regs``
      - Reset values, field widths, the stored minimums of WRLAT and SEQ_GAP, read-only and unlisted addresses, ERROR responses to byte and halfword accesses, register reset by the core reset, counters, ``ERRLOG`` and their clears. Then every RDEN from 0 to 63 on both channels, a re-issue held back by TRFC = 600 after a REF, a read right behind its write at ALERT_WIN = 0, and an alert while that write's last beats leave, which must replay it
      - R4
    * - ``+test=tap_bist``
-     - IDCODE after Test-Logic-Reset and by instruction, IR capture 0001, BYPASS for 1111 and for unused codes, a BIST request during traffic refused with traffic unaffected, a BIST run on an idle block with every macro passing and the ready signals low until the core reset, and a TAP reset that stops a run
+     - IDCODE after Test-Logic-Reset and by instruction, IR capture 0001, BYPASS for 1111 and for unused codes, a BIST request during traffic refused with traffic unaffected, a BIST run on an idle block with every macro passing and the ready signals low until the core reset, and a TAP reset that stops a run. Then BIST runs with the core reset asserted as soon as a read of ``BIST`` shows done, and at times after Update-DR found by halving to 0.5 ns, once with the TAP's edges as they run and once moved 10 ns by one longer ``tck`` low phase during the march. After a reset that follows done the MBIST capture must show done and ``BIST`` must read done with the fail bits, after a reset before done both show nothing, and the earliest reset that leaves the result must not move with the TAP's edges by more than four ``clk`` periods
      - R11, R15
    * - ``+test=buffer``
-     - A WR held in the issue stage for its write data, with a RD on another column in the decode stage and a WR on a third column at the head of the command queue, each issued with its own column. Then 65 lines of write data with no WR: 64 are taken and ``sch_wr_ready`` must stay low for the 65th. WRs to all 65 lines follow at ALERT_WIN 127, so the history fills with 32 writes and the 33rd waits in the issue stage with two more behind it. The first beat of the 65th line must be accepted within eight cycles of the first write's retirement, its data must be the data sent, and every line is read back
+     - A RD with three WRs behind it, the first to its line, accepted four cycles apart and then in consecutive cycles with their data already in. A RD that waits for a write's window, with four RDs accepted four cycles apart behind it. A RD that waits in the same way, with a PRE, an ACT and a RD of another bank accepted 4, 18 and 18 cycles after it. None of these commands may reach the pins closer to the previous one than it was accepted, and RD and WR must be four cycles apart. Then a WR held in the issue stage for its write data, with a RD on another column in the decode stage and a WR on a third column at the head of the command queue, each issued with its own column. Then 65 lines of write data with no WR: 64 are taken and ``sch_wr_ready`` must stay low for the 65th. WRs to all 65 lines follow at ALERT_WIN 127, so the history fills with 32 writes and the 33rd waits in the issue stage with two more behind it. The first beat of the 65th line must be accepted within eight cycles of the first write's retirement, its data must be the data sent, and every line is read back
      - R3, R12
 
 Every run is also checked against the pin rules above in every cycle, so the latency of R1 is checked wherever a line meets the conditions, and R15 is covered because every run uses the project's memory models. The depth-16 bench (``depth16_tb``, no plusargs) runs the virus traffic and fails above 4.0 cycles a line (R3). R9 and R13 are covered by the clock-tree skew script and the first synthesis, not by the bench.
@@ -216,13 +219,15 @@ Netlist runs
    * - ``tap``
      - IDCODE 0x15dc_1001 after ``trst_n`` with no instruction loaded and by the IDCODE instruction, Capture-IR 0001, the lengths of the instruction, IDCODE and MBIST registers, BYPASS as a one-cycle delay for 1111 and every unused code, reset by five TMS-high cycles from Run-Test/Idle, Shift-DR and Pause-DR and by ``trst_n`` in Shift-DR and Run-Test/Idle, and ``tdo`` low outside the shift states
    * - ``bist``
-     - A run requested through the TAP on an idle block. ``sch_cmd_ready`` and ``sch_wr_ready`` fall within 12 cycles of Update-DR and stay low until the core reset. At the register-file ports every word of all ten macros sees March C- (w0, then r0 w1 and r1 w0 in ascending order, r0 w1 and r1 w0 in descending order, then r0) with complementary full-word data, one element after the other. ``BIST``, ``STATUS`` and the TAP capture show done with no fail bit. After the core reset ``BIST`` reads zero, the TAP capture still holds the result, the ready signals stay high with run still 1, and lines written and read back are correct
+     - A run requested through the TAP on an idle block. ``sch_cmd_ready`` and ``sch_wr_ready`` fall within 12 cycles of Update-DR and stay low until the core reset. At the register-file ports every word of all ten macros sees March C- (w0, then r0 w1 and r1 w0 in ascending order, r0 w1 and r1 w0 in descending order, then r0) with complementary full-word data, one element after the other. ``BIST``, ``STATUS`` and the TAP capture show done with no fail bit. After the core reset ``BIST`` still reads done with no fail bit, the TAP capture still holds the result, the ready signals stay high with run still 1, and lines written and read back are correct
    * - ``refuse``
      - A request while four write lines are held (ALERT_WIN = 127). The ready signals drop for 8 to 16 cycles, ``BIST`` shows refused alone and ``STATUS`` shows no run. The CA buses, write data, read enables and returned lines of both channels match the accepted commands throughout, and no error output, log entry or counter is raised. Writing run as 0 clears refused
    * - ``stuck``
      - The ``bist`` run with bit 21 of word 37 of macro 8 (channel 1's second return-buffer macro) held at 0 under the bench define ``NETLIST_STUCK_AT``. It passes only when ``BIST`` and the TAP capture show macro 8 failing and no other
+   * - ``stuck_reset``
+     - The fault of ``stuck`` in ten runs, each with the core reset asserted as soon as a read of ``BIST`` shows done and one ``tck`` low phase during the march lengthened by 0 to 18 ns, so that the reset falls at each point of the TAP's status synchronizer. After every reset the TAP capture and ``BIST`` must show done with macro 8 failing. Writing run as 0 then clears ``BIST``
 
-Before the runs, each is made to fail on an edited copy of the netlist kept in ``tests/cases/``: ``tdi`` taken from ``tms`` (``tap``), ``sch_cmd_ready`` tied to ``rst_n`` (``bist``), two read-address bits of macro 4 swapped (``bist``, which the march check reports and the BIST also finds), two write-data bits of channel 1 swapped (``refuse``), and the instance names of macros 8 and 9 exchanged, so that the stuck cell lies in macro 9 (``stuck``). On the release layout the four runs pass in 2 to 5 s each, and the march is done about 1,300 core cycles after Update-DR. The netlist runs do not stop a run midway.
+Before the runs, each is made to fail on an edited copy of the netlist kept in ``tests/cases/``: ``tdi`` taken from ``tms`` (``tap``), ``sch_cmd_ready`` tied to ``rst_n`` (``bist``), two read-address bits of macro 4 swapped (``bist``, which the march check reports and the BIST also finds), two write-data bits of channel 1 swapped (``refuse``), and the instance names of macros 8 and 9 exchanged, so that the stuck cell lies in macro 9 (``stuck``). ``stuck_reset`` has no edited copy, and the release layout is its failing input. On the release layout ``tap`` and ``refuse`` pass in about 2 s each, ``bist`` and ``stuck`` fail because ``BIST`` reads zero after the core reset, and ``stuck_reset`` fails in all ten runs, where the TAP capture shows done with no fail bit. The march is done about 1,300 core cycles after Update-DR. The netlist runs do not stop a run midway.
 
 Results on the current RTL
 --------------------------
@@ -571,6 +576,8 @@ Not checked
 -----------
 
 Counter saturation at 0xffff is not reached, because it needs 65,535 events. A BIST failure cannot be caused from the ports, so the main bench sees only the passing result, and the netlist runs plant one in the register-file model. A real lockstep mismatch cannot be caused from the ports either, so the mismatch between an injection and its clear is a second injected one.
+
+No run puts a sequence's RD or WR within four cycles of the previous RD or WR, because every run uses a SEQ_GAP of 2 or more, so the four-cycle wait inside a sequence is predicted but not exercised. The bench simulates without delays, so the outputs that the core reset idles act at the assertion, and the bound of one ``clk`` period from ``rst_n`` at the pin is left to timing analysis. The ERROR response to an access cut by the core reset is timed at four phases of the assertion only.
 
 The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. In the bench of releases 1.0.1 to 1.3 the random runs keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``, and no run places a further alert before the order shows on the CA bus. The bench of release 1.3.1 places both. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
 

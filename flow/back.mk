@@ -187,8 +187,10 @@ NETLIST_CLOCKS = $(shell $(DESIGN) '["+%s_ns=%s" % (clock["port"], clock["period
 NETLIST_INPUTS = $(NETLIST_CELLS) $(NETLIST_MODELS) $(NETLIST_BENCH) design.json
 NETLIST_SECONDS = 300
 
-# log name:bench run:define
+# log name:bench run:define. A release whose core holds the BIST result across a core reset (release 1.5) adds
+# the run with a core reset right after done, and NETLIST_PLUSARGS=+bist_result_kept.
 NETLIST_RUNS = tap:tap: bist:bist: refuse:refuse: stuck:bist:NETLIST_STUCK_AT
+NETLIST_PLUSARGS =
 
 # netlist edit:log name of the run. The first line of an edit names the message that the run must fail with.
 NETLIST_CASES = \
@@ -208,7 +210,7 @@ $(NETLIST_DIR)/cells/%_SL.v: $(PLATFORM_DIR)/verilog/stdcell/%.v
 
 # one run: $(1) log name:bench run:define, $(2) netlist, $(3) log
 netlist_run = timeout $(NETLIST_SECONDS) $(call netlist_sim_run,$(NETLIST_MODELS) $(2) $(NETLIST_BENCH),$(NETLIST_CELLS),\
-  netlist_tb,1,$(word 3,$(subst :, ,$(1))),+test=$(word 2,$(subst :, ,$(1))) $(NETLIST_CLOCKS)) > $(3) 2>&1
+  netlist_tb,1,$(word 3,$(subst :, ,$(1))),+test=$(word 2,$(subst :, ,$(1))) $(NETLIST_CLOCKS) $(NETLIST_PLUSARGS)) > $(3) 2>&1
 
 check-netlist-cases: $(NETLIST_INPUTS) $(FINAL_DIR)/$(TOP).v
 	@mkdir -p $(NETLIST_DIR)

@@ -1,6 +1,6 @@
 # the bump feed points are written by the power-grid stage from the die it builds
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
-  "signoff/penpont_dmc_common.toml"]
+  "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset_1_0.toml"]
 design = "design.json"
 
 [files]

@@ -2,7 +2,7 @@
 # release's die with its pins and bumps. Release 1.2.1 is the same layout judged at 0.833 ns with release 1.3.1's
 # bench and the order checks, whose copy holds the same RTL.
 include = ["signoff/penpont_dmc_4800.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_4800_modes.toml",
-  "signoff/penpont_dmc_common.toml"]
+  "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset_1_0.toml"]
 design = "build/release121/design.json"
 
 [files]

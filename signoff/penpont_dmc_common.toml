@@ -1,5 +1,6 @@
-# what the release, its ECOs and the DDR5-4800 grade share: macros, scan, allowed findings, port budgets and crossings;
-# nothing here follows the core clock's period (the modes and the budgets that do are in each one's own part)
+# what the release, its ECOs and the DDR5-4800 grade share: macros, scan, allowed findings, port budgets and the
+# crossings that do not depend on the core reset's synchronizer or the BIST result; nothing here follows the core
+# clock's period (the modes and the budgets that do are in each one's own part)
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["sim/fakeregfile_128x64.v"]
@@ -51,13 +52,8 @@ reason = "four-phase request and acknowledge between hclk and clk, and the TAP's
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data", "u_regbank.acknowledge_data", "u_mbist.fail"]
-reason = "held while the request, acknowledge or done level that qualifies them crosses its synchronizer, and taken only after it has"
-
-[[crossing]]
-scheme = "reset"
-from = ["rst_n"]
-reason = "the core reset reaches only its two-flop synchronizer, whose output resets the core synchronously"
+from = ["u_ahb_slave.request_address", "u_ahb_slave.request_write", "u_ahb_slave.request_data", "u_regbank.acknowledge_data"]
+reason = "held while the request or acknowledge level that qualifies them crosses its synchronizer, and taken only after it has"
 
 [[crossing]]
 scheme = "other"

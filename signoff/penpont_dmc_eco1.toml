@@ -1,7 +1,7 @@
 # ECO 1 on the routed database of release 1.0.1: the replay's alert window at the pins
 # the [frozen] table is written by the ECO stage (make eco1-frozen)
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
-  "signoff/penpont_dmc_common.toml",
+  "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset_1_0.toml",
   "signoff/penpont_dmc_eco1_frozen.toml"]
 design = "build/eco1/design.json"
 

@@ -1,7 +1,7 @@
 # Release 1.4, a metal-only ECO on release 1.3's routed database: ERRLOG's sequence and checked clear,
 # made of spare cells and new wires, with every cell where the respin put it
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
-  "signoff/penpont_dmc_common.toml"]
+  "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset_1_0.toml"]
 design = "build/metal/design.json"
 
 [vars]

@@ -1,6 +1,10 @@
 # What the DDR5-4800 grade changes in boundary.sdc, which it follows. The error outputs (515 ps), AHB-Lite
 # (1250 ps), scan ends (a fifth of their clock's period), TAP and resets keep boundary.sdc's figures.
 
+# In this grade's RTL, rst_n resets both flip-flops of the core reset synchronizer synchronously, so it reaches their
+# data inputs rather than clears, and the core-clock outputs go idle at the second clk edge after the assertion.
+# boundary.sdc's bound of one clk period and its missing hold check apply to those two paths alike.
+
 # Three percent of 833 ps is 24.99 ps, below the specification's 25 ps of setup uncertainty on clk.
 set_clock_uncertainty -setup [expr {max(25.0, 0.03 * $core_period)}] [get_clocks clk]
 

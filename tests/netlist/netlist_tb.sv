@@ -35,6 +35,12 @@ module netlist_tb;
   real hclk_period;
   real tck_period;
 
+  // a longer tck low phase, taken once, moves the TAP's edges against the core clock
+  real tck_stretch = 0.0;
+
+  // +bist_result_kept: the core holds done and the fail bits across a core reset until run falls
+  bit result_kept = 1'b0;
+
   logic clk = 1'b0;
   logic hclk = 1'b0;
   logic tck = 1'b0;
@@ -194,7 +200,13 @@ module netlist_tb;
       end
       begin
         #3.171;
-        forever #(tck_period / 2.0) tck = ~tck;
+        forever begin
+          #(tck_period / 2.0) tck = ~tck;
+          if (!tck && tck_stretch > 0.0) begin
+            #(tck_stretch);
+            tck_stretch = 0.0;
+          end
+        end
       end
     join_none
   end
@@ -1173,13 +1185,13 @@ module netlist_tb;
     check_march();
     if (ready_low_runs != 1 || ready_low_cycles == 0) fail("ready signals rose before the core reset");
 
-    // The core reset ends the run. The TAP's copy of the result survives it, and the run bit,
-    // still 1, requests nothing.
+    // The core reset ends the run. The TAP's copy keeps the result, and so does BIST where the core holds it
+    // until run falls. The run bit, still 1, requests nothing.
     ready_watch = 0;
     core_reset();
     watch_ready();
     start_checking();
-    reg_expect(REG_BIST, '1, 32'h0, "BIST after the core reset");
+    reg_expect(REG_BIST, '1, result_kept ? {14'd0, 1'b1, 7'd0, EXPECTED_FAIL} : 32'h0, "BIST after the core reset");
     reg_expect(REG_STATUS, 32'h0000_00e0, 32'h0000_0080, "STATUS after the core reset");
     tap_mbist(1'b1, mbist);
     if (mbist !== expected) fail($sformatf("MBIST captured %s after the core reset, expected %s", mbist_text(mbist),
@@ -1260,13 +1272,62 @@ module netlist_tb;
     reg_expect(REG_BIST, '1, 32'h0, "BIST after run was written 0");
   endtask
 
+  // A failing run whose core reset follows done as soon as a register read shows it. One longer tck low phase
+  // during each march moves the TAP's edges against done, so the reset falls at each point of the TAP's status
+  // synchronizer. The MBIST capture must show the failing macro after every reset.
+  task automatic run_reset_after_done();
+    localparam int RUNS = 10;
+    logic [MBIST_BITS-1:0] mbist;
+    logic [MBIST_BITS-1:0] expected;
+    logic [31:0] value;
+    int requested;
+    int reported;
+    real stretch;
+    reset_all();
+    start_checking();
+    tap_load(IR_MBIST);
+    expected = {1'b0, 1'b0, 1'b1, EXPECTED_FAIL, 1'b1};
+    reported = 0;
+    for (int run = 0; run < RUNS; run++) begin
+      tap_mbist(1'b0, mbist);
+      tap_mbist(1'b1, mbist);
+      stretch = tck_period * run / RUNS;
+      tck_stretch = stretch;
+      requested = cycle;
+      value = '0;
+      while (!value[17] && cycle - requested < 20000) reg_read(REG_BIST, value);
+      if (!value[17]) begin
+        fail($sformatf("BIST not done 20000 cycles after request %0d", run));
+        return;
+      end
+      if (value[9:0] !== EXPECTED_FAIL) fail($sformatf("BIST register %h at done, expected fail bits %h", value, EXPECTED_FAIL));
+      core_reset();
+      start_checking();
+      tap_mbist(1'b1, mbist);
+      if (mbist === expected) reported++;
+      else fail($sformatf("tck stretched %0.1f ns: MBIST captured %s after a core reset that followed done, expected %s",
+                          stretch, mbist_text(mbist), mbist_text(expected)));
+      reg_expect(REG_BIST, '1, {14'd0, 1'b1, 7'd0, EXPECTED_FAIL}, "BIST after the core reset");
+    end
+    $display("failing macro reported after %0d of %0d core resets that followed done", reported, RUNS);
+    tap_mbist(1'b0, mbist);
+    wait_cycles(20);
+    reg_expect(REG_BIST, '1, 32'h0, "BIST after run was written 0");
+  endtask
+
   initial begin
     if (!$value$plusargs("test=%s", test)) test = "";
+    result_kept = $test$plusargs("bist_result_kept");
     #1;
     case (test)
       "tap": run_tap();
       "bist": run_bist();
       "refuse": run_refuse();
+      "reset_after_done": begin
+        if (EXPECTED_FAIL == 0) fail("the run needs a planted fault (NETLIST_STUCK_AT)");
+        else if (!result_kept) fail("the run needs +bist_result_kept");
+        else run_reset_after_done();
+      end
       default: fail($sformatf("no run named '%s'", test));
     endcase
     $display("%s: %0d commands accepted, %0d and %0d issued, %0d and %0d words written, %0d and %0d returned, %0d lines read",
