@@ -207,25 +207,26 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 # Everything CI runs, in order. Coverage runs from RTL freeze on.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
-# The benches of the patched copies (releases 1.4, 1.2.1, 1.3.1 and 1.1) build beside the release's checks, one
-# job each, and each one's output is printed when it ends.
-CI_BENCHES = metal-bench release121-bench release131-bench eco-bench
-CI_LOCKS = $(ECO_SIGNOFF_CONFIG) $(GRADE_CONFIG) signoff/penpont_dmc_4800_start.toml $(RESPIN_CONFIG) $(METAL_CONFIG)
+# Release 1.5's copy is the design that CI judges, and its respin is the layout that CI takes through placement. The
+# bench of release 1.2.1's copy builds beside it, and its output is printed when it ends.
+CI_BENCHES = release121-bench
+CI_LOCKS = $(GRADE_CONFIG)
 
 .PHONY: ci-release
 
 ci: deps
+	$(MAKE) --no-print-directory $(RELEASE15_DESIGN)
 	$(MAKE) --no-print-directory -j $(words ci-release $(CI_BENCHES)) --output-sync=target ci-release $(CI_BENCHES) \
 	  BENCH_OPT=-O0
 
 ci-release:
-	signoff run $(SIGNOFF_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
+	signoff run $(RESPIN_CONFIG) --only $(SIGNOFF_CI) -j $(THREADS)
 	for config in $(CI_LOCKS); do signoff run $$config --only lock -j $(THREADS) || exit 1; done
-	$(MAKE) place
-	$(MAKE) equiv
-	$(MAKE) early
-	$(MAKE) check-floorplan
-	$(MAKE) xcheck
+	$(MAKE) respin-place
+	$(MAKE) respin-equiv
+	$(MAKE) respin-early
+	$(MAKE) respin-check-floorplan
+	$(MAKE) respin-xcheck
 
 # the README's picture of the routed layout, which also lists each unit's cells and extent
 README_PICTURE = doc/layout.png
@@ -242,39 +243,19 @@ FINAL_GDS = $(BUILD)/final/$(TOP).gds
 # the DDR5-4800 speed grade, whose pins come from the release's layout
 include flow/grade.mk
 
-# release 1.3, the respin with spare cells
+# release 1.5, the respin with spare cells
 include flow/respin.mk
 
-# release 1.4, the metal-only ECO on the respin's routed database
-include flow/metal.mk
-
-# Release 1.0.1, ECO 1 on its routed database, release 1.2.1 (the DDR5-4800 grade), release 1.3.1 (the respin) and
-# release 1.4 (the metal-only ECO on the respin), each judged by its own configuration. The release, the respin and
-# the patched sources are built first, so that the ECOs start from finished databases. The five configurations then
-# go four at a time, each building its layout and running the project's checks one step at a time before its
-# sign-off run, on three cores each. Five sign-off runs side by side took more than the machine's 47 GB, and one
-# was killed (run r15). RECORD=--record renews runs/signoff.csv.
-SIGNOFF_JOBS = 3
-SIGNOFF_CONFIGS = 4
+# Release 1.5 (the respin) and release 1.2.1 (the DDR5-4800 grade), each judged by its own configuration. Release
+# 1.0.1's layout, whose pins, outline and bumps both keep, and the patched sources are built first. The two
+# configurations then go side by side, each building its layout and running the project's checks one step at a
+# time before its sign-off run. RECORD=--record renews runs/signoff.csv.
+SIGNOFF_JOBS = 6
 RECORD =
-ECO_SIGNOFF_CONFIG = signoff/penpont_dmc_$(ECO_NAME).toml
-RELEASE_SIGNOFF_INPUTS = $(FINAL_DEF) $(FINAL_GDS) handoff equiv checks xcheck bench-depth16
-
-.PHONY: signoff-release signoff-eco1
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS) $(ECO_DESIGN) $(RELEASE131_DESIGN) $(RELEASE121_DESIGN) \
-	  $(METAL_DESIGN) respin
-	$(MAKE) --no-print-directory -j $(SIGNOFF_CONFIGS) --output-sync=target signoff-release signoff-eco1 signoff-grade \
-	  signoff-respin signoff-metal
-
-signoff-release:
-	$(MAKE) --no-print-directory -j 1 $(RELEASE_SIGNOFF_INPUTS)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
-
-signoff-eco1:
-	$(MAKE) --no-print-directory -j 1 eco1 $(ECO_FROZEN) eco1-handoff eco1-checks
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
+	$(MAKE) --no-print-directory -j 1 $(FINAL_DEF) $(ECO_DESIGN) $(RELEASE121_DESIGN) $(RELEASE15_DESIGN) respin
+	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-grade signoff-respin
 
 # CI starts on a fresh machine as root with an empty HOME.
 DEPS = python3:python3 tclsh:tcl sha256sum:coreutils verilator:verilator patch:patch

@@ -1,7 +1,7 @@
 Make targets
 ============
 
-Penpont-DMC is built by make from the committed files. A clean checkout builds in a plain ``build/`` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes. Each release after 1.0.1 applies its patch sets, in order, to a copy of the frozen sources with a design description of its own, so the frozen RTL and scripts still rebuild release 1.0.1.
+Penpont-DMC is built by make from the committed files. A clean checkout builds in a plain ``build/`` folder of its own, and every result there is rebuilt from the committed files. A stage is redone only when the content of its inputs changes. Each release after 1.0.1 applies its patch sets, in order, to a copy of the frozen sources with a design description of its own, so the frozen RTL and scripts still rebuild release 1.0.1, whose pins, outline and bumps the later layouts keep.
 
 .. list-table:: Copies of the sources
    :header-rows: 1
@@ -9,7 +9,7 @@ Penpont-DMC is built by make from the committed files. A clean checkout builds i
    * - Release
      - Copy
      - Patch sets, in order
-   * - 1.1, 1.2, 1.3
+   * - 1.1, 1.2
      - ``build/eco1``
      - ``eco/``
    * - 1.3.1
@@ -21,6 +21,11 @@ Penpont-DMC is built by make from the committed files. A clean checkout builds i
    * - 1.4
      - ``build/metal``
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``
+   * - 1.5
+     - ``build/release15``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
+
+The layout stages of ECO 1 (``eco/flow.mk``, ``flow/eco1.tcl``) and of the metal-only ECO of release 1.4 (``flow/metal.mk``, ``flow/metal.tcl``) stay in the tree but are no longer part of the build, since release 1.5's layout replaces both. They run at commit 254457b.
 
 Test and sign-off
 -----------------
@@ -31,16 +36,16 @@ Test and sign-off
    * - Target
      - What it does
    * - ``make ci``
-     - The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants, synthesis and the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed layout, the floorplan and scan check, the four-state reset check, the lock checks of the DDR5-4800 grade's and the respin's configurations, and beside these every bench run of the patched copies marked in CI below
+     - The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants of release 1.5, synthesis of its sources and the respin's flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed layout, the floorplan and scan check, the four-state reset check, the lock check of the DDR5-4800 grade's configuration, and beside these every bench run of release 1.2.1's copy
    * - ``make signoff``
-     - Every release from a clean checkout to GDS and hand-off views, release 1.0.1 first and then the other configurations side by side, each with the project's checks on its layout and its whole sign-off (``RECORD=--record`` renews ``runs/signoff.csv``)
-   * - ``make signoff-release``, ``make signoff-eco1``, ``make signoff-grade``, ``make signoff-respin``
-     - One configuration of ``make signoff`` alone: release 1.0.1, ECO 1, the DDR5-4800 grade and the respin, each with its layout, checks and sign-off
-   * - ``make signoff-metal``
-     - Release 1.4's layout, its project's checks and its sign-off with ``signoff/penpont_dmc_metal.toml``
+     - Release 1.0.1's layout and the copies first, then release 1.5 (the respin) and release 1.2.1 (the DDR5-4800 grade) side by side, each from synthesis to GDS and hand-off views, with the project's checks on its layout and its whole sign-off (``RECORD=--record`` renews ``runs/signoff.csv``)
+   * - ``make signoff-respin``, ``make signoff-grade``
+     - One configuration of ``make signoff`` alone
 
 Release 1.0.1
 -------------
+
+The release's rules run on ``build/`` here, and on a later layout's folder through its sub-make.
 
 .. list-table::
    :header-rows: 1
@@ -89,22 +94,11 @@ ECO 1, release 1.1
    * - ``make eco-src``
      - ECO 1's patched copy of the sources in ``build/eco1``, with its design description
    * - ``make eco-bench``
-     - Every testbench run on ECO 1's patched copy (in CI)
+     - Every testbench run on ECO 1's patched copy (outside CI)
    * - ``make eco-bench-frozen``
      - The ECO's bench patch on the frozen RTL, where the alert sweep must fail (outside CI)
    * - ``make eco-bench-cases``
      - The ECO's bench checks on the kept edits that they must fail on (outside CI)
-   * - ``make eco1``
-     - ECO 1 on the release's routed database: synthesis of the patched copy, the changed cones, the layout stage, GDS and both equivalence proofs
-   * - ``make eco1-equiv``, ``make eco1-equiv-rtl``
-     - The ECO netlist proved equal to the patched RTL's synthesis, and to the patched RTL
-   * - ``make eco1-handoff``
-     - The release 1.1 views
-   * - ``make eco1-checks``
-     - The project's checks on the ECO layout
-   * - ``make eco1-picture``
-     - The picture of the changed area
-
 DDR5-4800 grade, releases 1.2 and 1.2.1
 ---------------------------------------
 
@@ -129,10 +123,8 @@ DDR5-4800 grade, releases 1.2 and 1.2.1
      - The grade's picture (``doc/layout_4800.png``)
    * - ``make grade-ir-map``
      - The grade's drop map, from its last whole sign-off run
-   * - ``make grade-start-timing``
-     - Release 1.1's layout timed at the grade's limits
-   * - ``make grade-start-classes``, ``make grade-classes``
-     - The setup paths of release 1.1's layout and of the grade's, by class (:doc:`plan`, DDR5-4800 speed grade)
+   * - ``make grade-classes``
+     - The setup paths of the grade's layout, by class (:doc:`plan`, DDR5-4800 speed grade)
    * - ``make release121-src``
      - Release 1.2.1's copy of the sources in ``build/release121``, with the patches of ``eco/``, ``eco/1.3.1/`` and ``eco/orders/`` and its design description at 0.833 ns
    * - ``make release121-bench``
@@ -140,7 +132,7 @@ DDR5-4800 grade, releases 1.2 and 1.2.1
    * - ``make release121-seeds``
      - The random test at seeds 1 to 200 at 0.833 ns on release 1.2.1's copy, where every run must pass with every order judged
 
-Respin, release 1.3
+Respin, release 1.5
 -------------------
 
 ``make respin-TARGET`` runs any release rule on the respin's folder, ``build/respin``.
@@ -151,7 +143,13 @@ Respin, release 1.3
    * - Target
      - What it does
    * - ``make respin``
-     - The respin from synthesis of the patched sources to GDS, in ``build/respin``, with the spare-cell stage in placement
+     - The respin from synthesis of release 1.5's sources to GDS, in ``build/respin``, with the spare-cell stage in placement
+   * - ``make release15-src``, ``make release15-bench``, ``make release15-seeds``
+     - Release 1.5's copy of the sources in ``build/release15`` with its design description, every bench run on it, and the random test at seeds 1 to 200 at 0.938 and 0.833 ns
+   * - ``make release15-bench-unmended``
+     - Release 1.5's bench on the sources without ``eco/1.5/``'s RTL patch, where every run that holds one of its checks must fail (outside CI)
+   * - ``make respin-xcheck``, ``make respin-bench-depth16``
+     - The four-state reset check and the bench at ``HISTORY_DEPTH`` 16 on release 1.5's sources
    * - ``make respin-handoff``
      - The respin's views
    * - ``make respin-checks``
@@ -164,8 +162,6 @@ Respin, release 1.3
      - The respin's drop map
    * - ``make respin-readme-picture README_PICTURE=doc/layout_respin.png``
      - The respin's picture
-   * - ``make respin-divergence``
-     - ECO 1's patch cut at its divergence point
    * - ``make respin-layer-rc``
      - The per-layer wire values fitted to the sign-off's extraction of release 1.0.1, for a comparison with those of ``flow/respin.tcl``
    * - ``make respin-correlation``
@@ -182,7 +178,7 @@ Release 1.3.1
    * - ``make release131-src``
      - Release 1.3.1's copy of the sources in ``build/release131``, with the patches of ``eco/`` and ``eco/1.3.1/`` and its design description
    * - ``make release131-bench``
-     - Every bench run on release 1.3.1's copy (in CI)
+     - Every bench run on release 1.3.1's copy (outside CI)
    * - ``make release131-bench-cases``
      - The checks that ``eco/1.3.1/`` adds, on the kept RTL edits that they must fail on (outside CI)
    * - ``make release131-seeds``
@@ -194,13 +190,7 @@ Release 1.3.1
    * - ``make orders-bench-cases``
      - The order checks of ``eco/orders/`` on the kept RTL edits that they must fail on (outside CI)
 
-Release 1.4
------------
-
-.. list-table::
-   :header-rows: 1
-
-   * - Target
+Target
      - What it does
    * - ``make metal-src``
      - Release 1.4's copy of the sources in ``build/metal``, with the patches of ``eco/``, ``eco/1.3.1/``, ``eco/orders/`` and ``eco/1.4/`` and its design description
@@ -212,15 +202,3 @@ Release 1.4
      - The random test at seeds 1 to 200 at 0.938 ns on release 1.4's copy, where every run must pass
    * - ``make metal-bench-frozen``
      - Release 1.4's bench on release 1.3.1's sources at 0.938 ns, where the error-log tests must fail
-   * - ``make metal``
-     - The metal-only ECO on release 1.3's routed database (``make metal-final``, ``flow/metal.tcl``, into ``build/metal/final``), its GDS (``make metal-gds``) and the synthesis of release 1.4's sources (``make metal-synth``), the golden netlist of the sign-off's equivalence. ``make respin`` must have built the respin first
-   * - ``make metal-handoff``, ``make metal-views``
-     - Release 1.4's views from its layout into ``build/metal/handoff/``, and the abstract and timing models copied into ``views/metal/``
-   * - ``make metal-checks``
-     - The project's checks on release 1.4's layout (skew, floorplan and layout, scan shift of every chain, TAP and BIST on the final netlist, the Liberty models against flat timing)
-   * - ``make metal-check-spares``
-     - The spare-cell check with the list of spares that the change took (``build/metal/final/spares.txt``): the spares taken and the pool left by cluster and type, after its kept bad inputs fail
-   * - ``make metal-frozen-cases``
-     - The frozen check of ``signoff/penpont_dmc_metal.toml`` on a copy of the final DEF with one M8 stripe moved and on one with an untaken spare moved by a site, each of which must fail
-   * - ``make metal-picture``, ``make metal-ir-map``
-     - Release 1.4's layout picture (``doc/layout_metal.png``) and the drop map of its last whole sign-off run (``doc/ir_map_metal.png``)

@@ -1,10 +1,14 @@
 # Releases after 1.1 apply further patch sets on top of eco/, each in a copy of its own with its own design
-# description. The layouts of releases 1.1, 1.2 and 1.3 keep synthesizing build/eco1, so they do not move.
+# description. The layout of release 1.2.1 keeps synthesizing build/eco1, so it does not move. Release 1.5's
+# copy is the source of the respin's layout.
 
 # patch sets in the order applied
 RELEASE131_SETS = eco eco/1.3.1
 RELEASE121_SETS = eco eco/1.3.1 eco/orders
 METAL_SETS = eco eco/1.3.1 eco/orders eco/1.4
+RELEASE15_SETS = $(METAL_SETS) eco/1.5
+RELEASE15_ADDED = rtl/penpont_reset_sync.sv
+RELEASE15_OPTIONS = $(METAL_OPTIONS) $(addprefix --add ,$(RELEASE15_ADDED))
 
 # release 1.2.1 is the DDR5-4800 grade's layout, judged at its core clock
 RELEASE121_OPTIONS = --period clk=$(GRADE_PERIOD_NS) --flow-sdc constraints/$(GRADE)/func.sdc
@@ -16,13 +20,14 @@ SEEDS_LAST = 200
 # a folder that does not exist yet gives no patch
 patch_sets = $(foreach set,$(1),$(sort $(wildcard $(set)/*.patch)))
 
-# $(1) variable prefix, $(2) copy, $(3) periods of the random runs
+# $(1) variable prefix, $(2) copy, $(3) periods of the random runs; $(1)_ADDED names the RTL files that its patch
+# sets create
 define patched_copy
 $(1)_DIR = $(BUILD)/$(2)
 $(1)_SRC = $$($(1)_DIR)/src
 $(1)_DESIGN = $$($(1)_DIR)/design.json
 $(1)_PATCHES = $$(call patch_sets,$$($(1)_SETS))
-$(1)_RTL = $$(patsubst rtl/%,$$($(1)_SRC)/rtl/%,$$(RTL))
+$(1)_RTL = $$(patsubst rtl/%,$$($(1)_SRC)/rtl/%,$$(RTL) $$($(1)_ADDED))
 
 .PHONY: $(2)-src $(2)-bench $(2)-seeds
 
@@ -52,6 +57,7 @@ endef
 $(eval $(call patched_copy,RELEASE131,release131,0.938 0.833))
 $(eval $(call patched_copy,RELEASE121,release121,0.833))
 $(eval $(call patched_copy,METAL,metal,0.938))
+$(eval $(call patched_copy,RELEASE15,release15,0.938 0.833))
 
 # kept edits that a set's checks must fail on, outside CI: $(1) copy, $(2) cases, $(3) work folder
 bench_cases = SOURCE=$($(1)_SRC) CASES='$(2)' THREADS=$(THREADS) \
@@ -80,3 +86,32 @@ release13-seeds: deps $(ECO_DESIGN)
 
 release131-triple-errors: $(ECO_DESIGN)
 	python3 scripts/triple_errors.py $(ECO_SRC)/tb/penpont_tb_pkg.sv '$(ECO_DIR)/seeds/*.log'
+
+# Release 1.5's bench on the sources without eco/1.5's RTL patch, outside CI. The runs that hold the checks of
+# eco/1.5 must fail there, the reason for the release. The runs go on past the first failure.
+RELEASE15_UNMENDED_DIR = $(BUILD)/release15-unmended
+RELEASE15_UNMENDED_PATCHES = $(filter-out eco/1.5/%-rtl.patch,$(RELEASE15_PATCHES))
+RELEASE15_UNMENDED_RUNS = +test=buffer,+test=fence,+test=resets,+test=tap_bist
+
+.PHONY: release15-bench-unmended
+
+release15-bench-unmended: deps
+	rm -rf $(RELEASE15_UNMENDED_DIR)
+	mkdir -p $(RELEASE15_UNMENDED_DIR)/src
+	cp -r rtl tb $(RELEASE15_UNMENDED_DIR)/src/
+	for patch in $(RELEASE15_UNMENDED_PATCHES); do \
+	  patch -d $(RELEASE15_UNMENDED_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+	done
+	python3 eco/design.py design.json $(RELEASE15_UNMENDED_DIR)/src $(RELEASE15_UNMENDED_DIR)/design.json $(METAL_OPTIONS)
+	$(MAKE) --no-print-directory $(RELEASE15_UNMENDED_DIR)/bench/bench DESIGN_JSON=$(RELEASE15_UNMENDED_DIR)/design.json \
+	  BENCH_DIR=$(RELEASE15_UNMENDED_DIR)/bench
+	@echo '$(RELEASE15_UNMENDED_RUNS)' | tr ',' '\n' | { failed=0; while read -r words; do \
+	  log=$(RELEASE15_UNMENDED_DIR)/$$(echo $$words | tr -d '+' | tr ' =' '-_').log; \
+	  $(RELEASE15_UNMENDED_DIR)/bench/bench $$words +period_ns=$(BENCH_PERIOD) +verilator+error+limit+1000000 > $$log 2>&1; \
+	  last=$$(grep -v '^- ' $$log | tail -n 1); \
+	  echo "$$words: $$(grep -c 'BENCH FAIL' $$log) failure lines, last line '$$last' ($$log)"; \
+	  grep -m 3 'BENCH FAIL' $$log || true; \
+	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	done; \
+	[ $$failed -eq $$(echo '$(RELEASE15_UNMENDED_RUNS)' | tr ',' '\n' | wc -l) ] \
+	  || { echo "a run passes on the unmended sources"; exit 1; }; }

@@ -3,7 +3,8 @@
 
 A speed grade also gives its clocks' periods, which become their targets too, and its flow constraints. A
 release whose bench has a run of its own names it with --run, which adds it to the bench runs of the sign-off.
-The sign-off takes at most 12 runs, so such a release gives up one with --drop.
+The sign-off takes at most 12 runs, so such a release gives up one with --drop. A patch that creates an RTL file
+names it with --add.
 """
 
 import argparse
@@ -24,10 +25,15 @@ def main():
     parser.add_argument("--flow-sdc")
     parser.add_argument("--run", action="append", default=[], metavar="PLUSARGS")
     parser.add_argument("--drop", action="append", default=[], metavar="PLUSARGS")
+    parser.add_argument("--add", action="append", default=[], metavar="RTL_FILE")
     args = parser.parse_args()
 
     with open(args.design) as file:
         design = json.load(file)
+    for path in args.add:
+        if path in design["files"] or not path.startswith("rtl/"):
+            sys.exit(f"design.py: cannot add {path}")
+        design["files"].append(path)
     design["files"] = [moved(path, args.copy) for path in design["files"]]
     design["bench"]["files"] = [moved(path, args.copy) for path in design["bench"]["files"]]
     design["model"] = moved(design["model"], args.copy)

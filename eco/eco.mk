@@ -1,10 +1,12 @@
 # Functional ECO 1: the patches of eco/ applied in name order to a copy of the frozen RTL and bench.
-# The frozen sources stay as they are, so that make still rebuilds the release database.
+# The frozen sources stay as they are, so that make still rebuilds the release database. ECO 1's own layout
+# stages (eco/flow.mk, flow/eco1.tcl) are no longer built: they run at commit 254457b.
 ECO_NAME = eco1
 ECO_DIR = $(BUILD)/$(ECO_NAME)
 ECO_SRC = $(ECO_DIR)/src
 ECO_PATCHES = $(sort $(wildcard eco/*.patch))
 ECO_DESIGN = $(ECO_DIR)/design.json
+ECO_RTL := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL))
 
 .PHONY: eco-src eco-bench
 
@@ -27,48 +29,6 @@ $(ECO_DESIGN): $(ECO_DIR)/src.sha256
 # every bench run on the patched copy
 eco-bench: deps $(ECO_DESIGN)
 	$(MAKE) --no-print-directory bench DESIGN_JSON=$(ECO_DESIGN) BENCH_DIR=$(ECO_DIR)/bench
-
-# The ECO's own stages are left out of a sub-make that checks a layout (LAYOUT_ONLY), where
-# FINAL_DIR names the ECO's folder.
-ifndef LAYOUT_ONLY
-include eco/flow.mk
-endif
-
-# The release's hand-off rules and checks, run by a sub-make on the ECO layout's folders. The committed
-# LEF and Liberty of the ECO's release lie in views/eco1.
-ECO_LAYOUT = $(MAKE) --no-print-directory LAYOUT_ONLY=1 FINAL_DIR=$(ECO_DIR)/final CHECKS_DIR=$(ECO_DIR)/checks \
-  HANDOFF_DIR=$(ECO_DIR)/handoff VIEWS_DIR=$(ECO_DIR)/views VIEWS_COMMITTED=views/eco1
-ECO_FINAL = $(addprefix $(ECO_DIR)/final/$(TOP).,odb def v gds)
-
-.PHONY: eco1-handoff eco1-views eco1-checks
-
-eco1-handoff: $(ECO_FINAL)
-	$(ECO_LAYOUT) handoff
-
-eco1-views: $(ECO_FINAL)
-	$(ECO_LAYOUT) views
-
-eco1-checks: $(ECO_FINAL)
-	$(ECO_LAYOUT) checks
-
-# the [frozen] table of the ECO's sign-off, from the layout stage's cell lists; its committed copy is
-# signoff/penpont_dmc_eco1_frozen.toml
-ECO_FROZEN = $(ECO_DIR)/final/frozen.toml
-
-.PHONY: eco1-frozen
-
-eco1-frozen: $(ECO_FROZEN)
-	cp $< signoff/penpont_dmc_eco1_frozen.toml
-
-$(ECO_FROZEN): $(ECO_DIR)/final/$(TOP).odb scripts/eco_frozen.py
-	python3 scripts/eco_frozen.py $(ECO_DIR)/final/cells.txt $(FINAL_DEF) $@
-
-# the changed area of the ECO layout against the release's, for the run record
-.PHONY: eco1-picture
-
-eco1-picture: $(ECO_DIR)/final/$(TOP).def $(FINAL_DEF) scripts/eco_picture.py
-	klayout -zz -r scripts/eco_picture.py -rd start=$(FINAL_DEF) -rd design=$< \
-	  -rd lefs='$(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)' -rd png=runs/r11_eco_change.png
 
 .PHONY: eco-bench-cases eco-bench-frozen
 

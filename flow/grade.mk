@@ -11,7 +11,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE_DIR) GRADE_SETTINGS=flow
   RTL='$(ECO_RTL)' SDC='$(GRADE_SDC)' SYNTH_SDC=constraints/$(GRADE)/func.sdc DESIGN_JSON=$(GRADE_DESIGN) \
   SIGNOFF_CONFIG=$(GRADE_CONFIG) VIEWS_COMMITTED=views/$(GRADE)
 
-.PHONY: grade grade-start-timing signoff-grade
+.PHONY: grade signoff-grade
 
 # The grade's design description is release 1.2.1's, whose copy adds bench patches only. The layout keeps
 # synthesizing build/eco1 (ECO_RTL) and reads the description for the clocks of its netlist runs alone.
@@ -24,12 +24,6 @@ grade: $(GRADE_DESIGN) $(FINAL_DEF)
 grade-%: $(GRADE_DESIGN) $(FINAL_DEF)
 	$(GRADE_MAKE) $*
 
-# release 1.1's routed layout timed at the grade's limits, the grade's starting point
-GRADE_START_DIR = $(BUILD)/$(GRADE)-start
-
-grade-start-timing: $(addprefix $(ECO_DIR)/final/$(TOP).,def gds) eco1-synth
-	signoff run signoff/penpont_dmc_4800_start.toml --only timing --out $(GRADE_START_DIR) -j $(SIGNOFF_JOBS)
-
 # the drop map of the grade's last whole sign-off run
 grade-ir-map: $(GRADE_DESIGN)
 	$(GRADE_MAKE) ir-map IR_RUN=$(BUILD)/signoff/penpont_dmc_4800/ir IR_MAP=doc/ir_map_4800.png
@@ -39,17 +33,10 @@ signoff-grade:
 	signoff run $(GRADE_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 	$(MAKE) --no-print-directory -j 1 grade-classes
 
-# misses by class at the slow corner, on the sign-off's own parasitics: the start's after make grade-start-timing,
-# with the ends within 25 ps, and the grade's after a sign-off run, with those within 60 ps
+# misses by class at the slow corner on the sign-off's own parasitics, with the ends within 60 ps
 CLASSES = CLASSES_SDC=constraints/$(GRADE)/func.sdc $(PNR) scripts/path_classes.tcl
 
-.PHONY: grade-start-classes grade-classes
-
-grade-start-classes: scripts/path_classes.tcl
-	CLASSES_MARGIN=25 CLASSES_DB=$(ECO_DIR)/final/$(TOP).odb CLASSES_SPEF=$(GRADE_START_DIR)/parasitics/SS.spef \
-	  CLASSES_TABLE=$(GRADE_START_DIR)/classes.txt $(CLASSES) > $(GRADE_START_DIR)/classes.log 2>&1 \
-	  || { tail -n 20 $(GRADE_START_DIR)/classes.log; exit 1; }
-	@cat $(GRADE_START_DIR)/classes.txt
+.PHONY: grade-classes
 
 grade-classes: scripts/path_classes.tcl
 	CLASSES_MARGIN=60 CLASSES_DB=$(GRADE_DIR)/final/$(TOP).odb CLASSES_SPEF=$(BUILD)/signoff/penpont_dmc_4800/parasitics/SS.spef \

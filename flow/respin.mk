@@ -1,45 +1,31 @@
-# Release 1.3, the respin: release 1.1's function (the ECO's patched sources) in a new layout on release 1.0.1's
-# die, with its pins and bumps, margin and spare cells for a later metal-only change. A sub-make runs the release's
-# rules in the respin's folder, with the respin's settings and its repair target.
+# Release 1.5, the respin: the live release's function (the patched sources of eco/copies.mk, build/release15) in
+# a new layout on release 1.0.1's die, with its pins and bumps, margin and spare cells for a later metal-only
+# change. A sub-make runs the release's rules in the respin's folder, with the respin's settings and its repair
+# target. The pins come from release 1.0.1's floorplan, whose pin placement its final layout keeps.
 RESPIN = respin
 RESPIN_DIR = $(BUILD)/$(RESPIN)
 RESPIN_CONFIG = signoff/penpont_dmc_respin.toml
 RESPIN_SDC = $(SDC) constraints/$(RESPIN)/repair.sdc
-RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_DIR) GRADE_SETTINGS=flow/$(RESPIN).tcl PINS_DEF=$(FINAL_DEF) \
-  RTL='$(ECO_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc FUNC_SDC=constraints/func.sdc DESIGN_JSON=$(ECO_DESIGN) \
-  SIGNOFF_CONFIG=$(RESPIN_CONFIG) VIEWS_COMMITTED=views/$(RESPIN)
+RESPIN_PINS_DEF = $(FLOORPLAN_DIR)/$(TOP).def
+RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_DIR) GRADE_SETTINGS=flow/$(RESPIN).tcl PINS_DEF=$(RESPIN_PINS_DEF) \
+  RTL='$(RELEASE15_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc FUNC_SDC=constraints/func.sdc \
+  DESIGN_JSON=$(RELEASE15_DESIGN) SIGNOFF_CONFIG=$(RESPIN_CONFIG) VIEWS_COMMITTED=views/$(RESPIN) \
+  NETLIST_PLUSARGS=+bist_result_kept NETLIST_RUNS='$(NETLIST_RUNS) stuck_reset:reset_after_done:NETLIST_STUCK_AT'
 
 .PHONY: respin signoff-respin
 
-respin: $(ECO_DESIGN) $(FINAL_DEF)
+respin: $(RELEASE15_DESIGN) $(RESPIN_PINS_DEF)
 	$(RESPIN_MAKE) final gds
 
 # any rule of the release on the respin's folder: respin-place, respin-checks, respin-handoff and so on
-respin-%: $(ECO_DESIGN) $(FINAL_DEF)
+respin-%: $(RELEASE15_DESIGN) $(RESPIN_PINS_DEF)
 	$(RESPIN_MAKE) $*
 
 signoff-respin:
-	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares $(RELEASE131_DESIGN)
+	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares respin-xcheck \
+	  respin-bench-depth16 $(FINAL_DEF)
 	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
 	$(MAKE) --no-print-directory -j 1 respin-correlation
-
-# ECO 1's patch cut where the patched functions first differ from the release's, which sizes the spare pool
-DIVERGENCE_DIR = $(RESPIN_DIR)/divergence
-
-.PHONY: respin-divergence
-
-respin-divergence: $(DIVERGENCE_DIR)/figures.txt
-
-$(DIVERGENCE_DIR)/inputs.sha256: FORCE eco1-synth eco1-cones $(SYNTH_NETLIST)
-	@scripts/stamp.sh $@ '$(THREADS) $(TOOL_VERSIONS)' $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) \
-	  $(ECO_CONES_DIR)/changed.txt scripts/eco_divergence.py scripts/eco_cones.py $(SYNTH_LIBS)
-
-$(DIVERGENCE_DIR)/figures.txt $(DIVERGENCE_DIR)/families.txt $(DIVERGENCE_DIR)/cells.txt &: $(DIVERGENCE_DIR)/inputs.sha256
-	rm -rf $(DIVERGENCE_DIR)/miters
-	python3 scripts/eco_divergence.py $(SYNTH_NETLIST) $(ECO_SYNTH_NETLIST) $(ECO_CONES_DIR)/changed.txt \
-	  $(DIVERGENCE_DIR) --solver '$(SAT)' --threads $(THREADS) --liberty $(SYNTH_LIBS) \
-	  > $(DIVERGENCE_DIR)/divergence.log 2>&1 || { tail -n 20 $(DIVERGENCE_DIR)/divergence.log; exit 1; }
-	@cat $(DIVERGENCE_DIR)/figures.txt
 
 # The wire values of flow/respin.tcl, fitted again to the sign-off's extraction of release 1.0.1's layout from
 # its last whole sign-off run, for a comparison with the committed ones
@@ -86,5 +72,5 @@ RESPIN_IR_RUN = $(BUILD)/signoff/$(TOP)_$(RESPIN)/ir
 
 .PHONY: respin-ir-map
 
-respin-ir-map: $(ECO_DESIGN)
+respin-ir-map: $(RELEASE15_DESIGN)
 	$(RESPIN_MAKE) ir-map IR_RUN=$(RESPIN_IR_RUN) IR_MAP=doc/ir_map_respin.png

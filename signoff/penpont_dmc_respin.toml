@@ -1,16 +1,15 @@
-# Release 1.3, the respin: release 1.1's function in a new layout on release 1.0.1's die, with its pins and bumps,
-# and with the setup and hold reserve and spare cells that a later metal-only change needs. Release 1.3.1 is the
-# same layout judged with the bench patches of eco/1.3.1, whose copy holds the same RTL.
+# Release 1.5, the respin: the patched sources of build/release15 in a new layout on release 1.0.1's die, with its
+# pins and bumps, and with the setup and hold reserve and spare cells that a later metal-only change needs
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
-  "signoff/penpont_dmc_common.toml"]
-design = "build/release131/design.json"
+  "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset.toml"]
+design = "build/release15/design.json"
 
 [files]
 synth = "build/respin/synth/penpont_dmc.v"
 def = "build/respin/final/penpont_dmc.def"
 gds = "build/respin/final/penpont_dmc.gds"
 
-# replaces release 1.1 in the same slot: release 1.0.1's pins, pin order and outline, which ECO 1 kept
+# the same slot: release 1.0.1's pins, pin order and outline
 [frozen]
 start = "build/final/penpont_dmc.def"
 keep = ["ports", "pins", "pin_order", "outline"]
@@ -31,7 +30,7 @@ min = 0.010
 committed = "signoff/power_sources.toml"
 built = "build/respin/pdn/power_sources.toml"
 
-# hand-off views of release 1.3, written by make respin-handoff from the respin's layout
+# hand-off views of release 1.5, written by make respin-handoff from the respin's layout
 [[rebuilt]]
 committed = "views/respin/penpont_dmc.lef"
 built = "build/respin/handoff/penpont_dmc.lef"
