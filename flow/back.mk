@@ -251,6 +251,113 @@ ir-map: $(FINAL_DIR)/$(TOP).def scripts/ir_map.py
 	python3 scripts/ir_map.py --def $< $(addprefix --lef ,$(MACRO_LEFS)) --square $(IR_SQUARE) --scale 16.8 \
 	  $(IR_RUN) signoff/power_sources.toml $(IR_MAP)
 
+# Power and static drop at the power-virus load with every clock gate open, which the sign-off cannot take
+# because its workload must pass and a gate held open changes what its registers capture. The activity is
+# that of the sign-off's own run of the workload on the same layout (VIRUS_SIGNOFF, which must hold its
+# power and ir checks). Below each gate the clock nets run at the gate's clock and each register takes its
+# D input every cycle. The same script at the bench's own activity must agree with that sign-off run, and
+# the drop with every gate open must meet the limit, also with the logic one stage below at its bound.
+VIRUS_LAYOUT = $(FINAL_DIR)/$(TOP).def
+VIRUS_SIGNOFF = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
+VIRUS_ACTIVITY = $(VIRUS_SIGNOFF)/activity/activity.tcl
+VIRUS_SOURCES = signoff/power_sources.toml
+VIRUS_LIMITS = signoff/$(TOP).limits.toml
+VIRUS_CLOCKS = clk hclk tck
+VIRUS_LOADS = bench open bound
+VIRUS_TOLERANCE = 1
+VIRUS_DIR = $(CHECKS_DIR)/virus
+VIRUS_MAP = $(VIRUS_DIR)/ir_map_open.png
+VIRUS_OPENROAD = openroad -no_init -no_splash -exit -threads $(THREADS)
+VIRUS_SCRIPTS = scripts/virus_power.tcl scripts/virus_drop.tcl scripts/virus_check.py
+VIRUS_SETTINGS = $(VIRUS_CLOCKS) $(VIRUS_LOADS) $(shell openroad -version 2>&1)
+VIRUS_POWER = $(foreach load,$(VIRUS_LOADS),$(VIRUS_DIR)/$(load)/instances.tsv)
+
+# each load's rails: $(1) power folder, $(2) output folder, $(3) load scale, $(4) sources
+virus_drop = VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SOURCES=$(4) VIRUS_POWER=$(1) VIRUS_OUT=$(2) VIRUS_LOADS='$(VIRUS_LOADS)' \
+  VIRUS_SCALE=$(3) $(VIRUS_OPENROAD) scripts/virus_drop.tcl
+
+# the judgement: $(1) drop folder, then options
+virus_judge = python3 scripts/virus_check.py judge $(1) $(VIRUS_SIGNOFF) $(VIRUS_LIMITS) --tolerance $(VIRUS_TOLERANCE)
+
+.PHONY: check-virus check-virus-cases
+
+$(VIRUS_DIR)/inputs.sha256: FORCE $(VIRUS_LAYOUT)
+	@scripts/stamp.sh $@ '$(VIRUS_SETTINGS)' $(VIRUS_LAYOUT) $(VIRUS_ACTIVITY) $(VIRUS_SIGNOFF)/report.json $(VIRUS_SOURCES) \
+	  $(VIRUS_LIMITS) $(VIRUS_SCRIPTS) $(BACK_COMMON) constraints/boundary.sdc $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
+
+$(VIRUS_DIR)/layout.spef: $(VIRUS_DIR)/inputs.sha256
+	python3 scripts/virus_check.py inputs $(VIRUS_LAYOUT) $(VIRUS_SIGNOFF)
+	env EXTRACT_DEF=$(VIRUS_LAYOUT) EXTRACT_SPEF=$@ $(FLOW_OPEN_EXTRACTOR) flow/extract.tcl > $(VIRUS_DIR)/extract.log 2>&1 \
+	  || { tail -n 20 $(VIRUS_DIR)/extract.log; exit 1; }
+
+$(VIRUS_POWER) &: $(VIRUS_DIR)/layout.spef
+	VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$< VIRUS_ACTIVITY=$(VIRUS_ACTIVITY) VIRUS_CLOCKS='$(VIRUS_CLOCKS)' VIRUS_OUT=$(VIRUS_DIR) \
+	  $(VIRUS_OPENROAD) scripts/virus_power.tcl > $(VIRUS_DIR)/power.log 2>&1 || { tail -n 20 $(VIRUS_DIR)/power.log; exit 1; }
+	@grep '^virus:' $(VIRUS_DIR)/power.log
+
+$(VIRUS_DIR)/drop.txt: $(VIRUS_POWER)
+	$(call virus_drop,$(VIRUS_DIR),$(VIRUS_DIR),1,$(VIRUS_SOURCES)) > $(VIRUS_DIR)/drop.log 2>&1 \
+	  || { tail -n 20 $(VIRUS_DIR)/drop.log; exit 1; }
+	grep -E '^virus:|^Net |^Worstcase IR drop' $(VIRUS_DIR)/drop.log > $@
+
+# A drop case scales the load in a solve of its own or the limit in the judgement, and an activity or
+# sources case edits a copy of that file. The first line of each names the message that it must fail with.
+# A missing activity file must stop the power script too.
+VIRUS_DROP_CASES = tests/cases/virus_load_doubled.txt tests/cases/virus_limit_halved.txt
+VIRUS_ACTIVITY_CASES = tests/cases/virus_activity_garbled.sed
+VIRUS_SOURCES_CASES = tests/cases/virus_sources_off_top.sed
+VIRUS_CASE = $(VIRUS_DIR)/case
+
+define virus_expect
+	if [ -n "$$reason" ] && [ $$status -ne 0 ] && grep -qF "$$reason" $(VIRUS_CASE)/case.log; then \
+	  echo "virus check fails on $$input as it must"; \
+	else \
+	  echo "virus check did not fail on $$input with '$$reason' (exit $$status)"; tail -n 20 $(VIRUS_CASE)/case.log; exit 1; \
+	fi
+endef
+
+check-virus-cases: $(VIRUS_DIR)/drop.txt
+	@for input in $(VIRUS_DROP_CASES); do \
+	  reason=$$(sed -n '1s/^# fails with: //p' $$input); \
+	  load=$$(sed -n 's/^load_scale //p' $$input); limit=$$(sed -n 's/^limit_scale //p' $$input); \
+	  rm -rf $(VIRUS_CASE); mkdir -p $(VIRUS_CASE); drops=$(VIRUS_DIR); \
+	  if [ -n "$$load" ]; then \
+	    drops=$(VIRUS_CASE); \
+	    $(call virus_drop,$(VIRUS_DIR),$(VIRUS_CASE),$$load,$(VIRUS_SOURCES)) > $(VIRUS_CASE)/drop.log 2>&1 \
+	      || { tail -n 20 $(VIRUS_CASE)/drop.log; exit 1; }; \
+	  fi; \
+	  $(call virus_judge,$$drops) --power $(VIRUS_DIR) --load-scale $${load:-1} --limit-scale $${limit:-1} \
+	    > $(VIRUS_CASE)/case.log 2>&1; status=$$?; reason=$${reason:+FAIL $$reason}; \
+	  $(virus_expect); \
+	done
+	@for input in $(VIRUS_ACTIVITY_CASES) missing; do \
+	  rm -rf $(VIRUS_CASE); mkdir -p $(VIRUS_CASE); \
+	  if [ $$input = missing ]; then \
+	    reason="couldn't open"; \
+	  else \
+	    reason=$$(sed -n '1s/^# fails with: //p' $$input); \
+	    sed -E -f $$input $(VIRUS_ACTIVITY) > $(VIRUS_CASE)/activity.tcl; \
+	    if cmp -s $(VIRUS_CASE)/activity.tcl $(VIRUS_ACTIVITY); then echo "$$input changes nothing"; exit 1; fi; \
+	  fi; \
+	  VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$(VIRUS_DIR)/layout.spef VIRUS_ACTIVITY=$(VIRUS_CASE)/activity.tcl \
+	    VIRUS_CLOCKS='$(VIRUS_CLOCKS)' VIRUS_OUT=$(VIRUS_CASE) $(VIRUS_OPENROAD) scripts/virus_power.tcl \
+	    > $(VIRUS_CASE)/case.log 2>&1; status=$$?; \
+	  $(virus_expect); \
+	done
+	@for input in $(VIRUS_SOURCES_CASES); do \
+	  reason=$$(sed -n '1s/^# fails with: //p' $$input); \
+	  rm -rf $(VIRUS_CASE); mkdir -p $(VIRUS_CASE); \
+	  sed -E -f $$input $(VIRUS_SOURCES) > $(VIRUS_CASE)/sources.toml; \
+	  if cmp -s $(VIRUS_CASE)/sources.toml $(VIRUS_SOURCES); then echo "$$input changes nothing"; exit 1; fi; \
+	  $(call virus_drop,$(VIRUS_DIR),$(VIRUS_CASE),1,$(VIRUS_CASE)/sources.toml) > $(VIRUS_CASE)/case.log 2>&1; status=$$?; \
+	  $(virus_expect); \
+	done
+
+check-virus: check-virus-cases $(VIRUS_DIR)/drop.txt
+	python3 scripts/ir_map.py --def $(VIRUS_LAYOUT) $(addprefix --lef ,$(MACRO_LEFS)) --square $(IR_SQUARE) --scale 16.8 \
+	  $(VIRUS_DIR)/open $(VIRUS_SOURCES) $(VIRUS_MAP)
+	@$(call virus_judge,$(VIRUS_DIR)) > $(VIRUS_DIR)/report.txt; status=$$?; cat $(VIRUS_DIR)/report.txt; exit $$status
+
 # Spare cells by cluster and kind, their ties and open outputs, and their reach to the control units. A
 # layout without spares fails, so this runs on the respin's layout (make respin-check-spares) and on
 # the metal-only ECO's (make metal-check-spares), where SPARES_TAKEN names the spares that the change took.

@@ -25,7 +25,7 @@ signoff-respin:
 	$(MAKE) --no-print-directory -j 1 respin respin-handoff respin-equiv respin-checks respin-check-spares respin-xcheck \
 	  respin-bench-depth16 $(FINAL_DEF)
 	signoff run $(RESPIN_CONFIG) -j $(SIGNOFF_JOBS) $(RECORD)
-	$(MAKE) --no-print-directory -j 1 respin-correlation
+	$(MAKE) --no-print-directory -j 1 respin-correlation respin-check-virus
 
 # The wire values of flow/respin.tcl, fitted again to the sign-off's extraction of release 1.0.1's layout from
 # its last whole sign-off run, for a comparison with the committed ones
