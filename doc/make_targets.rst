@@ -78,6 +78,8 @@ The release's rules run on ``build/`` here, and on a later layout's folder throu
      - TAP and memory BIST runs on the final netlist
    * - ``make check-model``
      - The Liberty models against flat timing at SS, TT and FF
+   * - ``make check-virus``
+     - Power and static drop with every clock gate open, from the activity of the last sign-off run's virus workload on the same layout, with the same figures at the bench's own activity held within 1% of that sign-off, after its kept bad inputs fail (``VIRUS_MAP`` names the picture)
    * - ``make ir-map``
      - The drop map and hot-spot figures of :doc:`ir_drop`, from the voltage files of the last whole sign-off run
    * - ``make readme-picture``
@@ -148,6 +150,8 @@ Respin, release 1.5
      - Release 1.5's copy of the sources in ``build/release15`` with its design description, every bench run on it, and the random test at seeds 1 to 200 at 0.938 and 0.833 ns
    * - ``make release15-bench-unmended``
      - Release 1.5's bench on the sources without ``eco/1.5/``'s RTL patch, where every run that holds one of its checks must fail (outside CI)
+   * - ``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png``
+     - The open-gate power and drop of release 1.5's layout and its picture, after the respin's sign-off
    * - ``make respin-xcheck``, ``make respin-bench-depth16``
      - The four-state reset check and the bench at ``HISTORY_DEPTH`` 16 on release 1.5's sources
    * - ``make respin-handoff``

@@ -91,7 +91,7 @@ release131-triple-errors: $(ECO_DESIGN)
 # eco/1.5 must fail there, the reason for the release. The runs go on past the first failure.
 RELEASE15_UNMENDED_DIR = $(BUILD)/release15-unmended
 RELEASE15_UNMENDED_PATCHES = $(filter-out eco/1.5/%-rtl.patch,$(RELEASE15_PATCHES))
-RELEASE15_UNMENDED_RUNS = +test=buffer,+test=fence,+test=resets,+test=tap_bist
+RELEASE15_UNMENDED_RUNS = +test=buffer,+test=alert,+test=fence,+test=resets,+test=tap_bist
 
 .PHONY: release15-bench-unmended
 
