@@ -60,11 +60,11 @@ $(eval $(call patched_copy,METAL,metal,0.938))
 $(eval $(call patched_copy,RELEASE15,release15,0.938 0.833))
 
 # kept edits that a set's checks must fail on, outside CI: $(1) copy, $(2) cases, $(3) work folder
-bench_cases = SOURCE=$($(1)_SRC) CASES='$(2)' THREADS=$(THREADS) \
+bench_cases = SOURCE=$($(1)_SRC) CASES='$(2)' ADDED='$($(1)_ADDED)' THREADS=$(THREADS) \
   PERIOD=$$(python3 -c 'import json, sys; print(json.load(open(sys.argv[1]))["clocks"][0]["period_ns"])' $($(1)_DESIGN)) \
   tests/bench_cases.sh $(3)
 
-.PHONY: release131-bench-cases orders-bench-cases metal-bench-cases
+.PHONY: release131-bench-cases orders-bench-cases metal-bench-cases release15-bench-cases
 
 release131-bench-cases: deps $(RELEASE131_DESIGN)
 	$(call bench_cases,RELEASE131,tests/cases/release131_*.patch,$(RELEASE131_DIR)/bench-cases)
@@ -74,6 +74,9 @@ orders-bench-cases: deps $(RELEASE121_DESIGN)
 
 metal-bench-cases: deps $(METAL_DESIGN)
 	$(call bench_cases,METAL,tests/cases/metal_*.patch,$(METAL_DIR)/bench-cases)
+
+release15-bench-cases: deps $(RELEASE15_DESIGN)
+	$(call bench_cases,RELEASE15,tests/cases/release15_*.patch,$(RELEASE15_DIR)/bench-cases)
 
 # Release 1.3's own bench at the same seeds, where runs fail. The failures are listed, not judged, and
 # release131-triple-errors explains each data failure as a third flip in a code word.

@@ -7,7 +7,8 @@ work=${1:-build/bench-cases}
 # the ECO's cases edit its patched copy, given as SOURCE
 source=${SOURCE:-.}
 cases=${CASES:-tests/cases/bench_*.patch}
-files=$(python3 -c 'import json; d = json.load(open("design.json")); print(" ".join(d["files"] + d["bench"]["files"]))')
+# RTL files that the copy's patch sets create come in ADDED
+files=$(python3 -c 'import json, sys; d = json.load(open("design.json")); print(" ".join(d["files"] + sys.argv[1:] + d["bench"]["files"]))' ${ADDED:-})
 # a copy judged at another core clock gives its period as PERIOD
 period=${PERIOD:-$(python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')}
 failed=0
