@@ -312,3 +312,38 @@ Release 1.4's plan (the error log's sequence and checked clear as a metal-only E
      - minor
      - Release 1.1's set stays at the top of ``eco/``, where the lock names a file, and later sets go to ``eco/1.3.1/``, ``eco/orders/`` and ``eco/1.4/``, each copy applying its named sets
      - ``make signoff`` from a fresh clone rebuilds releases 1.0.1 to 1.3.1 byte for byte after the move (r15 and r16)
+
+Faults of the released RTL
+--------------------------
+
+Four faults were found in the RTL of every release up to 1.4 after release 1.4, each with a failing case worked through the specification. They are mended in release 1.5 (:doc:`releases`, Release 1.5) and listed as errata of release 1.2.1. Release 1.5's plan had no review of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 30 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - WRs accepted four cycles apart behind a RD of the first one's line reach the pins in consecutive cycles, with the second burst's data three cycles late. RDs behind a waiting RD issue two cycles apart and are reported missing, a PRE, ACT and RD spaced 18 cycles by the scheduler issue in consecutive cycles, and a RD that waited through a replay issues two cycles after the restore ACT
+     - serious
+     - The issue decision holds a RD or WR four cycles after any RD or WR, keeps each scheduler command's spacing (up to 63 cycles) and keeps SEQ_GAP after a sequence's last command, each hold a flag registered a cycle ahead
+     - the pin monitor and the model's spacing rules in every run, cases A to C in ``+test=buffer`` and case D in ``+test=alert``
+   * - F2
+     - A RD accepted two cycles before the alert that stops the block is never returned
+     - serious
+     - Commands left in the pipeline at a stop are dropped, and a dropped RD takes the next return slot and is returned with an error, in order
+     - the stop case at the end of ``+test=fence``
+   * - F3
+     - ``sch_cmd_ready`` and ``sch_wr_ready`` stay high up to the second edge after ``rst_n`` falls, so a command and a write beat are handshaken and dropped, and ``rst_n`` is a term of the synchronizer's second stage
+     - serious
+     - A non-scan asynchronous-clear synchronizer whose second stage takes only the first, and whose output gates the handshakes and DFI outputs idle
+     - the resets at four phases between edges in ``+test=resets``
+   * - F4
+     - A core reset between the two ``tck`` stages that sample done clears the fail bits before the TAP takes them, so a failing BIST run reads as a pass
+     - serious
+     - Done, refused and the fail bits hold across the core reset until run falls
+     - ``+test=tap_bist`` and the netlist run ``stuck_reset`` with a planted stuck bit

@@ -1,7 +1,7 @@
 IR drop
 =======
 
-Penpont-DMC draws 75.9 mW at TT under the power-virus workload, as the sign-off's power check computes it from the bench's virus run on the final netlist. The ten register files take 58.7 mW of it at their own Liberty power, about 5.9 mW each at the core clock, and the standard cells take 17.2 mW. The register-file figure is above the 3 mW (64x64) and 4 mW (128x64) that the specification gives for each macro, and the sign-off adds nothing to it, so the drop found here bounds the drop at the specification's figure. Every figure that passes through the register files is an estimate, because they have only a typical view with no measured power. The static drop limit is 2.4% (16.8 mV of 0.70 V) on each rail at that load. The grid and bumps that meet it are described under Power grid in :doc:`floorplan`, with the derivation of the strap sizes.
+Penpont-DMC draws 75.9 mW at TT under the power-virus workload, as the sign-off's power check computes it from the bench's virus run on the final netlist. The ten register files take 58.7 mW of it at their own Liberty power, about 5.9 mW each at the core clock, and the standard cells take 17.2 mW. The register-file figure is above the 3 mW (64x64) and 4 mW (128x64) that the specification gives for each macro, and the sign-off adds nothing to it, so the drop found here bounds the drop at the specification's figure. Every figure that passes through the register files is an estimate, because they have only a typical view with no measured power. The static drop limit is 2.4% (16.8 mV of 0.70 V) on each rail at that load. The grid and bumps that meet it are described under Power grid in :doc:`floorplan`, with the derivation of the strap sizes. The figures of the live release, release 1.5, with every clock gate open as the power virus requires, are under Release 1.5 below.
 
 Analysis
 --------
@@ -148,6 +148,49 @@ Release 1.4 changes the respin's layout in M2 to M7 only, so its grid, bumps and
    :alt: static drop of VDD and VSS at the virus load on release 1.4's layout, with the bump landings, the register files and the hot spot marked
 
 The sign-off reads 76.44 mW at the virus load, as on the respin, and every figure of the drop equals the respin's to 0.01 mV: the register bank's new logic switches only on log events, which the virus load does not make. ``make metal-ir-map`` draws the map from release 1.4's last whole sign-off run.
+
+Release 1.5
+-----------
+
+Release 1.5 is a new respin on the same grid, bumps and hot-spot band. The power virus is defined with every clock gate open. The sign-off's power check cannot hold the gates open, because its activity comes from its own run of the bench's virus workload on the final netlist, which must pass, and the registers behind the 54 clock gates have no hold path, so a gate held open changes what they capture (with the gates held open, all twelve bench runs fail). The sign-off's figures below are therefore at the bench's own load, with each gate on its own enable, and ``make check-virus`` stands in for the open-gate load. It is the project's own check, not a sign-off.
+
+The check reads the activity file of the sign-off's power check on the same layout, extracts the layout as the sign-off does, and computes each instance's power at TT in OpenROAD. With every gate open, every net below a gate runs at its clock's rate and every register there takes its D input's activity. A second, bounding load also raises the logic one stage below those registers to at most one change per input change and per cycle. Registers further on keep the bench's activity, and glitch power is left out, as in the sign-off. Both rails are solved at the bump feed points with the sign-off's layer resistances. At the bench's own activity the check must agree with the sign-off within 1%.
+
+.. list-table:: Power and static drop at the virus load on release 1.5's layout, TT (run r17)
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - VSS at 1.25 times the power
+   * - Sign-off, bench activity
+     - 76.42 mW
+     - 7.48 mV (1.07%)
+     - 12.10 mV (1.73%)
+     - 2.16%
+   * - ``make check-virus``, bench activity
+     - 76.42 mW
+     - 7.45 mV (1.06%)
+     - 12.09 mV (1.73%)
+     - 2.16%
+   * - Every clock gate open
+     - 87.30 mW
+     - 8.16 mV (1.17%)
+     - 12.60 mV (1.80%)
+     - 2.25%
+   * - Gates open, logic one stage below at its bound
+     - 97.27 mW
+     - 9.13 mV (1.30%)
+     - 13.35 mV (1.91%)
+     - 2.38%
+
+The limit is 2.4% of 0.70 V on each rail at the virus power, 3% at 1.25 times it, and every load meets it. Opening the gates adds 4.45 mW to the clock tree and 6.43 mW to the registers. The worst VSS point stays at channel 0's ``g_macro[0]`` (6.3, 16.1 um) and the worst VDD point beside channel 0's ``g_macro[2]`` (60.3, 27.8 um), so the register files' own current still sets the worst drop. The hot spot's worst and mean rise from 7.41 and 5.44 mV to 8.61 and 6.34 mV on VSS.
+
+.. image:: ir_map_virus.png
+   :alt: static drop of VDD and VSS with every clock gate open on release 1.5's layout, with the bump landings, the register files and the hot spot marked
+
+``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``). The earlier releases' figures below are at the bench's load only, and release 1.2.1's drop with every gate open was not measured.
 
 History
 -------

@@ -443,6 +443,9 @@ Every change of RTL or bench after the frozen release is a patch set under ``eco
    * - 1.4
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``
      - ``build/metal``
+   * - 1.5
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
+     - ``build/release15``
 
 The layouts of releases 1.1 to 1.3 keep synthesizing ``build/eco1``, so they rebuild byte for byte. Release 1.4's RTL patch (``eco/1.4/01-errlog-sequence-rtl.patch``) adds four sequence flip-flops, a checked clear and the read of bits 15 to 12 to the register bank.
 
@@ -520,3 +523,10 @@ The respin planned 70 ps of setup reserve from an estimate of about 60 ps at SS 
      - 14.5
 
 The estimate of 60 ps held for three of the four read-data bits and failed for bit 12 and the checked clear. Bit 12's OA21 sits 11 um from its net's centre and its AND5 driver, an x1 cell, now drives that wire. The clear puts three spare gates in series, and the AO32, an x1 cell, drives ten loads across the fields. Both paths had far more than 70 ps to spare in the respin, so release 1.4 keeps the respin's worst setup slack, but a change of this kind on a path near the 70 ps reserve would not fit. For a later change, the measured figures are the better estimate: 37 to 88 ps for one spare gate, depending on how far it lies from its driver, and 122 ps for three in series with a wide fan-out. Hold moved by less than 1 ps on every changed endpoint and not at all on the worst, against the 7 ps planned.
+
+Release 1.5
+-----------
+
+Release 1.5 mends four faults of the RTL that every earlier release carries (:doc:`releases`, Release 1.5). The mends add 526 gates at the outputs, one on every bit through which the core reset now holds the handshakes and both DFI channels idle, two asynchronous-clear flip-flops that no spare cell provides, a spacing counter in the host skid buffer, three hold flags and a counter in the issue stage, and the drop path for unissued reads at a stop. That is far more than a metal-only change can reach from the spare clusters, which lie over the control units and not along the pin edges, so release 1.5 is a new respin. It is built exactly as release 1.3 was (Respin with spare cells, above), from the copy ``build/release15`` with all five patch sets, and it keeps release 1.0.1's die, pins, pin order and bumps, the spare clusters and the reserve of 70 ps of setup and 10 ps of hold for a later metal-only change.
+
+The issue decision gains one input, a flag registered a cycle ahead that combines the scheduler's spacing and the gap after a sequence, and the four-cycle RD and WR hold replaces the old hold of a RD right behind another RD, so no compare is added to the issue cycle. The output gates sit after the output registers and take the synchronizer's output, which is timed from its ``clk`` edge like any register. The DDR5-4800 grade has no spare cells and is not laid out again, so release 1.2.1 carries the four faults as errata.

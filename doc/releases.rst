@@ -1,9 +1,9 @@
 Releases
 ========
 
-Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) are the 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 is a respin of the 1.066 GHz product with spare cells and margin for metal-only changes. A later release replaces an earlier one in the same slot, and the earlier releases still rebuild byte for byte. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
+Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) were the first 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 was a respin of the 1.066 GHz product with spare cells and margin for metal-only changes, and release 1.4 a metal-only change of it. Release 1.5 is a new respin that carries every patch set. A later release replaces an earlier one in the same slot. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
 
-The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
+The repository holds the tags ``v1.4`` and ``v1.2.1``, and ``v1.5`` marks release 1.5. ``make signoff`` builds and judges releases 1.5 and 1.2.1. The layout stages of ECO 1 and of release 1.4's metal-only change stay in the tree and run at commit 254457b. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
 
 .. list-table::
    :header-rows: 1
@@ -14,18 +14,24 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.
      - Sign-off configuration
      - Patch sets
      - State
-   * - 1.4
+   * - 1.5
      - 1.066 GHz
-     - release 1.3's, metal-only change in ``build/metal``
-     - ``signoff/penpont_dmc_metal.toml``
-     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``
+     - respin in ``build/respin``
+     - ``signoff/penpont_dmc_respin.toml``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
      - live
    * - 1.2.1
      - DDR5-4800
      - release 1.2's, unchanged
      - ``signoff/penpont_dmc_4800.toml``
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``
-     - live
+     - live, with the errata of release 1.5's four faults
+   * - 1.4
+     - 1.066 GHz
+     - release 1.3's, metal-only change in ``build/metal`` (at commit 254457b)
+     - ``signoff/penpont_dmc_metal.toml``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``
+     - replaced by 1.5
    * - 1.3.1
      - 1.066 GHz
      - release 1.3's, unchanged
@@ -34,7 +40,7 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.
      - replaced by 1.4
    * - 1.3
      - 1.066 GHz
-     - respin in ``build/respin``
+     - respin in ``build/respin`` (at commit 254457b)
      - ``signoff/penpont_dmc_respin.toml``
      - ``eco/``
      - replaced by 1.3.1
@@ -46,7 +52,7 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.
      - replaced by 1.2.1
    * - 1.1
      - 1.066 GHz
-     - ECO 1 on release 1.0.1's routed database, ``build/eco1``
+     - ECO 1 on release 1.0.1's routed database, ``build/eco1`` (at commit 254457b)
      - ``signoff/penpont_dmc_eco1.toml``
      - ``eco/``
      - replaced by 1.3
@@ -57,10 +63,32 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``. The tags of releases 1.0.
      - none
      - replaced by 1.1
 
+Release 1.5
+-----------
+
+Tag ``v1.5`` marks the release commit. Release 1.5 mends four faults that every earlier release carries, in a new respin of the 1.066 GHz product that replaces release 1.4 in the same slot: the patched sources of all five patch sets (``build/release15``) laid out by ``make respin`` on release 1.0.1's die, with its pins, pin order and bumps, its spare cells and the reserve for a metal-only change.
+
+- Command spacing after a wait. A command that waited was released in the first cycle that the block's own holds allowed, so WRs reached the pins one cycle apart with the second burst's data three cycles late, RDs two cycles apart and each reported missing, and commands that the scheduler had spaced for DRAM timing, or a RD just after a replay's restore ACT, followed each other in consecutive cycles. The block now holds a RD or WR for four cycles after any RD or WR, keeps the spacing that the scheduler gave each command (up to 63 cycles) once a command has waited, and keeps SEQ_GAP after a sequence's last command (:doc:`interface`, Commands). An unheld command still issues four cycles after acceptance, and the rate is still one line every four cycles.
+- A RD accepted but not issued when the block stops was never returned. Commands left in the pipeline are now dropped at a stop, and each dropped RD is returned in order with ``sch_rd_err`` high, logged and counted (:doc:`interface`, Fence and stop).
+- The core reset acted on the ports two ``clk`` edges late, and ``rst_n`` was a term of its synchronizer's second stage. The synchronizer is two non-scan flip-flops that ``rst_n`` clears asynchronously, the second taking only the first, and its output holds the handshakes, ``err_lockstep``, the read port and both DFI channels idle from the assertion (:doc:`interface`, Resets). An AHB access waiting for the acknowledge answers ERROR within six ``hclk`` cycles.
+- The TAP could copy a pass from a failing BIST run when a core reset followed done within about one ``tck`` period. Done, refused and the fail bits now hold across the core reset until run is written 0, and ``BIST`` reads them after that reset (:doc:`interface`, Test access port).
+
+Each fault has a check in the bench (``eco/1.5/02``) or the netlist bench that fails on release 1.4's sources and passes on release 1.5's (:doc:`verification`, Release 1.5). In run r17 (runs/f00_release15) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +117.2 ps of setup at SS and +14.7 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,773 placed cells, 1,496 of them spares in 67 clusters, and 76.4 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.80% (:doc:`ir_drop`, Release 1.5). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build at commit c7eaa68 with 31 checks, its record within 2% of r17's rows. The hand-off views are in ``views/respin/``. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.4 keeps working, but ``BIST`` now reads the last result after the core reset that follows a run, and writing run as 0 clears it.
+
+Release 1.2.1 errata
+~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2.1 (DDR5-4800) is not mended. Its layout and RTL are release 1.2's, so it carries all four faults above, each with the behaviour described there as before the mend:
+
+1. After a command has waited, RD and WR can reach the pins fewer than four cycles apart, a WR's data can leave later than t + WRLAT, and commands can reach the pins closer than the scheduler spaced them, also right after a replay sequence. The scheduler cannot prevent it.
+2. A RD accepted but not yet issued when the block stops is never returned, so the scheduler waits for it forever.
+3. ``sch_cmd_ready``, ``sch_wr_ready``, ``sch_rd_valid``, ``err_lockstep`` and the DFI outputs act on an assertion of ``rst_n`` only at the second ``clk`` edge after it, so a command and a write beat can be handshaken and dropped. An assertion within the setup window of the synchronizer's second stage can leave the core reset metastable for a cycle.
+4. A core reset within about one ``tck`` period after a BIST run's done can make the TAP report a pass for a failing run. Integration must wait at least two ``tck`` periods after done before the core reset that follows a run.
+
 Release 1.4
 -----------
 
-Tag ``v1.4`` marks the release commit. Release 1.4 gives every ``ERRLOG`` entry a sequence number and lets a write clear only the entry that it names, as a metal-only ECO on release 1.3's routed database that replaces release 1.3.1 in the 1.066 GHz slot.
+Tag ``v1.4`` marks the release commit, and release 1.5 replaces it. Release 1.4 gives every ``ERRLOG`` entry a sequence number and lets a write clear only the entry that it names, as a metal-only ECO on release 1.3's routed database that replaces release 1.3.1 in the 1.066 GHz slot.
 
 - What changed: ``ERRLOG[15:12]`` counts the events logged since the core reset, and a write with bit 31 set clears only the entry whose sequence it names (:doc:`interface`, Error log). Reads have no side effect. Software written for release 1.3 keeps working, because a write with bit 31 clear clears as before. The software sequence and the difference between the grades are in :doc:`integration` (Release 1.4).
 - How it was built: the RTL patch ``eco/1.4/01-errlog-sequence-rtl.patch`` was cut against release 1.3's routed netlist and mapped onto 23 spare gates and 4 spare scan flip-flops in eight clusters round the register bank by ``flow/metal.tcl`` (runs/m00_cut). Only the 50 nets whose pins changed were given to the router, on M2 to M7, and it rerouted 47 neighbours as well (97 in all, against a goal of 100). No cell was added, removed, moved, resized or swapped, and the sign-off's ``frozen`` check holds the base layers and V7 to M9 to release 1.3's DEF (runs/m01_metal).

@@ -582,3 +582,66 @@ No run puts a sequence's RD or WR within four cycles of the previous RD or WR, b
 The alert sweep uses one ``SEQ_GAP`` (2), one replayed write and at most one restored bank, and places the second alert on the channel of the first. In the bench of releases 1.0.1 to 1.3 the random runs keep alerts away from reads in flight, so a replay meets a re-issue only in the four cases of ``+test=reissue``, and no run places a further alert before the order shows on the CA bus. The bench of release 1.3.1 places both. Where an alert and a withheld line arrive within 8 cycles of each other the model accepts either order without checking which one the block took. The channel of the stop entry is not checked where both channels reached a fence condition in one compare. That an alert reaching ``ERR_THRESH`` while a replay runs or a replayed write is open gives one fence entry is seen only as one fence with no stop, because ``ERRLOG`` keeps the newest entry alone.
 
 Random runs with seeds other than the sign-off's found 16 failures on release 1.3's bench at seeds 1 to 200 (runs/e00_diagnosis), all traced to the bench and to rules that the specification had left open, and none to the design. The bench of release 1.3.1 corrects them (Release 1.3.1, above). The sign-off of releases 1.0.1 to 1.2 still uses the bench as it was, with the two fixed seeds, which pass.
+
+Release 1.5
+-----------
+
+Release 1.5's bench is release 1.4's with ``eco/1.5/02-spacing-stop-reset-bist-bench.patch``, applied after the RTL patch ``eco/1.5/01-spacing-stop-reset-bist-rtl.patch`` in ``build/release15``. Each of the four faults that the release mends has a check that fails on release 1.4's sources.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it adds
+   * - every run
+     - A pin monitor: each RD or WR on a channel at least four cycles after the previous RD or WR. In the model, each scheduler command no closer to the previous one than its spacing and at least SEQ_GAP after a sequence's last command
+   * - ``+test=buffer``
+     - Cases A to C of the spacing fault: a RD with three WRs behind it, the first to its line, accepted four cycles apart and then in consecutive cycles, four RDs behind a RD that waits for a write's window, and a PRE, ACT and RD of another bank accepted 4, 18 and 18 cycles after such a RD
+   * - ``+test=alert``
+     - Case D: a RD accepted just before an alert, which must issue at least SEQ_GAP after the replay's last command
+   * - ``+test=fence``
+     - Two RDs accepted before the alert that stops the block, the second not yet issued. Both return in order with ``sch_rd_err`` high and zero data, and ``CNT_RDERR`` rises by 2
+   * - ``+test=resets``
+     - ``rst_n`` asserted 0.2, 0.45, 0.7 and 0.85 of a period after an edge in mid-traffic. From 0.1 period after the assertion and at every edge while it is low, the handshakes, the read port and ``err_lockstep`` are low and both DFI channels idle, with no handshake. The AHB access cut by the reset ends its ERROR response within six ``hclk`` cycles
+   * - ``+test=tap_bist``
+     - The earliest core reset after a run's request that leaves done in the MBIST capture, found with the TAP's edges in two positions, must not move with them, and ``BIST`` reads done with the fail bits after the reset
+   * - netlist ``stuck_reset``
+     - Ten BIST runs with a stuck bit planted in macro 8, each with the core reset as soon as ``BIST`` shows done and one ``tck`` low phase lengthened by 0 to 18 ns, so that the reset falls at each point of the TAP's status synchronizer. The TAP and ``BIST`` must report macro 8 after every reset
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Release 1.5 sources
+     - Release 1.4 sources with the 1.5 bench
+   * - ``+test=buffer``
+     - pass
+     - fails: a WR issued one cycle after the previous WR (cycle 120)
+   * - ``+test=alert``
+     - pass
+     - fails: a WR issued two cycles after the last command of a sequence (cycle 152)
+   * - ``+test=fence``
+     - pass
+     - fails: one line returned at the stop where two were accepted
+   * - ``+test=resets``, ``+test=tap_bist``
+     - pass
+     - fail first on the spacing rules. With the spacing mend alone, they fail on the ports left active after the assertion and on the earliest reset that moves with the TAP's edges
+   * - netlist ``stuck_reset``
+     - pass on the final netlist (``make respin-checks``)
+     - fails on release 1.2.1's final netlist, whose RTL is unmended: no fail bit captured after a core reset that followed done
+   * - the twelve sign-off runs
+     - 12 of 12 pass at 0.938 and 0.833 ns
+     - seven fail, each first on a spacing rule
+   * - ``+test=random``, seeds 1 to 200
+     - 400 of 400 pass at 0.938 and 0.833 ns (``make release15-seeds``)
+     - not run
+
+``make release15-bench-unmended`` builds the 1.5 bench on the sources without ``eco/1.5/``'s RTL patch and requires ``+test=buffer``, ``+test=alert``, ``+test=fence``, ``+test=resets`` and ``+test=tap_bist`` to fail there. The AHB bound of ``+test=resets`` does not fail on release 1.4's sources, whose ERROR response already ends five or six ``hclk`` cycles after the assertion, so it keeps a bad input of its own, ``tests/cases/release15_reset_error_late.patch``, an edit of the AHB slave that lets a cut access wait for the core, which ``make release15-bench-cases`` requires to fail.
+
+Not checked at release 1.5:
+
+* The bench is zero-delay, so the bound of one ``clk`` period from the assertion of ``rst_n`` at the pin to idle outputs is left to timing analysis.
+* No run uses SEQ_GAP 1. At SEQ_GAP 1 a replay's ACT after a PREA or PRE comes two cycles after it, where the specification gives one, in release 1.4 as in release 1.5.
+* No run puts a sequence's RD or WR within four cycles of the previous RD or WR, because every run uses a SEQ_GAP of 2 or more.
+* A REF held back by more than TRFC less 63 cycles can let the next command reach the pins before the refresh time, because a spacing above 63 cycles is kept only as 63 (:doc:`interface`, Commands). No run holds a REF back that long.

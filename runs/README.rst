@@ -501,3 +501,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,103 / 7,492 / 7,106
      - :doc:`m04_release`
+   * - r17 release 1.5, respin of the mended sources, sign-off and the open-gate drop; release 1.2.1 again
+     - 80c3663
+     - sign-off (PASS, 30 checks, recorded; 1.2.1 PASS, 31); release bars of 1.5 PASS (31); ``make check-virus`` PASS
+     - 49,773 / 45,335
+     - +117.2 / +30.4
+     - 0
+     - +14.7 / +9.0
+     - 0
+     - 0
+     - 7,546 / 7,106
+     - :doc:`f00_release15`

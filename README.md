@@ -2,46 +2,50 @@
 
 Penpont-DMC is the lockstep dual-channel DDR5 data path of an automotive central-compute SoC. It takes one command stream and 64-byte lines from the DDR5 scheduler, mirrors every command onto two DFI 5.0 subchannels (40 bits, DDR5-4266, 1:2 ratio) in the same cycle, holds each write until both channels have retired it, and decodes, compares and selects every read beat in one cycle. A second copy of the decode, compare and select logic runs two cycles behind and reports any disagreement to the safety manager. Alerts are replayed, disagreeing reads re-issued, and a failing channel fenced so the block runs degraded on the other. The block is hardened flat in the ASAP7 PDK at 1.066 GHz with ten register-file macros. Its DDR5-4800 grade runs at 1.2 GHz in a layout of its own on the same die, with the same pins and bumps.
 
-![Layout](doc/layout_metal.png)
+![Layout](doc/layout_respin.png)
 
-The picture shows release 1.4's routed layout (run r15), which is release 1.3's with 27 of its spare cells joined by new wires on M2 to M7. The macros, the die and the pins are release 1.0.1's, and the 63 spare-cell clusters are drawn in black.
+The picture shows release 1.5's routed layout (run r17), a respin on release 1.0.1's die with its macros, pins and bumps. The 67 spare-cell clusters for a later metal-only change are drawn in black.
 
 ## Status
 
-Release 1.4 (the metal-only ECO, `signoff/penpont_dmc_metal.toml`) and release 1.2.1 (the DDR5-4800 grade judged with the corrected bench and the order checks, `signoff/penpont_dmc_4800.toml`) are released, tagged `v1.4` and `v1.2.1`. In run r16, `make signoff` on a fresh clone of commit 4be996d ended **`SIGNOFF PASS`** for all five configurations (30 checks for release 1.0.1, 31 for each of releases 1.1, 1.2.1, 1.3.1 and 1.4), four at a time and with no run killed. `signoff run ... --release` then passed on that build for release 1.4 and for release 1.2.1 (31 passed each). Release 1.4 gives every `ERRLOG` entry a sequence and lets a write clear only the entry it names, and replaces release 1.3.1 at 1.066 GHz.
+Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. `make signoff` was not run again from a fresh clone for this release.
 
-The five layouts' DEF and netlist equal run r15's. RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst, Release 1.4). Open: 97 rerouted nets against a goal of 100, a cost of 118 to 122 ps for three spare gates in series against the 60 ps estimate, and the bench limits listed in doc/verification.rst. Figures through the register files rest on typical-only views and are estimates.
+Open:
+- Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
+- Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off.
+- The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. SEQ_GAP 1, where a replay's ACT after PRE comes two cycles late, and the other bench limits are listed in doc/verification.rst.
+- Figures through the register files rest on typical-only views and are estimates. Four mutants no port can show survive, and the CA opcodes are not compared with a DRAM data sheet.
+
+RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst). The layout stages of ECO 1 and of release 1.4's metal-only ECO stay in `eco/` and `flow/` outside the build, and run at commit 254457b.
 
 ## Targets and results
 
-Every figure is from the whole sign-off run r15 (runs/m03_release_14.rst) and the project's checks in it, on a fresh clone of commit 001b7b9, with release 1.4's sign-off run again at commit bb35c7a on the same build. Run r16 (runs/m04_release.rst, commit 4be996d) rebuilt the same layouts byte for byte and gave the same sign-off figures. Release 1.2.1's layout is release 1.2's, and its layout figures equal run r14's. The notes of every release, and the figures of the replaced releases 1.0.1 to 1.3.1, are in doc/releases.rst.
+Release 1.5's figures are from run r17 (runs/f00_release15.rst), the sign-off and the project's checks on the build of commit 80c3663. Release 1.2.1's layout is release 1.2's, rebuilt in r17 with the same figures. The notes of every release are in doc/releases.rst.
 
-| Target | Limit | Release 1.4 (r15, bb35c7a) | Release 1.2.1, DDR5-4800 (r15, 001b7b9) | Source |
+| Target | Limit | Release 1.5 (r17) | Release 1.2.1, DDR5-4800 (r17) | Source |
 |---|---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns (0.833 ns for the grade) | +106.0 ps worst setup slack | +30.4 ps worst setup slack | sign-off |
-| Hold at SS and FF | 0 ps | +15.2 ps worst | +9.0 ps worst | sign-off |
+| Core clock at SS, 0.63 V, 100 C, every mode | 0.938 ns (0.833 ns for the grade) | +117.2 ps worst setup slack | +30.4 ps worst setup slack | sign-off |
+| Hold at SS and FF | 0 ps | +14.7 ps worst | +9.0 ps worst | sign-off |
 | Sustained rate, any mix | 4 cycles a line | 4.0 | 4.0 | `+test=virus` |
 | Read return after the later channel's last beat | 8 cycles | 86 returns checked, none late | 86 returns checked, none late | `+test=skew` |
 | Compare and select | one cycle | one cycle | one cycle | bench assertion |
 | Alert outcome in every cycle from F - 5 to E + 3 of a replay | as specified | 100 of 100 placements | 100 of 100 placements | `+test=alert` |
-| Every error-log event read or its loss counted | as specified | `+test=errlog` passes; seeds 1 to 200: 4,278 handled, 830 counted lost | release 1.1's rules | release 1.4's bench |
-| Core-clock skew | 80 ps | 29.6 ps at SS by the project's script | 23.2 ps (23.0 ps at SS by the project's script) | sign-off, project's checks |
-| Port registers about their mean arrival | 30 ps | 18.4 ps | 12.7 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | VDD 1.04%, VSS 1.72% (12.04 mV) at 76.4 mW | VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW | sign-off |
-| SLVT share | at most 25% | 1.40% | 4.9% | project's checks |
-| Outline | fixed, at most 17,800 um2 | release 1.0.1's, base layers and V7 to M9 held to release 1.3's by `frozen` | release 1.0.1's, pins copied and held by `frozen` | sign-off |
-| Utilization | 54% at the floorplan | 54.10% at the floorplan, 60.32% after placement and repair (release 1.3's) | 54.11% at the floorplan, 58.55% after fill | project's checks |
-| Placed cells | estimated at 50,000 | 49,473 (release 1.3's), 27 spares taken | 45,335 | sign-off |
-| Change against the base layout | the configuration's `frozen` table and goals | 0 cells added, removed, moved or resized; 97 nets rerouted (goal 100) | a layout of its own, ports, pins, pin order and outline kept | sign-off |
-| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (108,152 stock markers), pass | 0, 0 (107,370 stock markers), pass | sign-off |
-| Coverage, mutants | 90% lines and branches, 85% and 70% | 98.6%, 95.9%; 27 of 30, 19 of 20 | 98.4%, 95.8%; 27 of 30, 19 of 20 | sign-off |
-| Netlist equal to RTL | proved | final netlist proved equal to the synthesis of release 1.4's sources and to its RTL | placed netlist equal to the patched RTL, final equal to its synthesis | sign-off, equivalence |
-| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/metal`: LEF (1.0.1's, byte for byte), three Liberty models | `views/ddr5_4800`: LEF (1.0.1's, byte for byte), three Liberty models | sign-off |
-| Liberty models against flat timing | within 2 ps in every port group | 0.5 ps (SS) | 0.4 ps (TT) | project's checks |
-| TAP and memory BIST on the final netlist | pass | 4 runs pass | 4 runs pass | project's checks |
-| Spare cells | every unused spare tied, its output open | 27 taken in 8 clusters, 1,359 left tied with open outputs | none in this layout | project's checks |
-| Setup slack of each changed path before detailed routing | at least 5 ps (loss estimated at about 60 ps) | +218.1 ps; loss 36.5 to 122.3 ps (runs/m02_cost.rst) | | ECO run record |
-| Random test at seeds 1 to 200, every order judged | every run passes | 200 of 200 at 0.938 ns, none unjudged | 200 of 200 at 0.833 ns, none unjudged | bench |
+| DRAM spacing at the pins after a wait | as specified | pin monitor and model in every run, cases A to D | erratum | release 1.5's bench |
+| Core-clock skew | 80 ps | 29.2 ps at SS by the project's script | 23.0 ps at SS by the project's script | sign-off, project's checks |
+| Port registers about their mean arrival | 30 ps | 20.5 ps | 12.7 ps | sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | every clock gate open: VDD 1.17%, VSS 1.80% (12.60 mV) at 87.3 mW; bench's own load: 1.07%, 1.73% at 76.4 mW | bench's own load: VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW; gates open not measured | project's check; sign-off |
+| SLVT share | at most 25% | 4.05% | 4.9% | project's checks |
+| Outline | fixed, at most 17,800 um2 | release 1.0.1's, pins and pin order held by `frozen` | release 1.0.1's, pins held by `frozen` | sign-off |
+| Utilization | 54% at the floorplan | 54.65% at the floorplan, 60.65% after placement and repair | 54.11% at the floorplan, 58.55% after fill | project's checks |
+| Placed cells | estimated at 50,000 | 49,773, 1,496 of them spares | 45,335 | sign-off |
+| Router violations, DRC beyond stock markers, LVS | 0 | 0, 0 (106,643 stock markers), pass | 0, 0 (107,370 stock markers), pass | sign-off |
+| Coverage, mutants | 90% lines and branches, 85% and 70% | 99.0%, 96.3%; 27 of 30, 19 of 20 | 98.4%, 95.8%; 27 of 30, 19 of 20 | sign-off |
+| Netlist equal to RTL | proved | final netlist proved equal to its synthesis and to release 1.5's RTL | placed netlist equal to the patched RTL, final equal to its synthesis | sign-off, equivalence |
+| Hand-off views equal to the committed ones | equal, Liberty within 1% | `views/respin`: LEF (1.0.1's), three Liberty models | `views/ddr5_4800` | sign-off |
+| Liberty models against flat timing | within 2 ps in every port group | 1.0 ps (SS) | 0.4 ps (TT) | project's checks |
+| TAP and memory BIST on the final netlist | pass | 5 runs pass, `stuck_reset` among them | 4 runs pass (`stuck_reset` fails, erratum 4) | project's checks |
+| Reserve for a metal-only change | 70 ps setup, 10 ps hold | +117.2 ps, +14.7 ps; 1,496 spares tied, outputs open | none | sign-off goals, project's checks |
+| Random test at seeds 1 to 200, every order judged | every run passes | 400 of 400 at 0.938 and 0.833 ns | 200 of 200 at 0.833 ns | bench |
 
 ## Tools
 
@@ -51,9 +55,9 @@ The project needs the `signoff` command, which is the sign-off: only its SIGNOFF
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command, which `.ci/run` calls: sign-off of lock, design, bench, coverage and mutants, the flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints, the floorplan and scan check, the four-state reset check, and the bench runs of the patched copies |
-| `make signoff` | Releases 1.0.1, 1.1, 1.2.1, 1.3.1 and 1.4 from a clean checkout to GDS and hand-off views in a `build/` of their own, then the project's checks on every layout and the five configurations' sign-offs, side by side after release 1.0.1 |
-| `make handoff` | The hand-off views of release 1.0.1's layout into `build/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC). Each later release has a target of its own |
+| `make ci` | The test command, which `.ci/run` calls: sign-off of lock, design, bench, coverage and mutants of release 1.5, the respin's flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints, the floorplan and scan check, the four-state reset check, and the bench runs of release 1.2.1 |
+| `make signoff` | Release 1.0.1's layout and the patched copies from a clean checkout, then releases 1.5 and 1.2.1 side by side to GDS and hand-off views, the project's checks on each layout, both sign-offs and the open-gate drop of release 1.5 |
+| `make respin-handoff` | Release 1.5's hand-off views into `build/respin/handoff/` (GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF and each mode's SDC). `make grade-handoff` writes release 1.2.1's |
 
 Every make target is described in doc/make_targets.rst.
 
