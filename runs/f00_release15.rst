@@ -95,5 +95,6 @@ Bench
 Not run or not judged
 ---------------------
 
-The open-gate load stays open in ``signoff/pending`` as a ``tool:`` row under the project's own key ``check-virus``, added after the sign-off runs above; ``signoff run ... --only lock`` and ``signoff lock`` accept it. 
+The open-gate load stays open in ``signoff/pending`` as a ``tool:`` row under the project's own key ``check-virus``, added after the sign-off runs above; ``signoff run ... --only lock`` and ``signoff lock`` accept it.
+
 ``make signoff`` was not run from a fresh clone for this release. Its steps ran on the working build, where every stage is stamped by the content of its inputs. The four-cycle wait of a sequence's own RD or WR, SEQ_GAP 1 and a REF held back longer than TRFC less 63 cycles are not exercised. Release 1.2.1 is not mended and carries the four faults as errata.
