@@ -527,6 +527,6 @@ The estimate of 60 ps held for three of the four read-data bits and failed for b
 Release 1.5
 -----------
 
-Release 1.5 mends four faults of the RTL that every earlier release carries (:doc:`releases`, Release 1.5). The mends add 526 gates at the outputs, one on every bit through which the core reset now holds the handshakes and both DFI channels idle, two asynchronous-clear flip-flops that no spare cell provides, a spacing counter in the host skid buffer, three hold flags and a counter in the issue stage, and the drop path for unissued reads at a stop. That is far more than a metal-only change can reach from the spare clusters, which lie over the control units and not along the pin edges, so release 1.5 is a new respin. It is built exactly as release 1.3 was (Respin with spare cells, above), from the copy ``build/release15`` with all five patch sets, and it keeps release 1.0.1's die, pins, pin order and bumps, the spare clusters and the reserve of 70 ps of setup and 10 ps of hold for a later metal-only change.
+Release 1.5 mends four faults of the RTL that every earlier release carries (:doc:`releases`, Release 1.5). The mends add 526 gates at the outputs, one on every bit through which the core reset now holds the handshakes and both DFI channels idle, two asynchronous-clear flip-flops that no spare cell provides, a spacing counter in the host skid buffer, two registered hold flags and three small counters in the issue stage, and the drop path for unissued reads at a stop. That is far more than a metal-only change can reach from the spare clusters, which lie over the control units and not along the pin edges, so release 1.5 is a new respin. It is built exactly as release 1.3 was (Respin with spare cells, above), from the copy ``build/release15`` with all five patch sets, and it keeps release 1.0.1's die, pins, pin order and bumps, the spare clusters and the reserve of 70 ps of setup and 10 ps of hold for a later metal-only change.
 
 The issue decision gains one input, a flag registered a cycle ahead that combines the scheduler's spacing and the gap after a sequence, and the four-cycle RD and WR hold replaces the old hold of a RD right behind another RD, so no compare is added to the issue cycle. The output gates sit after the output registers and take the synchronizer's output, which is timed from its ``clk`` edge like any register. The DDR5-4800 grade has no spare cells and is not laid out again, so release 1.2.1 carries the four faults as errata.
