@@ -261,6 +261,7 @@ VIRUS_LAYOUT = $(FINAL_DIR)/$(TOP).def
 VIRUS_SIGNOFF = build/signoff/$(basename $(notdir $(SIGNOFF_CONFIG)))
 VIRUS_ACTIVITY = $(VIRUS_SIGNOFF)/activity/activity.tcl
 VIRUS_SOURCES = signoff/power_sources.toml
+VIRUS_BOUNDARY = constraints/boundary.sdc
 VIRUS_LIMITS = signoff/$(TOP).limits.toml
 VIRUS_CLOCKS = clk hclk tck
 VIRUS_LOADS = bench open bound
@@ -283,7 +284,7 @@ virus_judge = python3 scripts/virus_check.py judge $(1) $(VIRUS_SIGNOFF) $(VIRUS
 
 $(VIRUS_DIR)/inputs.sha256: FORCE $(VIRUS_LAYOUT)
 	@scripts/stamp.sh $@ '$(VIRUS_SETTINGS)' $(VIRUS_LAYOUT) $(VIRUS_ACTIVITY) $(VIRUS_SIGNOFF)/report.json $(VIRUS_SOURCES) \
-	  $(VIRUS_LIMITS) $(VIRUS_SCRIPTS) $(BACK_COMMON) constraints/boundary.sdc $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
+	  $(VIRUS_LIMITS) $(VIRUS_SCRIPTS) $(BACK_COMMON) $(VIRUS_BOUNDARY) $(subst _SS_,_TT_,$(SS_LIBS)) $(MACRO_LIBS)
 
 $(VIRUS_DIR)/layout.spef: $(VIRUS_DIR)/inputs.sha256
 	python3 scripts/virus_check.py inputs $(VIRUS_LAYOUT) $(VIRUS_SIGNOFF)
@@ -291,7 +292,7 @@ $(VIRUS_DIR)/layout.spef: $(VIRUS_DIR)/inputs.sha256
 	  || { tail -n 20 $(VIRUS_DIR)/extract.log; exit 1; }
 
 $(VIRUS_POWER) &: $(VIRUS_DIR)/layout.spef
-	VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$< VIRUS_ACTIVITY=$(VIRUS_ACTIVITY) VIRUS_CLOCKS='$(VIRUS_CLOCKS)' VIRUS_OUT=$(VIRUS_DIR) \
+	VIRUS_BOUNDARY=$(VIRUS_BOUNDARY) VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$< VIRUS_ACTIVITY=$(VIRUS_ACTIVITY) VIRUS_CLOCKS='$(VIRUS_CLOCKS)' VIRUS_OUT=$(VIRUS_DIR) \
 	  $(VIRUS_OPENROAD) scripts/virus_power.tcl > $(VIRUS_DIR)/power.log 2>&1 || { tail -n 20 $(VIRUS_DIR)/power.log; exit 1; }
 	@grep '^virus:' $(VIRUS_DIR)/power.log
 
@@ -339,7 +340,7 @@ check-virus-cases: $(VIRUS_DIR)/drop.txt
 	    sed -E -f $$input $(VIRUS_ACTIVITY) > $(VIRUS_CASE)/activity.tcl; \
 	    if cmp -s $(VIRUS_CASE)/activity.tcl $(VIRUS_ACTIVITY); then echo "$$input changes nothing"; exit 1; fi; \
 	  fi; \
-	  VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$(VIRUS_DIR)/layout.spef VIRUS_ACTIVITY=$(VIRUS_CASE)/activity.tcl \
+	  VIRUS_BOUNDARY=$(VIRUS_BOUNDARY) VIRUS_DEF=$(VIRUS_LAYOUT) VIRUS_SPEF=$(VIRUS_DIR)/layout.spef VIRUS_ACTIVITY=$(VIRUS_CASE)/activity.tcl \
 	    VIRUS_CLOCKS='$(VIRUS_CLOCKS)' VIRUS_OUT=$(VIRUS_CASE) $(VIRUS_OPENROAD) scripts/virus_power.tcl \
 	    > $(VIRUS_CASE)/case.log 2>&1; status=$$?; \
 	  $(virus_expect); \

@@ -59,11 +59,12 @@ read_spef $::env(VIRUS_SPEF)
 
 # Only the ports' drivers and loads are taken from the constraints. A clock defined here would run every
 # ungated clock net at its period, whatever the workload does.
-set handle [open $constraints_dir/boundary.sdc]
+set boundary_sdc $::env(VIRUS_BOUNDARY)
+set handle [open $boundary_sdc]
 set port_lines [regexp -all -inline -line {^set_(?:driving_cell|load|input_transition) .*$} [read $handle]]
 close $handle
 if {![llength $port_lines]} {
-  error "virus: $constraints_dir/boundary.sdc sets no port driver or load"
+  error "virus: $boundary_sdc sets no port driver or load"
 }
 foreach line $port_lines {
   eval $line
