@@ -190,7 +190,7 @@ The limit is 2.4% of 0.70 V on each rail at the virus power, 3% at 1.25 times it
 .. image:: ir_map_virus.png
    :alt: static drop of VDD and VSS with every clock gate open on release 1.5's layout, with the bump landings, the register files and the hot spot marked
 
-``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``). The earlier releases' figures below are at the bench's load only, and release 1.2.1's drop with every gate open was not measured.
+``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``). The earlier releases' figures below are at the bench's load only. On release 1.2.1's layout, ``make grade-check-virus`` computed 84.9 mW at the bench's activity, equal to the sign-off, and 96.9 mW with every gate open, and was stopped after 30 minutes in the bounding pass, so its drop with the gates open was not measured.
 
 History
 -------

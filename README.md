@@ -12,6 +12,7 @@ Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, a
 
 Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
+- Release 1.2.1's drop with every clock gate open is not measured: its run of `make grade-check-virus` reached 96.9 mW with the gates open and was stopped before the drop was solved (`signoff/pending`).
 - Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off, and stays open in `signoff/pending` as a `tool:` row.
 - The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. SEQ_GAP 1, where a replay's ACT after PRE comes two cycles late, and the other bench limits are listed in doc/verification.rst.
 - Figures through the register files rest on typical-only views and are estimates. Four mutants no port can show survive, and the CA opcodes are not compared with a DRAM data sheet.
@@ -33,7 +34,7 @@ Release 1.5's figures are from run r17 (runs/f00_release15.rst), the sign-off an
 | DRAM spacing at the pins after a wait | as specified | pin monitor and model in every run, cases A to D | erratum | release 1.5's bench |
 | Core-clock skew | 80 ps | 29.2 ps at SS by the project's script | 23.0 ps at SS by the project's script | sign-off, project's checks |
 | Port registers about their mean arrival | 30 ps | 20.5 ps | 12.7 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | every clock gate open: VDD 1.17%, VSS 1.80% (12.60 mV) at 87.3 mW; bench's own load: 1.07%, 1.73% at 76.4 mW | bench's own load: VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW; gates open not measured | project's check; sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | every clock gate open: VDD 1.17%, VSS 1.80% (12.60 mV) at 87.3 mW; bench's own load: 1.07%, 1.73% at 76.4 mW | bench's own load: VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW; gates open: 96.9 mW, drop not measured | project's check; sign-off |
 | SLVT share | at most 25% | 4.05% | 4.9% | project's checks |
 | Outline | fixed, at most 17,800 um2 | release 1.0.1's, pins and pin order held by `frozen` | release 1.0.1's, pins held by `frozen` | sign-off |
 | Utilization | 54% at the floorplan | 54.65% at the floorplan, 60.65% after placement and repair | 54.11% at the floorplan, 58.55% after fill | project's checks |
