@@ -20,7 +20,7 @@ Models
      - Scheduler commands (ACT, PRE, REF, RD and WR to one of two addresses, one bank each), the command skid buffer, the command mirror with its open-row table, a DRAM per channel that stores data per address and rejects commands it does not expect, write data leaving, CRC alerts for a failed write while its window is open, dropped and uncorrectable words, compare and select, read re-issue of any waiting line, returns to the host, the replay sequencer, fence, fatal stop and core reset. Every step is a separate event, so events interleave in any order.
      - history depth 2, re-issue limit 1. Wide variant: depth 3, limit 2, one write-buffer line, no count-based fence (``ERR_THRESH`` = 0), both banks open from the start with no ACT, PRE or REF from the scheduler, and words dropped on channel 1 only, with no uncorrectable word
    * - ``pipeline.m``
-     - The controller cycle by cycle. One rule is one core cycle whose inputs are the scheduler command, the outcome of each channel's arriving word, alerts, the channels on which leaving write data fails, and whether a counted error reaches the threshold. Tables: the history with per-channel retire flags, failure flags and window timers, the replay set flags, the read slots with expected-arrival counters, the per-channel return pipes, and the refresh busy and quiet timer. In each cycle the sequencer may take any waiting line, and a re-issue holds the command bus for the cycle of its RD and two more. One compared line a cycle is returned, in read order. The only stalls are those of the plan: the read-after-write and write-after-read holds, the full history, acceptance stopped from the alert to the end of the sequence, and the sequencer's waits for data, reads in flight and refresh.
+     - The controller cycle by cycle. One rule is one core cycle whose inputs are the scheduler command, the outcome of each channel's arriving word, alerts, the channels on which leaving write data fails, and whether a counted error reaches the threshold. Tables: the history with per-channel retire flags, failure flags and window timers, the replay set flags, the read slots with expected-arrival counters, the per-channel return pipes, and the refresh busy and quiet timer. In each cycle the sequencer may take any waiting line, and a re-issue holds the command bus for the cycle of its RD and two more. One compared line a cycle is returned, in read order. The only stalls are those of the plan: the read-after-write and write-after-read holds, the full history, acceptance stopped from the alert to the end of the sequence, and the sequencer's waits for write data and refresh.
      - history depth 2, write lead 1, alert window 2, read latency 2 and 3 cycles (skew 1), refresh busy 2 and quiet 1, re-issue limit 1. Wide variant: depth 3, limit 2
 
 Each rule of the design is a constant at the top of its model. Setting one to false gives the counterexample that the rule prevents. The constants ``COUNT_FENCE``, ``ROW_COMMANDS`` and ``WORD_FAULTS`` are not rules. They only cut the wide message model down.
@@ -50,7 +50,7 @@ Both models check the following, and an unexpected message is an error in itself
    * - deadlock
      - rumur's stuttering check, with the core reset allowed only when the block is quiescent after a fence or the fatal stop. A liveness property adds that from every reachable state a state with no withheld line can be reached, so every withheld line can still be re-issued or returned with an error even while other rules keep firing
 
-Cover points confirm that the runs reach a replay of two writes, re-issued reads, a read re-issued up to the limit, a re-issued read in flight while a replay waits, a replay running while a line waits, a compared read waiting to return behind a re-issued one, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop. The message model also covers every history entry waiting for re-issue (three lines in the wide variant) and a replay waiting while every read in the history is withheld. The pipeline model covers two lines waiting at once in its wide variant. A cover that the smaller size or a cut-down variant cannot reach is written to hold there: the replay waiting for refresh in ``messages-wide``, and two waiting lines in ``pipeline`` at depth 2.
+Cover points confirm that the runs reach a replay of two writes, re-issued reads, a read re-issued up to the limit, a re-issued read in flight while a replay waits, a replay running while a read is in flight, a replay running while a line waits, a compared read waiting to return behind a re-issued one, both holds, a command waiting in the skid buffer during a replay, a replay waiting for refresh, degraded operation and the fatal stop. The message model also covers every history entry waiting for re-issue (three lines in the wide variant) and a replay waiting while every read in the history is withheld. The pipeline model covers two lines waiting at once in its wide variant. A cover that the smaller size or a cut-down variant cannot reach is written to hold there: the replay waiting for refresh in ``messages-wide``, and two waiting lines in ``pipeline`` at depth 2.
 
 Results
 -------
@@ -59,42 +59,32 @@ Results
    :header-rows: 1
 
    * - Model
-     - States before
-     - States after
-     - Rules fired after
-     - Time before
-     - Time after
+     - States
+     - Rules fired
+     - Time
      - Result
    * - ``messages``
-     - 1,111,262
-     - 1,321,772
-     - 7,863,457
-     - 18 s
-     - 30 s
+     - 1,371,410
+     - 8,336,631
+     - 23 s
      - no error
    * - ``pipeline``
-     - 15,602
-     - 15,035
-     - 345,422
-     - 15 s
-     - 36 s
+     - 14,522
+     - 341,494
+     - 27 s
      - no error
    * - ``messages-wide``
-     -
-     - 2,369,622
-     - 10,327,950
-     -
-     - 66 s
+     - 2,617,032
+     - 11,825,328
+     - 55 s
      - no error
    * - ``pipeline-wide``
-     -
-     - 24,796
-     - 604,554
-     -
-     - 137 s
+     - 24,283
+     - 600,626
+     - 99 s
      - no error
 
-Both runs used four verifier threads (``make model RUMUR="rumur --threads 4"``). Before is the run of the models as they stood after ECO 1 (rules 12, 13 and 18), which took 50 s in all. After is the run with the re-issue rules 19 to 21, the return order, the re-issue checks and the wide variants, which took 5 min 21 s in all, compilation included. Every counterexample of the table below was found again after that change. The pipeline model at depth 2 has fewer states than before: a read now keeps its history entry until it is returned and a re-issue holds the bus, so fewer commands are accepted while lines are re-issued.
+The run used rumur 2025.02.02 with four verifier threads (``make model RUMUR="rumur --threads 4"``) and took 3 min 47 s in all, compilation included. Every rule of the table under Counterexamples, set to false with ``make -C model counterexample``, gave a counterexample in these models, and ``TAKE_ANY_WAITING`` in ``pipeline`` none, as that table says. With the first precharge made to wait for reads in flight, the cover of a replay running while a read is in flight is not hit, and rumur fails both models.
 
 The message model at depth 3 did not finish within the limit while the cuts were added one at a time. With every feature, and again with one write-buffer line, it was stopped after about two minutes with more than 4 million states explored and its queue still growing. Without the count-based fence as well it was stopped after four minutes with 8.9 million states, and with the banks held open as well it reached the limit with 11.7 million. With dropped words on channel 1 alone but the row commands kept, it was stopped after three and a half minutes on two threads with 4.9 million states. ``messages-wide`` therefore runs with all four cuts. The pipeline model accepts one command every two cycles and a re-issue holds the bus for three, so at depth 3 two lines wait at once but never three. Three waiting lines are checked by ``messages-wide`` alone.
 
@@ -118,9 +108,9 @@ The models also fix the following rules, which the plan left open.
 
 11. One configured alert window covers both channels, so an unfenced write retires on both channels in the same cycle, and windows end in the order in which data left. Retire flags differ between channels only after a fence.
 12. An alert does not name its write. An alert on a channel while the sequencer runs a replay, or while a replayed write's window is open on that channel, fences that channel. An alert while a replay waits is only counted, because every unretired write is already in its set. An alert at any other time starts a replay.
-13. A re-issued read is sent by the sequencer with its own activate and precharge, and the rows are then restored as after a replay. A replay and a re-issue that both wait may go in either order: the models let a waiting re-issue go while a replay waits as well as after it, and data, memory and order hold both ways, because the holds of rules 1 and 6 keep a withheld read's line out of every replay set.
-14. Reads in flight at an alert finish and are compared before the first precharge.
-15. At the fatal stop, writes that have not retired are dropped and their lines hold unknown data. Every line is freed, and every outstanding read is returned with an error status.
+13. A re-issued read is sent by the sequencer with its own activate and precharge, and the rows are then restored as after a replay. The block takes a waiting replay ahead of a waiting re-issue and runs a sequence that it has taken up to its end. The models let either go first, a waiting re-issue while a replay waits as well as after it, so both orders are checked. Data, memory and order hold both ways, because the holds of rules 1 and 6 keep a withheld read's line out of every replay set.
+14. Reads in flight at an alert finish and compare as usual. The first precharge does not wait for them.
+15. At the fatal stop, writes that have not retired are dropped and their lines hold unknown data. Writes of a replay set that the stop drops keep their history entries, and their lines stay held until the core reset. Every outstanding read is returned with an error status.
 16. The sequencer finds its next write by searching the history for the oldest write of the set, not by a saved index, because a fence can free set entries while the sequence runs.
 17. Any counted error (an uncorrectable word, a missing return or an alert) can be the one that reaches ``ERR_THRESH``, so the models fence at a nondeterministic count.
 18. An alert that reaches ``ERR_THRESH`` fences its channel in every phase, and with no replay waiting or running it also starts a replay, which runs on the other channel or is dropped at the fatal stop.
@@ -188,10 +178,11 @@ Limitations
 The models leave out the following, which the testbench covers.
 
 * Row addresses. Each address is one bank with a single row, so a row change within a bank is not modelled.
-* Full timing. The pipeline model uses a window of 2 cycles, a write lead of 1 cycle and read latencies of 2 and 3 cycles, not the configured values, and it has no bank state, which the message model covers. The skew of up to 8 cycles, the deskew, the 7-cycle return and the throughput of R3 (one line every four cycles at ``HISTORY_DEPTH`` = 16) are left to the latency assertions and the power-virus run.
+* Full timing. The pipeline model uses a window of 2 cycles, a write lead of 1 cycle and read latencies of 2 and 3 cycles, not the configured values, and it has no bank state, which the message model covers. Neither model has the DRAM's times between commands, such as the read-to-precharge time that SEQ_QUIET covers before a sequence. The skew of up to 8 cycles, the deskew, the 7-cycle return and the throughput of R3 (one line every four cycles at ``HISTORY_DEPTH`` = 16) are left to the latency assertions and the power-virus run.
 * Alerts without a failed write (a CA parity error on another command) and CA parity errors on reads other than as a dropped word.
 * Host read back-pressure, return-buffer credits, the register bank and the lockstep checker.
 * A core reset in mid-traffic. The reset is modelled only when the block is quiescent after a fence or the fatal stop.
+* At the fatal stop the models free every history entry and line, while the block keeps those of the writes of a replay set that the stop drops until the core reset. After a stop the block accepts nothing until the core reset, so no property depends on it.
 * After a reset, the old contents of a line are treated as one unknown value on both channels.
 * A read keeps its history entry until it is returned to the host, while the block frees it when the line is accepted for return. The models' history therefore fills sooner, and they do not check reads issued into entries freed by compared reads that wait to return.
 * A waiting re-issue may go ahead of a waiting replay at any time, not only within the 8 cycles of the replay-first exception, so both orders are checked at every alert.

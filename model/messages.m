@@ -162,13 +162,6 @@ begin
   return n;
 end;
 
-function readsInFlight(): boolean;
-begin
-  return exists i: Index do
-    isRead(i) & exists c: Channel do history[i].returns[c] = FLIGHT end
-  end;
-end;
-
 -- history table
 procedure removeEntry(i: Index);
 begin
@@ -689,7 +682,7 @@ end;
 
 -- replay sequencer
 rule "sequencer starts replay"
-  phase = DRAIN & !readsInFlight() &
+  phase = DRAIN &
   (WAIT_FOR_REFRESH -> refresh = READY) &
   (REPLAY_ALL_UNRETIRED -> forall j: Index do isWrite(j) -> history[j].dataLeft end)
 ==>
@@ -863,6 +856,10 @@ cover "replay waits for refresh"
 
 cover "re-issued read in flight while a replay waits"
   phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
+
+-- the first precharge does not wait for reads in flight
+cover "replay runs with a read in flight"
+  phase = REPLAY & exists i: Index do isRead(i) & exists c: Channel do history[i].returns[c] = FLIGHT end end;
 
 cover "degraded"
   fenced[0] | fenced[1];

@@ -174,13 +174,6 @@ begin
   return n;
 end;
 
-function readsInFlight(): boolean;
-begin
-  return exists i: Index do
-    isRead(i) & exists c: Channel do history[i].returns[c] = FLIGHT end
-  end;
-end;
-
 function replayWindowOpen(c: Channel): boolean;
 begin
   return exists i: Index do
@@ -692,7 +685,7 @@ ruleset command: Command; a: Address;
     busUsed := phase != IDLE | tail;
     switch phase
     case DRAIN:
-      if !tail & !readsInFlight() &
+      if !tail &
          (WAIT_FOR_REFRESH -> refresh = READY) &
          (REPLAY_ALL_UNRETIRED -> !dataOutstanding()) then
         sequencerCommand();
@@ -903,6 +896,10 @@ cover "compared read waits behind a re-issued read"
 
 cover "re-issued read in flight while a replay waits"
   phase = DRAIN & exists i: Index do isRead(i) & history[i].reissues = 1 & exists c: Channel do history[i].returns[c] = FLIGHT end end;
+
+-- the first precharge does not wait for reads in flight
+cover "replay runs with a read in flight"
+  phase != IDLE & phase != DRAIN & exists i: Index do isRead(i) & exists c: Channel do history[i].returns[c] = FLIGHT end end;
 
 cover "read held behind a write"
   skid.full & skid.kind = RD & writePending(skid.address);
