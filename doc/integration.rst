@@ -423,7 +423,7 @@ The three safety outputs are registered on ``clk``, have an output budget of 515
      - Cleared by
    * - ``err_lockstep``
      - the first-cause latch of the lockstep checker (``u_read_path.u_lockstep``)
-     - the latch holds a cause. The first disagreement between the main and the checker copy of the decode, compare and select logic sets it three cycles after the main copy compared the beat, and so does an injected one (``INJECT``)
+     - the latch holds a cause. The first disagreement between the main and the checker copy of the decode, compare and select logic sets it in the cycle that :doc:`interface` gives under Lockstep checker, and so does an injected one (``INJECT``)
      - the core reset, or a write of 1 to ``LSCLR`` while the cause is injected and no later disagreement has been seen
    * - ``err_degraded``
      - a register of the retry and fence controller (``u_cmd_path.u_retry``)

@@ -282,7 +282,7 @@ Commands reach the DFI pins four cycles after acceptance when nothing waits. A c
 
 The spacing of a command is the number of cycles from the acceptance of the previous command to its own acceptance, less the cycles in which it was offered while ``sch_cmd_ready`` was low, and is taken as 63 where it is larger. NOP is not counted as a command here. A command that nothing holds back issues four cycles after acceptance and so keeps its spacing exactly. Once a command has waited, the commands behind it keep the spacing that the scheduler gave them, so every DRAM timing of up to 63 cycles between consecutive commands holds at the pins (for example the 18 cycles from PRE to ACT and from ACT to RD). The delay passes on to later commands until a spacing longer than 63 cycles, or cycles in which a command is offered while ``sch_cmd_ready`` is low, take it up. A longer timing, such as the refresh time after REF, holds at the pins only where the earlier command of the pair did not wait.
 
-The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
+The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF as they issue), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
 
 Release 1.2 is the DDR5-4800 speed grade. It is the same design with ``clk`` at 1.2 GHz (0.833 ns). Latencies, windows and DRAM timings are counted in DFI cycles, so for a DDR5-4800 part the values of WRLAT, ALERT_WIN and the DRAM timing fields are taken from that part's data sheet and converted to cycles of 0.833 ns. The fields of ``RDLAT0``, ``RDLAT1``, ``WRLAT``, ``ALERT`` and ``SEQCFG`` follow the speed grade, and their reset values are the same in both releases. At ``HISTORY_DEPTH`` = 32, writes alone at one line every four cycles do not wait for the history while WRLAT + ALERT_WIN is 120 cycles or less. At 121 cycles the stream slows to 32 lines every 129 cycles.
 
@@ -298,7 +298,7 @@ A line's alert window is the ALERT_WIN cycles that follow the cycle in which its
 Read path
 ~~~~~~~~~
 
-For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. RDLAT must be at least 1, and the two channels' RDLAT may differ by up to 8 cycles for the latency below (any difference up to 63 works). A read whose word 0 window is reached while the previous read's words are still arriving is reported missing on that channel. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel.
+For a RD issued in cycle t, each unfenced channel c drives ``rddata_en_p0`` and ``rddata_en_p1`` high in cycles t + RDEN_c to t + RDEN_c + 3 and expects its word k in cycle t + RDLAT_c + k. RDLAT and RDEN come from the ``RDLAT0`` and ``RDLAT1`` registers. RDLAT must be at least 1, and the two channels' RDLAT may differ by up to 8 cycles for the latency below (any difference up to 63 works). A read whose word 0 window is reached while the previous read's words are still arriving is reported missing on that channel. A word is present when ``rddata_valid_w0`` is high. A word that arrives in a cycle where no word is expected is dropped and counted. A RD whose expected cycle passes without a word on a channel has a missing return on that channel. A missing return is counted when the window of the read's word 3 on that channel ends, in cycle t + RDLAT_c + 5, whether the line is then compared, held back or its compare dropped. The channel's error count holds it from the next cycle, so a fence or stop that it causes comes in the cycle after that (`Fence and stop`_). ``CNT_MISS0`` or ``CNT_MISS1`` holds it a cycle later. A read reported missing because the previous read's words were still arriving is counted three cycles after the previous read's word 3 was due.
 
 Host beat k of a line is formed from word k of both channels by the select rules:
 
@@ -349,7 +349,7 @@ The next line to compare is the oldest line that waits for re-issue, from cycle 
    * - Cycle
      - Event
    * - s + 3
-     - A line compared on time takes its place. If both places are held in this cycle, the compare is dropped, with no counts and no verdict, and the line is compared from the return buffer later.
+     - A line compared on time takes its place. If both places are held in this cycle, the compare is dropped, with no verdict and no count of corrected or uncorrectable words, and the line is compared from the return buffer later. A missing return is still counted when its window ends, in cycle t + RDLAT_c + 5 for a RD issued in cycle t.
    * - s + 6
      - Verdict. The line is clean, withheld, or returned with an error status.
    * - s + 7
@@ -357,25 +357,25 @@ The next line to compare is the oldest line that waits for re-issue, from cycle 
    * - The cycle after the later of s + 6 and A
      - First beat of a clean line or of a line returned with an error status on the port, where A is the cycle in which the previous line's last beat was accepted.
 
-A place is held from the cycle after its line takes it until the cycle in which that line's last beat is first on the port (``sch_rd_valid`` and ``sch_rd_last`` high), whether ``sch_rd_ready`` is high in that cycle or not. A withheld line keeps its place, and its re-issue's compare needs no free place.
+A place is held from the cycle after its line takes it and is free again in the cycle in which that line's last beat is first on the port (``sch_rd_valid`` and ``sch_rd_last`` high), whether ``sch_rd_ready`` is high in that cycle or not. A withheld line keeps its place, and its re-issue's compare needs no free place.
 
-A line compared on time has its later word 3 at the pins in cycle s + 3, and with ``sch_rd_ready`` high and the port free its last beat is on the port in cycle s + 10, the seven cycles given above. A line whose later word 3 arrives up to 6 cycles after that of a withheld line is still compared and can be withheld in turn, and a line 7 or more cycles behind is held back until the withheld line's re-issue has compared. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back keeps its words in the return buffer, and its counts and a fence that its words cause come with its compare, which can be long after its words arrived.
+A line compared on time has its later word 3 at the pins in cycle s + 3, and with ``sch_rd_ready`` high and the port free its last beat is on the port in cycle s + 10, the seven cycles given above. A line whose later word 3 arrives up to 6 cycles after that of a withheld line is still compared and can be withheld in turn, and a line 7 or more cycles behind is held back until the withheld line's re-issue has compared. At most two lines therefore wait for re-issue at once, and they are the two oldest lines not yet returned. A line held back keeps its words in the return buffer. Its corrected and uncorrectable words are counted, and a fence that they cause comes, with its compare, which can be long after its words arrived. A missing return is counted in cycle t + RDLAT_c + 5, held back or not.
 
 A RD holds one of 16 return-buffer slots from its issue until its last beat is accepted by the scheduler, so the slots also absorb back-pressure on read data. Slots are taken in RD order, starting from slot 0 after a core reset and counting modulo 16, and a re-issue keeps its read's slot. The slot is the one that ``ERRLOG`` reports.
 
 Alerts, replay and re-issue
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. The alert's cycle is the first cycle in which ``alert_n`` is sampled low. An alert that queues a replay stops the block accepting commands. The replay set is every issued WR that has not retired at that alert, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait.
+A falling edge of ``alert_n`` on an unfenced channel, as sampled at ``clk``, is an alert on that channel. The alert's cycle is the first cycle in which ``alert_n`` is sampled low. An alert that queues a replay stops the block accepting commands. The replay set is every issued WR that has not retired at that alert, including writes whose data has not left yet. Retirement of these lines stops on both channels. Reads already issued finish and compare as usual, and commands not yet issued wait. A command can still issue in the cycle after the alert's cycle, and a WR that does is in the replay set.
 
-The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It then issues, SEQ_GAP cycles apart on both unfenced channels, except that a RD or WR also waits for four cycles after the previous RD or WR (`Commands`_):
+The replay sequencer raises ``sch_seq_busy``, and waits until every issued write's data has left, until TRFC cycles have passed since the last REF and until SEQ_QUIET cycles have passed since the last command it did not issue itself. It does not wait for reads in flight, so SEQ_QUIET must cover the DRAM's times from that command to the first PREA, read to precharge included. It then issues, on both unfenced channels, each command at least SEQ_GAP cycles after the one before, and a RD or WR also four cycles after the previous RD or WR (`Commands`_). Every other gap is exactly SEQ_GAP except, in a replay, the gap after the first PREA and after each PRE of step 2, which is at least SEQ_GAP and at least two cycles, and can be longer:
 
 1. PREA;
 2. for each write of the replay set, in the order of the original commands, ACT of its bank and row, WR of its column with its data from the write buffer, and PRE of its bank;
 3. PREA;
 4. ACT of every bank that the open-row table holds open, in ascending bank order, with the row it holds.
 
-A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2. Step 4 restores the banks that the scheduler had open, so commands accepted before the sequence still find their rows. ``sch_seq_busy`` falls after the last ACT of step 4. Each replayed write's alert window starts again from its replay. A replay with an empty set still runs its two PREAs and the row restore.
+A read re-issue is the same sequence with ACT, RD and PRE of the read in step 2. Step 4 restores the rows open at the pins, and an ACT or PRE that waits acts after the restore, so commands accepted before the sequence still find their rows. ``sch_seq_busy`` falls after the last ACT of step 4. Each replayed write's alert window starts again from its replay. A replay with an empty set still runs its two PREAs and the row restore.
 
 A replay runs from cycle F, the issue cycle of its first PREA, to cycle E, the issue cycle of the last command of step 4 (the last ACT, or the second PREA when no bank is restored). Both are issue cycles at the pins, and both belong to the replay. A replayed write is open on a channel from its replay until that channel retires it. Every alert is counted in ``CNT_ALERT0`` or ``CNT_ALERT1`` and logged in ``ERRLOG``. What else it does depends on its cycle:
 
@@ -395,14 +395,14 @@ A replay runs from cycle F, the issue cycle of its first PREA, to cycle E, the i
 
 An alert that fences the last unfenced channel stops the block, as described under `Fence and stop`_.
 
-The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. When two withheld lines wait, the sequencer takes one of them each time it is idle and no replay waits, and the order between them is free: either may go next. A line is re-issued once each time it is withheld, up to ``REISSUE_MAX`` times, unless the block stops first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which a line is withheld to the last command of its re-issue queues a replay that starts after that command. The exception is an alert within 8 cycles of a withheld line, taking cycle s + 3 of the compare that withheld the line (the cycle in which the later channel's word 3 arrived, for a line compared on time), while neither sequence has issued its first PREA. The sequencer may then take either first.
+The sequencer runs one sequence at a time and takes up the next one as soon as it is idle. A sequence that it has taken up runs to its end. When a replay and a re-issue both wait for the sequencer, the replay goes first. When two withheld lines wait, the sequencer takes one of them each time it is idle and no replay waits, and the order between them is free: either may go next. A line is re-issued once each time it is withheld, up to ``REISSUE_MAX`` times, unless the block stops first. A line withheld while a replay waits or runs is therefore re-issued after the replay, and an alert from the cycle in which the sequencer takes a line's re-issue up to its last command queues a replay that starts after that command, and a re-issue that still waits goes after the replay. The exception is an alert within 8 cycles of a withheld line, taking cycle s + 3 of the compare that withheld the line (the cycle in which the later channel's word 3 arrived, for a line compared on time), while neither sequence has issued its first PREA. The sequencer may then take either first.
 
 The order does not change any data. A RD waits for an unretired WR to its line, and a WR waits for an older RD of its line that has not completed, so a replay set never holds the line of a withheld read. The re-issued read therefore returns the same data in either order, the reads behind it keep their order, and the replayed writes reach both unfenced channels. Withheld lines do not share a line with an unretired write either, so the order of their re-issues changes no data. Returns keep RD order, so a line whose re-issue comes later only returns later, together with the lines behind it.
 
 Fence and stop
 ~~~~~~~~~~~~~~
 
-Each channel has an error count, which rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced in the cycle after its count reaches ``ERR_THRESH``, and by an alert in the cycles given under `Alerts, replay and re-issue`_. ``ERR_THRESH`` = 0 turns the count-based fence off. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
+Each channel has an error count, which saturates at 255, is cleared only by the core reset and rises by one for every host beat with an uncorrectable word, every RD with a missing return, and every alert on that channel. A channel is fenced by an alert in the cycles given under `Alerts, replay and re-issue`_, and in the cycle after its count is at or above a nonzero ``ERR_THRESH``, so writing ``ERR_THRESH`` at or below a channel's count fences it. A line's uncorrectable words are counted beat by beat, so two channels that reach ``ERR_THRESH`` in different beats of one line are fenced one after the other, and the block stops. Whether a fence caused by a line's own counts changes that line's verdict is free. ``ERR_THRESH`` = 0 turns the count-based fence off. A fenced channel gets no command and no write data, its returns are ignored, and it retires every line at once. ``err_degraded`` rises.
 
 An alert can itself bring its channel's count to ``ERR_THRESH``. Both rules then apply, with this outcome:
 
@@ -418,14 +418,14 @@ An alert can itself bring its channel's count to ``ERR_THRESH``. Both rules then
    * - Any other cycle
      - The alert queues a replay and the count fences the channel in the next cycle, so the replay runs on the other channel alone
 
-The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops and drops every sequence that has not ended, and every read that has not returned is returned with ``sch_rd_err`` high, in order. Commands that have not issued are dropped, so a RD accepted before the stop is returned with an error status, logged and counted in ``CNT_RDERR`` whether it had issued or not. An alert that brings the last unfenced channel's count to ``ERR_THRESH`` with no replay waiting or running therefore stops the block, and the replay that it queued never runs. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
+The last unfenced channel is never fenced. Where it would be, or where both channels reach a fence condition in the same cycle, the block stops instead: ``err_fatal`` rises, ``sch_cmd_ready`` and ``sch_wr_ready`` stay low, the sequencer stops and drops every sequence that has not ended, and every read that has not returned is returned with ``sch_rd_err`` high, in order. Commands that have not issued are dropped, so a RD accepted before the stop is returned with an error status, logged and counted in ``CNT_RDERR`` whether it had issued or not. The read-data enables of reads issued before a stop may be cut at the stop. An alert that brings the last unfenced channel's count to ``ERR_THRESH`` with no replay waiting or running therefore stops the block, and the replay that it queued never runs. A line that had already compared clean before the stop is returned normally, and a line whose compare ends after the stop is returned with an error status. Writes that had not retired are dropped, so their lines hold unknown data in the DRAMs. Fence and stop are cleared only by the core reset.
 
 A core reset drops the fence while the DRAMs keep their contents, so a channel that was fenced holds stale lines. After a core reset that follows a fence, software must write every line on both channels before reading it.
 
 Lockstep checker
 ~~~~~~~~~~~~~~~~
 
-A second copy of the decode, compare and select logic receives the first copy's inputs two cycles late and its outputs are compared with the first copy's outputs delayed by two cycles. The first disagreement sets the first-cause latch (``LSFC``) and ``err_lockstep`` three cycles after the main copy compared the beat. A later disagreement sets the ``later`` flag. Where several outputs disagree in one compare, the cause is the highest code, and ``beat`` is the main copy's host beat.
+A second copy of the decode, compare and select logic receives the first copy's inputs two cycles late and its outputs are compared with the first copy's outputs delayed by two cycles. The first disagreement in beat k of a compare that starts in cycle s (`Read path`_), on time or from the return buffer, sets the first-cause latch and ``err_lockstep`` in cycle s + k + 6, and ``LSFC`` reads the latch from the cycle after. A later disagreement sets the ``later`` flag. Where several outputs disagree in one compare, the cause is the highest code, and ``beat`` is the main copy's host beat.
 
 .. list-table:: First-cause codes
    :header-rows: 1
@@ -437,7 +437,7 @@ A second copy of the decode, compare and select logic receives the first copy's 
    * - 2
      - per-channel corrected or uncorrectable flags
    * - 3
-     - select decision (which channel, or withheld)
+     - select decision (which channel, or withheld). Where both channels give the same data, the decision is channel 0
    * - 4
      - output valid
 
@@ -482,11 +482,11 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x018
      - ``SEQCFG``
      - RW
-     - [5:0] SEQ_GAP (8, a value of 0 is stored as 1), [15:8] SEQ_QUIET (16), [25:16] TRFC (315)
+     - [5:0] SEQ_GAP (8, a value of 0 is stored as 1), [15:8] SEQ_QUIET (16), [25:16] TRFC (315), taken at each REF
    * - 0x020
      - ``STATUS``
      - RO
-     - [0] channel 0 fenced, [1] channel 1 fenced, [2] degraded, [3] stopped, [4] sequencer busy, [5] BIST running, [6] a BIST run has started since the core reset and is not running, [7] idle
+     - [0] channel 0 fenced, [1] channel 1 fenced, [2] degraded, [3] stopped, [4] sequencer busy, [5] BIST running, [6] a BIST run has started since the core reset and is not running, [7] idle, free after a stop
    * - 0x024
      - ``LSFC``
      - RO
@@ -494,11 +494,11 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x028
      - ``LSCLR``
      - WO
-     - [0] clear an injected first cause
+     - [0] clear an injected first cause. Reads zero
    * - 0x02c
      - ``INJECT``
      - RW
-     - [8:0] bit (0), [16] armed (0), [31] lock (0). A write sets lock if bit 31 is 1. While lock is set, writes to bits 16 to 0 are ignored. Armed reads 1 from the write that sets it until the injected compare. Writing armed as 0 does not disarm. A bit number from 320 to 511 is stored and flips nothing
+     - [8:0] bit (0), [16] armed (0), [31] lock (0). A write sets lock if bit 31 is 1, and still takes its bits 16 to 0. While lock is set, writes to bits 16 to 0 are ignored. Armed reads 1 from the write that sets it until the injected compare. Writing armed as 0 does not disarm. A bit number from 320 to 511 is stored and flips nothing
    * - 0x030
      - ``ERRLOG``
      - RO, write clears
@@ -539,7 +539,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - alerts, per channel
    * - 0x068
      - ``CNT_REISSUE``
-     - read re-issues
+     - read re-issues, each counted and logged when its RD issues
    * - 0x06c
      - ``CNT_REPLAY``
      - replays, each counted when the sequencer takes it up. A replay that a stop drops before then, such as one queued by the alert that stops the block, is not counted
@@ -547,7 +547,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
      - ``CNT_RDERR``
      - lines returned with an error status
 
-The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it. Reads returned with an error status after a stop are logged after the stop entry, so the register may end on either code. A withheld line that stops the block is not counted as a re-issue. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
+The log codes are 1 alert, 2 read re-issue, 3 read returned with an error status, 4 channel fenced and 5 block stopped. Alert, fence and stop entries carry slot and line zero, and the stop entry names the channel that caused it, channel 0 where both channels reach a fence condition in the same cycle. Reads returned with an error status after a stop are logged after the stop entry, so the register may end on either code. A withheld line that stops the block is not counted as a re-issue. Events of one cycle are logged one a cycle in the order read error, re-issue, alert 0, alert 1, fence 0, fence 1, stop, so only the last remains in the register. Macros are numbered for ``BIST`` as 0 to 3 for the write buffer, 4 to 6 for channel 0's return buffer and 7 to 9 for channel 1's.
 
 Error log
 ~~~~~~~~~

@@ -642,6 +642,8 @@ Release 1.5's bench is release 1.4's with ``eco/1.5/02-spacing-stop-reset-bist-b
 Not checked at release 1.5:
 
 * The bench is zero-delay, so the bound of one ``clk`` period from the assertion of ``rst_n`` at the pin to idle outputs is left to timing analysis.
-* No run uses SEQ_GAP 1. At SEQ_GAP 1 a replay's ACT after a PREA or PRE comes two cycles after it, where the specification gives one, in release 1.4 as in release 1.5.
+* No run uses SEQ_GAP 1, at which a replay's command after its first PREA or a PRE of step 2 comes two cycles after it.
+* The model requires each gap in a sequence to be exactly SEQ_GAP, or four cycles after the previous RD or WR. The specification lets the gap after a replay's first PREA and after each PRE of step 2 be longer (:doc:`interface`, Alerts, replay and re-issue). No run has met a longer gap, and one would fail the model's check.
 * No run puts a sequence's RD or WR within four cycles of the previous RD or WR, because every run uses a SEQ_GAP of 2 or more.
+* The bench does not time ``err_lockstep``, or the count of a missing return and a fence that it causes, to the cycle: it compares ``err_lockstep`` from 40 cycles after the last change that the model predicts, and reads the counters through the registers. The cycles that the specification gives for them (:doc:`interface`, Read path and Lockstep checker) were read from the RTL.
 * A REF held back by more than TRFC less 63 cycles can let the next command reach the pins before the refresh time, because a spacing above 63 cycles is kept only as 63 (:doc:`interface`, Commands). No run holds a REF back that long.

@@ -14,7 +14,7 @@ Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
 - Release 1.2.1's drop with every clock gate open is not measured: its run of `make grade-check-virus` reached 96.9 mW with the gates open and was stopped before the drop was solved (`signoff/pending`).
 - Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off, and stays open in `signoff/pending` as a `tool:` row.
-- The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. SEQ_GAP 1, where a replay's ACT after PRE comes two cycles late, and the other bench limits are listed in doc/verification.rst.
+- The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. The bench limits, such as no run at SEQ_GAP 1, are listed in doc/verification.rst.
 - Figures through the register files rest on typical-only views and are estimates. Four mutants no port can show survive, and the CA opcodes are not compared with a DRAM data sheet.
 
 RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst). The layout stages of ECO 1 and of release 1.4's metal-only ECO stay in `eco/` and `flow/` outside the build, and run at commit 254457b.
