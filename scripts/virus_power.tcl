@@ -127,7 +127,7 @@ proc output_pins {inst} {
 
 proc net_pins {pin} {
   set net [get_nets -quiet -of_objects $pin]
-  if {$net eq ""} {
+  if {$net eq "" || $net eq "NULL"} {
     return {}
   }
   get_pins -quiet -of_objects $net
@@ -208,7 +208,12 @@ puts "virus: bench activity, [format %.3f $bench_mw] mW, $annotated of $pins pin
 # and each register there takes its D input every cycle, so its outputs switch as D does.
 set changed [dict create]
 proc set_net {pin density duty} {
-  foreach other [net_pins $pin] {
+  set pins [net_pins $pin]
+  if {![llength $pins]} {
+    # an output that drives no net switches alone
+    set pins [list $pin]
+  }
+  foreach other $pins {
     sta::set_power_pin_activity $other $density $duty
     dict set ::changed [activity_name $other] [list $density $duty]
   }
@@ -345,9 +350,14 @@ set cells {}
 foreach inst [dict values $cone] {
   lappend cells [list [get_pins -of_objects $inst -filter "direction == input"] [output_pins $inst]]
 }
+# A cone without loops settles within its depth in cells.
+set max_passes [expr {[info exists ::env(VIRUS_MAX_PASSES)] ? $::env(VIRUS_MAX_PASSES) : 200}]
 set passes 0
 set raised 1
 while {$raised} {
+  if {$passes >= $max_passes} {
+    error "virus: the bound did not settle in $max_passes passes"
+  }
   set raised 0
   incr passes
   foreach cell $cells {
