@@ -154,7 +154,7 @@ Release 1.5
 
 Release 1.5 is a new respin on the same grid, bumps and hot-spot band. The power virus is defined with every clock gate open. The sign-off's power check cannot hold the gates open, because its activity comes from its own run of the bench's virus workload on the final netlist, which must pass, and the registers behind the 54 clock gates have no hold path, so a gate held open changes what they capture (with the gates held open, all twelve bench runs fail). The sign-off's figures below are therefore at the bench's own load, with each gate on its own enable, and ``make check-virus`` stands in for the open-gate load. It is the project's own check, not a sign-off.
 
-The check reads the activity file of the sign-off's power check on the same layout, extracts the layout as the sign-off does, and computes each instance's power at TT in OpenROAD. With every gate open, every net below a gate runs at its clock's rate and every register there takes its D input's activity. A second, bounding load also raises the logic one stage below those registers to at most one change per input change and per cycle. Registers further on keep the bench's activity, and glitch power is left out, as in the sign-off. Both rails are solved at the bump feed points with the sign-off's layer resistances. At the bench's own activity the check must agree with the sign-off within 1%.
+The check reads the activity file of the sign-off's power check on the same layout, extracts the layout as the sign-off does, and computes each instance's power at TT in OpenROAD. With every gate open, every net below a gate runs at its clock's rate and every register there takes its D input's activity. A second, bounding load also raises the logic one stage below those registers to at most one change per input change and per cycle, an output that drives no net on its own pin, in passes until nothing rises (the check fails if 200 passes do not settle it). Registers further on keep the bench's activity, and glitch power is left out, as in the sign-off. Both rails are solved at the bump feed points with the sign-off's layer resistances. At the bench's own activity the check must agree with the sign-off within 1%.
 
 .. list-table:: Power and static drop at the virus load on release 1.5's layout, TT (run r17)
    :header-rows: 1
@@ -190,7 +190,45 @@ The limit is 2.4% of 0.70 V on each rail at the virus power, 3% at 1.25 times it
 .. image:: ir_map_virus.png
    :alt: static drop of VDD and VSS with every clock gate open on release 1.5's layout, with the bump landings, the register files and the hot spot marked
 
-``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``). The earlier releases' figures below are at the bench's load only. On release 1.2.1's layout, ``make grade-check-virus`` computed 84.9 mW at the bench's activity, equal to the sign-off, and 96.9 mW with every gate open, and was stopped after 30 minutes in the bounding pass, so its drop with the gates open was not measured.
+``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``).
+
+Release 1.2.1, the DDR5-4800 grade, has the same 54 gates and 6,176 registers behind them. ``make grade-check-virus`` on its layout gives:
+
+.. list-table:: Power and static drop at the virus load on release 1.2.1's layout, TT (run r18)
+   :header-rows: 1
+
+   * - Load
+     - Power
+     - VDD
+     - VSS
+     - VSS at 1.25 times the power
+   * - Sign-off, bench activity
+     - 84.89 mW
+     - 8.01 mV (1.14%)
+     - 13.50 mV (1.93%)
+     - 2.41%
+   * - ``make check-virus``, bench activity
+     - 84.89 mW
+     - 7.99 mV (1.14%)
+     - 13.49 mV (1.93%)
+     - 2.41%
+   * - Every clock gate open
+     - 96.87 mW
+     - 8.65 mV (1.24%)
+     - 14.05 mV (2.01%)
+     - 2.51%
+   * - Gates open, logic one stage below at its bound
+     - 108.26 mW
+     - 10.33 mV (1.48%)
+     - 14.88 mV (2.13%)
+     - 2.66%
+
+Every load meets 2.4%, and 3% at 1.25 times the power. The margin is smaller than release 1.5's, as the grade runs at 1.2 GHz: VSS with every gate open leaves 2.75 mV to the limit. The worst VSS point is channel 0's ``g_macro[0]`` again. ``make grade-check-virus VIRUS_MAP=doc/ir_map_virus_4800.png`` redraws its map.
+
+.. image:: ir_map_virus_4800.png
+   :alt: static drop of VDD and VSS with every clock gate open on release 1.2.1's layout, with the bump landings, the register files and the hot spot marked
+
+The earlier releases' figures below are at the bench's load only.
 
 History
 -------

@@ -101,6 +101,7 @@ ECO 1, release 1.1
      - The ECO's bench patch on the frozen RTL, where the alert sweep must fail (outside CI)
    * - ``make eco-bench-cases``
      - The ECO's bench checks on the kept edits that they must fail on (outside CI)
+
 DDR5-4800 grade, releases 1.2 and 1.2.1
 ---------------------------------------
 
@@ -125,6 +126,8 @@ DDR5-4800 grade, releases 1.2 and 1.2.1
      - The grade's picture (``doc/layout_4800.png``)
    * - ``make grade-ir-map``
      - The grade's drop map, from its last whole sign-off run
+   * - ``make grade-check-virus VIRUS_MAP=doc/ir_map_virus_4800.png``
+     - The open-gate power and drop of the grade's layout and its picture, after the grade's sign-off
    * - ``make grade-classes``
      - The setup paths of the grade's layout, by class (:doc:`plan`, DDR5-4800 speed grade)
    * - ``make release121-src``
@@ -194,7 +197,13 @@ Release 1.3.1
    * - ``make orders-bench-cases``
      - The order checks of ``eco/orders/`` on the kept RTL edits that they must fail on (outside CI)
 
-Target
+Release 1.4
+-----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
      - What it does
    * - ``make metal-src``
      - Release 1.4's copy of the sources in ``build/metal``, with the patches of ``eco/``, ``eco/1.3.1/``, ``eco/orders/`` and ``eco/1.4/`` and its design description

@@ -8,12 +8,11 @@ The picture shows release 1.5's routed layout (run r17), a respin on release 1.0
 
 ## Status
 
-Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. `make signoff` was not run again from a fresh clone for this release.
+Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. In run r18, `make grade-check-virus` passed on release 1.2.1's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. `make signoff` was not run again from a fresh clone for this release.
 
 Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
-- Release 1.2.1's drop with every clock gate open is not measured: its run of `make grade-check-virus` reached 96.9 mW with the gates open and was stopped before the drop was solved (`signoff/pending`).
-- Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off, and stays open in `signoff/pending` as a `tool:` row.
+- Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off, and stays open in `signoff/pending` as a `tool:` row. Tried again in run r18: the sign-off holds only inputs that the netlist adds, so a hold on the clock gates' test-enable pins, which the netlist drives, changed nothing.
 - The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. The bench limits, such as no run at SEQ_GAP 1, are listed in doc/verification.rst.
 - Figures through the register files rest on typical-only views and are estimates. Four mutants no port can show survive, and the CA opcodes are not compared with a DRAM data sheet.
 
@@ -21,7 +20,7 @@ RTL freeze was declared at commit 99d1119. Later changes are patch sets under `e
 
 ## Targets and results
 
-Release 1.5's figures are from run r17 (runs/f00_release15.rst), the sign-off and the project's checks on the build of commit 80c3663. Release 1.2.1's layout is release 1.2's, rebuilt in r17 with the same figures. The notes of every release are in doc/releases.rst.
+Release 1.5's figures are from run r17 (runs/f00_release15.rst), the sign-off and the project's checks on the build of commit 80c3663. Release 1.2.1's layout is release 1.2's, rebuilt in r17 with the same figures. Its drop with every clock gate open is from run r18 (runs/f01_open_gate_4800.rst), the project's check on that build with the script of commit ea30a03. The notes of every release are in doc/releases.rst.
 
 | Target | Limit | Release 1.5 (r17) | Release 1.2.1, DDR5-4800 (r17) | Source |
 |---|---|---|---|---|
@@ -34,7 +33,7 @@ Release 1.5's figures are from run r17 (runs/f00_release15.rst), the sign-off an
 | DRAM spacing at the pins after a wait | as specified | pin monitor and model in every run, cases A to D | erratum | release 1.5's bench |
 | Core-clock skew | 80 ps | 29.2 ps at SS by the project's script | 23.0 ps at SS by the project's script | sign-off, project's checks |
 | Port registers about their mean arrival | 30 ps | 20.5 ps | 12.7 ps | sign-off |
-| Static IR drop at the virus load, TT | 2.4% per rail | every clock gate open: VDD 1.17%, VSS 1.80% (12.60 mV) at 87.3 mW; bench's own load: 1.07%, 1.73% at 76.4 mW | bench's own load: VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW; gates open: 96.9 mW, drop not measured | project's check; sign-off |
+| Static IR drop at the virus load, TT | 2.4% per rail | every clock gate open: VDD 1.17%, VSS 1.80% (12.60 mV) at 87.3 mW; bench's own load: 1.07%, 1.73% at 76.4 mW | every clock gate open (r18): VDD 1.24%, VSS 2.01% (14.05 mV) at 96.9 mW; bench's own load: VDD 1.14%, VSS 1.93% (13.50 mV) at 84.9 mW | project's check; sign-off |
 | SLVT share | at most 25% | 4.05% | 4.9% | project's checks |
 | Outline | fixed, at most 17,800 um2 | release 1.0.1's, pins and pin order held by `frozen` | release 1.0.1's, pins held by `frozen` | sign-off |
 | Utilization | 54% at the floorplan | 54.65% at the floorplan, 60.65% after placement and repair | 54.11% at the floorplan, 58.55% after fill | project's checks |
