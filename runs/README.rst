@@ -512,14 +512,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,546 / 7,106
      - :doc:`f00_release15`
-   * - r18 open-gate drop of release 1.2.1; release 1.5 again; the sign-off's power with the gates held, tried again
-     - ea30a03
-     - ``make grade-check-virus`` and ``make respin-check-virus`` PASS (VSS 2.01% and 1.80% with every gate open); sign-off ``--only power,ir`` with the gates' SE held: PASS at the bench's load, hold not applied
+   * - r18 open-gate drop of release 1.2.1; release 1.5 again; the sign-off's power with the gates held, tried again; whole sign-off from a fresh clone
+     - ea30a03, 5b38659
+     - ``make grade-check-virus`` and ``make respin-check-virus`` PASS (VSS 2.01% and 1.80% with every gate open); sign-off ``--only power,ir`` with the gates' SE held: PASS at the bench's load, hold not applied; ``make signoff`` on a fresh clone: both PASS, 31 checks each, layouts byte for byte r17's; release bars of 1.5 PASS (31)
      - 45,335 / 49,773
-     -
-     -
-     -
-     -
-     -
-     -
+     - +30.4 / +117.2
+     - 0
+     - +9.0 / +14.7
+     - 0
+     - 0
+     - 7,106 / 7,546
      - :doc:`f01_open_gate_4800`

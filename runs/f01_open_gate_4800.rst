@@ -25,3 +25,20 @@ Run r18 ran ``make grade-check-virus THREADS=4`` and ``make respin-check-virus T
 Release 1.5's figures equal run r17's in every digit, so the change alters nothing where every output drives a net. With ``VIRUS_MAX_PASSES=2`` the script stops on release 1.5's layout with "virus: the bound did not settle in 2 passes".
 
 The same run tried the ``tool:`` row of ``signoff/pending`` again with signoff 1.6d: a configuration of release 1.5 with an ``[[inserted]]`` hold of every clock gate's SE pin at 1 ran ``--only power,ir``. Both passed, but at the bench's own load (76.417 mW, VSS 1.73%): the activity file shows SE at 0, since the sign-off holds only inputs that the netlist adds and the netlist drives SE. The row stays open.
+
+Whole sign-off from a fresh clone
+---------------------------------
+
+The same run cloned commit 5b38659 into a new folder beside the project, linked ``build`` to an empty cache folder and ran ``make signoff`` with an empty ``HOME``: release 1.0.1's layout, the copies, the respin and both sign-offs side by side, in 56 min 22 s.
+
+.. code-block:: text
+
+   SIGNOFF PASS penpont_dmc_4800: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS penpont_dmc_respin: 31 passed; not applicable: antenna, levels, faults
+   PASS  record       16 of 16 items passed
+   CORRELATION PASS
+   VIRUS DROP PASS
+
+Both final DEFs equal the working build's of run r17 byte for byte (sha256 f81e27f5... for release 1.5, b082a66e... for release 1.2.1), and every sign-off figure is r17's: setup +117.2 and +30.4 ps, hold +14.7 and +9.0 ps, 76.42 and 84.89 mW, VSS 1.73% and 1.93%.
+
+``signoff run signoff/penpont_dmc_respin.toml --release`` on the fresh clone's build then ended ``SIGNOFF PASS penpont_dmc_respin: 31 passed``.

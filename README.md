@@ -8,7 +8,7 @@ The picture shows release 1.5's routed layout (run r17), a respin on release 1.0
 
 ## Status
 
-Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. In run r18, `make grade-check-virus` passed on release 1.2.1's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. `make signoff` was not run again from a fresh clone for this release.
+Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. In run r18, `make grade-check-virus` passed on release 1.2.1's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. In run r18, `make signoff` on a fresh clone of commit 5b38659, with an empty build folder, ended `SIGNOFF PASS` for both (31 checks each, the record check against runs/signoff.csv included) in 56 minutes, with layouts byte for byte r17's and the same figures, `make check-virus` passed, and `--release` on that build passed with 31 checks.
 
 Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
