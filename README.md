@@ -8,12 +8,12 @@ The picture shows release 1.5's routed layout (run r17), a respin on release 1.0
 
 ## Status
 
-Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r17, `make signoff-respin` and `make signoff-grade` on the working build ended **`SIGNOFF PASS`** for both (30 checks for release 1.5, 31 for release 1.2.1), and `make check-virus` passed on release 1.5's layout. In run r18, `make grade-check-virus` passed on release 1.2.1's layout. `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks. In run r18, `make signoff` on a fresh clone of commit 5b38659, with an empty build folder, ended `SIGNOFF PASS` for both (31 checks each, the record check against runs/signoff.csv included) in 56 minutes, with layouts byte for byte r17's and the same figures, `make check-virus` passed, and `--release` on that build passed with 31 checks.
+Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r18, `make signoff` on a fresh clone of commit 5b38659, with an empty build folder and an empty HOME, ended **`SIGNOFF PASS`** for both (31 checks each, the record check against runs/signoff.csv included) in 56 minutes, with layouts byte for byte run r17's and the same figures. `make check-virus` passed on release 1.5's layout and `make grade-check-virus` on release 1.2.1's, and `signoff run signoff/penpont_dmc_respin.toml --release` passed on that build with 31 checks.
 
 Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
 - Power and drop with every clock gate open, as the power virus is defined, come from the project's own check (`make check-virus`, doc/ir_drop.rst), because the sign-off's power check takes its activity from a bench run that must pass, and holding the gates open breaks the function. It is not signed off, and stays open in `signoff/pending` as a `tool:` row. Tried again in run r18: the sign-off holds only inputs that the netlist adds, so a hold on the clock gates' test-enable pins, which the netlist drives, changed nothing.
-- The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. The bench limits, such as no run at SEQ_GAP 1, are listed in doc/verification.rst.
+- The block keeps the scheduler's spacing after a wait up to 63 cycles, so a REF held back longer than TRFC less 63 cycles can cut the refresh time short. The bench limits are listed in doc/verification.rst: among them, no run at SEQ_GAP 1, and the bench's model requires every sequence gap to be exactly SEQ_GAP where the specification lets a replay's gap after a PREA or PRE be longer.
 - Figures through the register files rest on typical-only views and are estimates. Four mutants no port can show survive, and the CA opcodes are not compared with a DRAM data sheet.
 
 RTL freeze was declared at commit 99d1119. Later changes are patch sets under `eco/` applied to copies (doc/plan.rst). The layout stages of ECO 1 and of release 1.4's metal-only ECO stay in `eco/` and `flow/` outside the build, and run at commit 254457b.
