@@ -8,7 +8,7 @@ The picture shows release 1.5's routed layout (run r17), a respin on release 1.0
 
 ## Status
 
-Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r18, `make signoff` on a fresh clone of commit 5b38659, with an empty build folder and an empty HOME, ended **`SIGNOFF PASS`** for both (31 checks each, the record check against runs/signoff.csv included) in 56 minutes, with layouts byte for byte run r17's and the same figures. `make check-virus` passed on release 1.5's layout and `make grade-check-virus` on release 1.2.1's, and `signoff run signoff/penpont_dmc_respin.toml --release` passed on that build with 31 checks.
+Release 1.5 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.5 mends four faults that every earlier release carries: commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass. In run r18, `make signoff` on a fresh clone of commit 5b38659, with an empty build folder and an empty HOME, ended **`SIGNOFF PASS`** for both (31 checks each, the record check against runs/signoff.csv included) in 56 minutes, with layouts byte for byte run r17's and the same figures. `make check-virus` passed on release 1.5's layout within that run, and `signoff run signoff/penpont_dmc_respin.toml --release` passed on that build with 31 checks. `make grade-check-virus` passed on release 1.2.1's layout in the working build, which is byte for byte the same.
 
 Open:
 - Release 1.2.1 is not laid out again and carries the four faults as errata (doc/releases.rst, Release 1.2.1 errata).
