@@ -278,9 +278,10 @@ Commands reach the DFI pins four cycles after acceptance when nothing waits. A c
 * it is a RD or WR and the last RD or WR, the scheduler's or the sequencer's, issued less than four cycles before;
 * the previous command from the scheduler issued fewer cycles before than this command's spacing;
 * the last command of a sequence issued less than SEQ_GAP cycles before;
+* the last REF issued less than TRFC cycles before;
 * the replay sequencer is busy or has work pending, or memory BIST is running or waiting for its core reset.
 
-The spacing of a command is the number of cycles from the acceptance of the previous command to its own acceptance, less the cycles in which it was offered while ``sch_cmd_ready`` was low, and is taken as 63 where it is larger. NOP is not counted as a command here. A command that nothing holds back issues four cycles after acceptance and so keeps its spacing exactly. Once a command has waited, the commands behind it keep the spacing that the scheduler gave them, so every DRAM timing of up to 63 cycles between consecutive commands holds at the pins (for example the 18 cycles from PRE to ACT and from ACT to RD). The delay passes on to later commands until a spacing longer than 63 cycles, or cycles in which a command is offered while ``sch_cmd_ready`` is low, take it up. A longer timing, such as the refresh time after REF, holds at the pins only where the earlier command of the pair did not wait.
+The spacing of a command is the number of cycles from the acceptance of the previous command to its own acceptance, less the cycles in which it was offered while ``sch_cmd_ready`` was low, and is taken as 63 where it is larger. NOP is not counted as a command here. A command that nothing holds back issues four cycles after acceptance and so keeps its spacing exactly. Once a command has waited, the commands behind it keep the spacing that the scheduler gave them, so every DRAM timing of up to 63 cycles between consecutive commands holds at the pins (for example the 18 cycles from PRE to ACT and from ACT to RD). The delay passes on to later commands until a spacing longer than 63 cycles, or cycles in which a command is offered while ``sch_cmd_ready`` is low, take it up. The refresh time is kept by the block itself: no command issues until TRFC cycles after the last REF issued, so the refresh time holds at the pins whether or not the REF waited, and a command that the scheduler sends sooner after a REF is held until then. Any other timing longer than 63 cycles between consecutive commands holds at the pins only where the earlier command of the pair did not wait.
 
 The line of a RD or WR is its bank, the row open in that bank (taken from the block's open-row table, which tracks ACT, PRE, PREA and REF as they issue), and column bits 10 to 4. The history keeps column bits 10 to 2, so replayed and re-issued commands carry the original column. With no alert, a WR issued in cycle t holds its history entry for exactly WRLAT + ALERT_WIN + 6 cycles, from cycle t to cycle t + WRLAT + ALERT_WIN + 5. A new RD or WR can take the entry one cycle after it is free and issues a cycle later, so the entry's next command issues in cycle t + WRLAT + ALERT_WIN + 8 at the earliest. A stream of writes alone at one line every four cycles therefore needs ``HISTORY_DEPTH`` of at least (WRLAT + ALERT_WIN + 8) / 4. A RD completes when its line has compared and been accepted for return, or has been returned with an error status. ACT, PRE, PREA, REF and MRW never wait for the history. NOP is accepted and dropped.
 
@@ -482,7 +483,7 @@ The registers are 32 bits wide and are reached by word accesses (``ahb_hsize`` =
    * - 0x018
      - ``SEQCFG``
      - RW
-     - [5:0] SEQ_GAP (8, a value of 0 is stored as 1), [15:8] SEQ_QUIET (16), [25:16] TRFC (315), taken at each REF
+     - [5:0] SEQ_GAP (8, a value of 0 is stored as 1), [15:8] SEQ_QUIET (16), [25:16] TRFC (315), the fewest cycles from a REF's issue to the next command's, taken at each REF
    * - 0x020
      - ``STATUS``
      - RO
