@@ -207,7 +207,7 @@ $(XCHECK_DIR)/pass: $(XCHECK_DIR)/inputs.sha256
 # Everything CI runs, in order. Coverage runs from RTL freeze on.
 SIGNOFF_CI = lock,design,bench,coverage,mutants
 
-# Release 1.5's copy is the design that CI judges, and its respin is the layout that CI takes through placement. The
+# Release 1.6's copy is the design that CI judges, and its respin is the layout that CI takes through placement. The
 # bench of release 1.2.1's copy builds beside it, and its output is printed when it ends.
 CI_BENCHES = release121-bench
 CI_LOCKS = $(GRADE_CONFIG)
@@ -215,7 +215,7 @@ CI_LOCKS = $(GRADE_CONFIG)
 .PHONY: ci-release
 
 ci: deps
-	$(MAKE) --no-print-directory $(RELEASE15_DESIGN)
+	$(MAKE) --no-print-directory $(RELEASE16_DESIGN)
 	$(MAKE) --no-print-directory -j $(words ci-release $(CI_BENCHES)) --output-sync=target ci-release $(CI_BENCHES) \
 	  BENCH_OPT=-O0
 
@@ -243,10 +243,10 @@ FINAL_GDS = $(BUILD)/final/$(TOP).gds
 # the DDR5-4800 speed grade, whose pins come from the release's layout
 include flow/grade.mk
 
-# release 1.5, the respin with spare cells
+# release 1.6, the respin with spare cells
 include flow/respin.mk
 
-# Release 1.5 (the respin) and release 1.2.1 (the DDR5-4800 grade), each judged by its own configuration. Release
+# Release 1.6 (the respin) and release 1.2.1 (the DDR5-4800 grade), each judged by its own configuration. Release
 # 1.0.1's layout, whose pins, outline and bumps both keep, and the patched sources are built first. The two
 # configurations then go side by side, each building its layout and running the project's checks one step at a
 # time before its sign-off run. RECORD=--record renews runs/signoff.csv.
@@ -254,7 +254,7 @@ SIGNOFF_JOBS = 6
 RECORD =
 
 signoff:
-	$(MAKE) --no-print-directory -j 1 $(FINAL_DEF) $(ECO_DESIGN) $(RELEASE121_DESIGN) $(RELEASE15_DESIGN) respin
+	$(MAKE) --no-print-directory -j 1 $(FINAL_DEF) $(ECO_DESIGN) $(RELEASE121_DESIGN) $(RELEASE16_DESIGN) respin
 	$(MAKE) --no-print-directory -j 2 --output-sync=target signoff-grade signoff-respin
 
 # CI starts on a fresh machine as root with an empty HOME.

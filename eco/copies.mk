@@ -1,5 +1,5 @@
 # Releases after 1.1 apply further patch sets on top of eco/, each in a copy of its own with its own design
-# description. The layout of release 1.2.1 keeps synthesizing build/eco1, so it does not move. Release 1.5's
+# description. The layout of release 1.2.1 keeps synthesizing build/eco1, so it does not move. Release 1.6's
 # copy is the source of the respin's layout.
 
 # patch sets in the order applied
@@ -9,6 +9,9 @@ METAL_SETS = eco eco/1.3.1 eco/orders eco/1.4
 RELEASE15_SETS = $(METAL_SETS) eco/1.5
 RELEASE15_ADDED = rtl/penpont_reset_sync.sv
 RELEASE15_OPTIONS = $(METAL_OPTIONS) $(addprefix --add ,$(RELEASE15_ADDED))
+RELEASE16_SETS = $(RELEASE15_SETS) eco/1.6
+RELEASE16_ADDED = $(RELEASE15_ADDED)
+RELEASE16_OPTIONS = $(RELEASE15_OPTIONS)
 
 # release 1.2.1 is the DDR5-4800 grade's layout, judged at its core clock
 RELEASE121_OPTIONS = --period clk=$(GRADE_PERIOD_NS) --flow-sdc constraints/$(GRADE)/func.sdc
@@ -58,6 +61,7 @@ $(eval $(call patched_copy,RELEASE131,release131,0.938 0.833))
 $(eval $(call patched_copy,RELEASE121,release121,0.833))
 $(eval $(call patched_copy,METAL,metal,0.938))
 $(eval $(call patched_copy,RELEASE15,release15,0.938 0.833))
+$(eval $(call patched_copy,RELEASE16,release16,0.938 0.833))
 
 # kept edits that a set's checks must fail on, outside CI: $(1) copy, $(2) cases, $(3) work folder
 bench_cases = SOURCE=$($(1)_SRC) CASES='$(2)' ADDED='$($(1)_ADDED)' THREADS=$(THREADS) \
@@ -90,31 +94,39 @@ release13-seeds: deps $(ECO_DESIGN)
 release131-triple-errors: $(ECO_DESIGN)
 	python3 scripts/triple_errors.py $(ECO_SRC)/tb/penpont_tb_pkg.sv '$(ECO_DIR)/seeds/*.log'
 
-# Release 1.5's bench on the sources without eco/1.5's RTL patch, outside CI. The runs that hold the checks of
-# eco/1.5 must fail there, the reason for the release. The runs go on past the first failure.
-RELEASE15_UNMENDED_DIR = $(BUILD)/release15-unmended
-RELEASE15_UNMENDED_PATCHES = $(filter-out eco/1.5/%-rtl.patch,$(RELEASE15_PATCHES))
+# A release's bench on the sources without the RTL patch of its own set, outside CI. The runs that hold the
+# set's checks must fail there, the reason for the release, and they go on past the first failure. $(1) variable
+# prefix, $(2) copy, $(3) set; $(1)_UNMENDED_RUNS names the runs, separated by commas
 RELEASE15_UNMENDED_RUNS = +test=buffer,+test=alert,+test=fence,+test=resets,+test=tap_bist
+RELEASE16_UNMENDED_RUNS = +test=buffer
 
-.PHONY: release15-bench-unmended
+define unmended_bench
+$(1)_UNMENDED_DIR = $$(BUILD)/$(2)-unmended
+$(1)_UNMENDED_PATCHES = $$(filter-out $(3)/%-rtl.patch,$$($(1)_PATCHES))
 
-release15-bench-unmended: deps
-	rm -rf $(RELEASE15_UNMENDED_DIR)
-	mkdir -p $(RELEASE15_UNMENDED_DIR)/src
-	cp -r rtl tb $(RELEASE15_UNMENDED_DIR)/src/
-	for patch in $(RELEASE15_UNMENDED_PATCHES); do \
-	  patch -d $(RELEASE15_UNMENDED_DIR)/src -p1 -s --no-backup-if-mismatch < $$patch || exit 1; \
+.PHONY: $(2)-bench-unmended
+
+$(2)-bench-unmended: deps
+	rm -rf $$($(1)_UNMENDED_DIR)
+	mkdir -p $$($(1)_UNMENDED_DIR)/src
+	cp -r rtl tb $$($(1)_UNMENDED_DIR)/src/
+	for patch in $$($(1)_UNMENDED_PATCHES); do \
+	  patch -d $$($(1)_UNMENDED_DIR)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
-	python3 eco/design.py design.json $(RELEASE15_UNMENDED_DIR)/src $(RELEASE15_UNMENDED_DIR)/design.json $(METAL_OPTIONS)
-	$(MAKE) --no-print-directory $(RELEASE15_UNMENDED_DIR)/bench/bench DESIGN_JSON=$(RELEASE15_UNMENDED_DIR)/design.json \
-	  BENCH_DIR=$(RELEASE15_UNMENDED_DIR)/bench
-	@echo '$(RELEASE15_UNMENDED_RUNS)' | tr ',' '\n' | { failed=0; while read -r words; do \
-	  log=$(RELEASE15_UNMENDED_DIR)/$$(echo $$words | tr -d '+' | tr ' =' '-_').log; \
-	  $(RELEASE15_UNMENDED_DIR)/bench/bench $$words +period_ns=$(BENCH_PERIOD) +verilator+error+limit+1000000 > $$log 2>&1; \
-	  last=$$(grep -v '^- ' $$log | tail -n 1); \
-	  echo "$$words: $$(grep -c 'BENCH FAIL' $$log) failure lines, last line '$$last' ($$log)"; \
-	  grep -m 3 'BENCH FAIL' $$log || true; \
-	  [ "$$last" = "BENCH PASS" ] || failed=$$((failed + 1)); \
+	python3 eco/design.py design.json $$($(1)_UNMENDED_DIR)/src $$($(1)_UNMENDED_DIR)/design.json $$(METAL_OPTIONS)
+	$$(MAKE) --no-print-directory $$($(1)_UNMENDED_DIR)/bench/bench DESIGN_JSON=$$($(1)_UNMENDED_DIR)/design.json \
+	  BENCH_DIR=$$($(1)_UNMENDED_DIR)/bench
+	@echo '$$($(1)_UNMENDED_RUNS)' | tr ',' '\n' | { failed=0; while read -r words; do \
+	  log=$$($(1)_UNMENDED_DIR)/$$$$(echo $$$$words | tr -d '+' | tr ' =' '-_').log; \
+	  $$($(1)_UNMENDED_DIR)/bench/bench $$$$words +period_ns=$$(BENCH_PERIOD) +verilator+error+limit+1000000 > $$$$log 2>&1; \
+	  last=$$$$(grep -v '^- ' $$$$log | tail -n 1); \
+	  echo "$$$$words: $$$$(grep -c 'BENCH FAIL' $$$$log) failure lines, last line '$$$$last' ($$$$log)"; \
+	  grep -m 3 'BENCH FAIL' $$$$log || true; \
+	  [ "$$$$last" = "BENCH PASS" ] || failed=$$$$((failed + 1)); \
 	done; \
-	[ $$failed -eq $$(echo '$(RELEASE15_UNMENDED_RUNS)' | tr ',' '\n' | wc -l) ] \
+	[ $$$$failed -eq $$$$(echo '$$($(1)_UNMENDED_RUNS)' | tr ',' '\n' | wc -l) ] \
 	  || { echo "a run passes on the unmended sources"; exit 1; }; }
+endef
+
+$(eval $(call unmended_bench,RELEASE15,release15,eco/1.5))
+$(eval $(call unmended_bench,RELEASE16,release16,eco/1.6))

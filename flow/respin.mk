@@ -1,4 +1,4 @@
-# Release 1.5, the respin: the live release's function (the patched sources of eco/copies.mk, build/release15) in
+# Release 1.6, the respin: the live release's function (the patched sources of eco/copies.mk, build/release16) in
 # a new layout on release 1.0.1's die, with its pins and bumps, margin and spare cells for a later metal-only
 # change. A sub-make runs the release's rules in the respin's folder, with the respin's settings and its repair
 # target. The pins come from release 1.0.1's floorplan, whose pin placement its final layout keeps.
@@ -8,17 +8,17 @@ RESPIN_CONFIG = signoff/penpont_dmc_respin.toml
 RESPIN_SDC = $(SDC) constraints/$(RESPIN)/repair.sdc
 RESPIN_PINS_DEF = $(FLOORPLAN_DIR)/$(TOP).def
 RESPIN_MAKE = $(MAKE) --no-print-directory BUILD=$(RESPIN_DIR) GRADE_SETTINGS=flow/$(RESPIN).tcl PINS_DEF=$(RESPIN_PINS_DEF) \
-  RTL='$(RELEASE15_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc FUNC_SDC=constraints/func.sdc \
-  DESIGN_JSON=$(RELEASE15_DESIGN) SIGNOFF_CONFIG=$(RESPIN_CONFIG) VIEWS_COMMITTED=views/$(RESPIN) \
+  RTL='$(RELEASE16_RTL)' SDC='$(RESPIN_SDC)' SYNTH_SDC=constraints/$(RESPIN)/repair.sdc FUNC_SDC=constraints/func.sdc \
+  DESIGN_JSON=$(RELEASE16_DESIGN) SIGNOFF_CONFIG=$(RESPIN_CONFIG) VIEWS_COMMITTED=views/$(RESPIN) \
   NETLIST_PLUSARGS=+bist_result_kept NETLIST_RUNS='$(NETLIST_RUNS) stuck_reset:reset_after_done:NETLIST_STUCK_AT'
 
 .PHONY: respin signoff-respin
 
-respin: $(RELEASE15_DESIGN) $(RESPIN_PINS_DEF)
+respin: $(RELEASE16_DESIGN) $(RESPIN_PINS_DEF)
 	$(RESPIN_MAKE) final gds
 
 # any rule of the release on the respin's folder: respin-place, respin-checks, respin-handoff and so on
-respin-%: $(RELEASE15_DESIGN) $(RESPIN_PINS_DEF)
+respin-%: $(RELEASE16_DESIGN) $(RESPIN_PINS_DEF)
 	$(RESPIN_MAKE) $*
 
 signoff-respin:
@@ -72,5 +72,5 @@ RESPIN_IR_RUN = $(BUILD)/signoff/$(TOP)_$(RESPIN)/ir
 
 .PHONY: respin-ir-map
 
-respin-ir-map: $(RELEASE15_DESIGN)
+respin-ir-map: $(RELEASE16_DESIGN)
 	$(RESPIN_MAKE) ir-map IR_RUN=$(RESPIN_IR_RUN) IR_MAP=doc/ir_map_respin.png

@@ -1,8 +1,8 @@
-# Release 1.5, the respin: the patched sources of build/release15 in a new layout on release 1.0.1's die, with its
+# Release 1.6, the respin: the patched sources of build/release16 in a new layout on release 1.0.1's die, with its
 # pins and bumps, and with the setup and hold reserve and spare cells that a later metal-only change needs
 include = ["signoff/penpont_dmc.limits.toml", "signoff/power_sources.toml", "signoff/penpont_dmc_release_modes.toml",
   "signoff/penpont_dmc_common.toml", "signoff/penpont_dmc_reset.toml"]
-design = "build/release15/design.json"
+design = "build/release16/design.json"
 
 [files]
 synth = "build/respin/synth/penpont_dmc.v"
@@ -30,7 +30,7 @@ min = 0.010
 committed = "signoff/power_sources.toml"
 built = "build/respin/pdn/power_sources.toml"
 
-# hand-off views of release 1.5, written by make respin-handoff from the respin's layout
+# hand-off views of release 1.6, written by make respin-handoff from the respin's layout
 [[rebuilt]]
 committed = "views/respin/penpont_dmc.lef"
 built = "build/respin/handoff/penpont_dmc.lef"
