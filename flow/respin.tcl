@@ -17,7 +17,9 @@ set spare_control_units {
   u_read_path.u_lockstep.
 }
 set spare_distance 15.0
-set spare_reach 10.0
+# The timing-driven placement after the spare stage moves a control register by up to about 10 um,
+# so the clusters are planned 7 um inside the distance that the layout must keep.
+set spare_reach 8.0
 set spare_control_pitch 16.0
 set spare_pitch 40.0
 set spare_cluster_width 4.0

@@ -4,7 +4,7 @@ import sys
 
 # The cluster taken out. It must be the only one within the spare distance of some
 # control registers, so pick it again whenever the spare stage moves its clusters.
-CLUSTER = 43
+CLUSTER = 36
 
 source, target = sys.argv[1], sys.argv[2]
 text = open(source).read()
