@@ -96,9 +96,12 @@ release131-triple-errors: $(ECO_DESIGN)
 
 # A release's bench on the sources without the RTL patch of its own set, outside CI. The runs that hold the
 # set's checks must fail there, the reason for the release, and they go on past the first failure. $(1) variable
-# prefix, $(2) copy, $(3) set; $(1)_UNMENDED_RUNS names the runs, separated by commas
+# prefix, $(2) copy, $(3) set; $(1)_UNMENDED_RUNS names the runs, separated by commas, and $(1)_UNMENDED_OPTIONS
+# gives the design description of the sources without the set
 RELEASE15_UNMENDED_RUNS = +test=buffer,+test=alert,+test=fence,+test=resets,+test=tap_bist
+RELEASE15_UNMENDED_OPTIONS = $(METAL_OPTIONS)
 RELEASE16_UNMENDED_RUNS = +test=buffer
+RELEASE16_UNMENDED_OPTIONS = $(RELEASE15_OPTIONS)
 
 define unmended_bench
 $(1)_UNMENDED_DIR = $$(BUILD)/$(2)-unmended
@@ -113,7 +116,7 @@ $(2)-bench-unmended: deps
 	for patch in $$($(1)_UNMENDED_PATCHES); do \
 	  patch -d $$($(1)_UNMENDED_DIR)/src -p1 -s --no-backup-if-mismatch < $$$$patch || exit 1; \
 	done
-	python3 eco/design.py design.json $$($(1)_UNMENDED_DIR)/src $$($(1)_UNMENDED_DIR)/design.json $$(METAL_OPTIONS)
+	python3 eco/design.py design.json $$($(1)_UNMENDED_DIR)/src $$($(1)_UNMENDED_DIR)/design.json $$($(1)_UNMENDED_OPTIONS)
 	$$(MAKE) --no-print-directory $$($(1)_UNMENDED_DIR)/bench/bench DESIGN_JSON=$$($(1)_UNMENDED_DIR)/design.json \
 	  BENCH_DIR=$$($(1)_UNMENDED_DIR)/bench
 	@echo '$$($(1)_UNMENDED_RUNS)' | tr ',' '\n' | { failed=0; while read -r words; do \
