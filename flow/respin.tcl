@@ -17,8 +17,8 @@ set spare_control_units {
   u_read_path.u_lockstep.
 }
 set spare_distance 15.0
-# The timing-driven placement after the spare stage moves a control register by up to about 10 um,
-# so the clusters are planned 7 um inside the distance that the layout must keep.
+# The timing-driven placement after the spare stage still moves the control registers, one in a hundred
+# by 10 um or more, so the clusters are planned 7 um inside the distance that the layout must keep.
 set spare_reach 8.0
 set spare_control_pitch 16.0
 set spare_pitch 40.0
