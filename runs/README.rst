@@ -523,3 +523,14 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 0
      - 7,106 / 7,546
      - :doc:`f01_open_gate_4800`
+   * - r19 release 1.6, respin of the sources that hold the refresh time; first layout failed the spare distance, second with the clusters planned at 8 um; sign-off and the open-gate drop
+     - 38f2434
+     - first layout: spare check FAIL (15.62 um); second: sign-off PASS, 30 checks, recorded; release bars PASS (31); ``make check-virus`` PASS (VSS 1.79% with every gate open); random test 399 of 400
+     - 48,864 / 49,764
+     - +22.4 (flow) / +102.1
+     - 0
+     - +15.0 (flow) / +15.1
+     - 0
+     - not run / 0
+     - not kept / 7,599
+     - :doc:`f02_release16`

@@ -56,16 +56,16 @@ penpont_dmc_metal,synth_cells,37818
 penpont_dmc_metal,timed_endpoints,64821
 penpont_dmc_metal,wire_length_um,324622
 penpont_dmc_respin,bench_cycles_per_line,4
-penpont_dmc_respin,cell_area_um2,7546.35
+penpont_dmc_respin,cell_area_um2,7598.54
 penpont_dmc_respin,core_area_um2,16610.2
 penpont_dmc_respin,die_area_um2,17752.5
 penpont_dmc_respin,excepted_endpoints,928
 penpont_dmc_respin,exceptions,16
-penpont_dmc_respin,hold_slack_ns,0.014742
+penpont_dmc_respin,hold_slack_ns,0.015072
 penpont_dmc_respin,max_delays_ns,18.438
 penpont_dmc_respin,period_ns,0.938
-penpont_dmc_respin,power_mw,76.4171
-penpont_dmc_respin,setup_slack_ns,0.117175
-penpont_dmc_respin,synth_cells,38367
-penpont_dmc_respin,timed_endpoints,65367
-penpont_dmc_respin,wire_length_um,319298
+penpont_dmc_respin,power_mw,76.5498
+penpont_dmc_respin,setup_slack_ns,0.102064
+penpont_dmc_respin,synth_cells,37832
+penpont_dmc_respin,timed_endpoints,65406
+penpont_dmc_respin,wire_length_um,324370
