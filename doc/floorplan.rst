@@ -391,7 +391,7 @@ The respin (release 1.3) keeps this floorplan: the die, core, macro places, keep
 Spare clusters
 ~~~~~~~~~~~~~~
 
-The pool is 63 clusters of 22 cells, 1,386 cells or 2.80% of the 49,473 placed cells (doc/plan.rst, Respin with spare cells, derives the mix). The clusters lie on a 16 um grid over the extent of each control unit's registers, wherever a register lies within 10 um of a grid point, and at single registers that the grid leaves farther away. The control units span the core, so the coarse 40 um grid over the rest added none. Each cluster is about 4 um wide and four rows high.
+The pool is 63 clusters of 22 cells, 1,386 cells or 2.80% of the 49,473 placed cells (doc/plan.rst, Respin with spare cells, derives the mix). The clusters lie on a 16 um grid over the extent of each control unit's registers, wherever a register lies within 10 um of a grid point (8 um from release 1.6), and at single registers that the grid leaves farther away. The control units span the core, so the coarse 40 um grid over the rest added none. Each cluster is about 4 um wide and four rows high.
 
 .. list-table:: The pool by type
    :header-rows: 1
@@ -471,7 +471,43 @@ The pool is 63 clusters of 22 cells, 1,386 cells or 2.80% of the 49,473 placed c
      - 550
      - 12.2 um
 
-Every cluster holds the same mix, so the cells of each type in a region are its clusters times the column "In a cluster" above: the retry controller, for example, has 78 OA211, 39 AO32, 78 delay cells and 39 spare flip-flops within reach. ``make respin-check-spares`` prints the pool by cluster and type, the clusters in reach of each unit and the farthest register, and fails where a spare's input is not tied, its output is connected, or a control register lies farther than 15 um from every cluster. It is first run on the final DEF with cluster 040 taken out (``tests/cases/spares_cluster_removed.py``), where 32 lockstep registers fall out of reach and it must fail.
+Every cluster holds the same mix, so the cells of each type in a region are its clusters times the column "In a cluster" above: the retry controller, for example, has 78 OA211, 39 AO32, 78 delay cells and 39 spare flip-flops within reach. ``make respin-check-spares`` prints the pool by cluster and type, the clusters in reach of each unit and the farthest register, and fails where a spare's input is not tied, its output is connected, or a control register lies farther than 15 um from every cluster. It is first run on the final DEF with one cluster taken out (``tests/cases/spares_cluster_removed.py``), one that alone reaches some registers, where it must fail. On release 1.6's layout that is cluster 036, which leaves six lockstep registers out of reach.
+
+Release 1.6's respin plans the clusters with a reach of 8 um in place of 10 (doc/plan.rst, Release 1.6). Its pool is 81 clusters of the same mix, 1,782 cells or 3.58% of the 49,764 placed cells, 45 on the control grid, 35 at single registers and one on the coarse grid. On its final layout (run r19) the spare check reads:
+
+.. list-table:: Release 1.6's pool by region, clusters within 15 um of at least one register of each control unit
+   :header-rows: 1
+
+   * - Control unit
+     - Registers
+     - Clusters in reach
+     - Spare cells in reach
+     - Farthest register from a cluster
+   * - retry and fence (``u_cmd_path.u_retry``)
+     - 253
+     - 47
+     - 1,034
+     - 10.0 um
+   * - command history (``u_cmd_path.u_history``)
+     - 1,955
+     - 45
+     - 990
+     - 8.0 um
+   * - host command (``u_cmd_path.u_host_cmd``)
+     - 273
+     - 30
+     - 660
+     - 7.6 um
+   * - register bank (``u_regbank``)
+     - 443
+     - 18
+     - 396
+     - 9.6 um
+   * - lockstep first cause and error outputs (``u_read_path.u_lockstep``)
+     - 1,358
+     - 37
+     - 814
+     - 11.9 um
 
 Using a spare
 ~~~~~~~~~~~~~

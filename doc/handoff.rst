@@ -193,7 +193,9 @@ Release 1.2.1
 
 Release 1.2.1 hands off release 1.2's views unchanged (``views/ddr5_4800/``, ``make grade-handoff``). Only the bench changed: the grade's sign-off configuration reads the design description of ``build/release121``, whose RTL is release 1.2's.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is the respin of ``build/release15`` (run r17). ``make respin-handoff`` writes its views into ``build/respin/handoff/`` and ``make respin-views`` copies the abstract and the timing models into ``views/respin/``, which the respin's sign-off configuration holds equal to a fresh build. The LEF abstract is release 1.0.1's, since the outline, pins and grid are. Each corner's timing model is written in a session of its own from the SDC without the driving cell. Against flat timing of the final netlist with its parasitics, the largest difference of any port group is 1.0 ps at SS (scan outputs, setup), 0.5 ps at TT (error outputs) and 0.5 ps at FF (scan outputs).
+Release 1.6 is the respin of ``build/release16`` (run r19). ``make respin-handoff`` writes its views into ``build/respin/handoff/`` and ``make respin-views`` copies the abstract and the timing models into ``views/respin/``, which the respin's sign-off configuration holds equal to a fresh build. The LEF abstract is release 1.0.1's, since the outline, pins and grid are. Each corner's timing model is written in a session of its own from the SDC without the driving cell. Against flat timing of the final netlist with its parasitics, the largest difference of any port group is 0.5 ps at SS, 0.6 ps at TT and 0.6 ps at FF, each on channel 1's DFI outputs (setup).
+
+Release 1.5's views, those of ``views/respin/`` at commit ce20ef1, were made the same way from run r17's layout.

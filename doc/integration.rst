@@ -599,17 +599,17 @@ The two grades now differ in the error log as well as in the core clock:
 
 The ``ID`` register is the same in both grades, so software that serves both must tell them apart by a build setting of its own. The same service routine runs on release 1.2.1, where every sequence reads zero and the checked clear clears whatever entry it meets, as in release 1.1, so an entry logged between the read and the clear is lost without a count there.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is a new respin of the 1.066 GHz product that carries every patch set and mends four faults of the earlier releases' RTL (:doc:`releases`, Release 1.5, and the whole sign-off run r17). It replaces release 1.4 in the same slot. For chip integration the following holds:
+Release 1.6 is a new respin of the 1.066 GHz product that carries every patch set. It mends four faults of the RTL of releases up to 1.4 (:doc:`releases`, Release 1.5) and the refresh time after a REF that waited (:doc:`releases`, Release 1.6), and replaces release 1.5 in the same slot. For chip integration the following holds:
 
 * Outline, pins, pin order, bump landings and supply pins are release 1.0.1's, and the LEF view equals release 1.0.1's (``views/respin/penpont_dmc.lef``). The GDS, netlist, SPEF and timing models are new, in ``views/respin/`` and the hand-off of ``make respin-handoff``.
-* Clocks, port budgets, modes and throughput are release 1.4's. A command that nothing holds back still issues four cycles after acceptance. A command held back keeps the spacing that the scheduler gave it, up to 63 cycles, so the scheduler's DRAM timing holds at the pins once the block has made a command wait (:doc:`interface`, Commands). Only a timing longer than 63 cycles after a command that waited, such as the refresh time after a REF held back by more than TRFC less 63 cycles, can be cut short.
+* Clocks, port budgets, modes and throughput are release 1.4's. A command that nothing holds back still issues four cycles after acceptance. A command held back keeps the spacing that the scheduler gave it, up to 63 cycles, so the scheduler's DRAM timing holds at the pins once the block has made a command wait (:doc:`interface`, Commands). The block holds every command until TRFC cycles after the last REF issued, so the refresh time holds at the pins whether or not the REF waited. ``TRFC`` should equal the refresh time that the scheduler keeps, since a longer value holds the command after every REF for the difference.
 * A RD accepted before the block stops is always returned, with ``sch_rd_err`` high if it had not issued.
 * The core reset holds ``sch_cmd_ready``, ``sch_wr_ready``, ``sch_rd_valid``, ``err_lockstep``, the read data and both DFI channels idle from its assertion, through one gate after each output register, so the SoC sees them idle within one ``clk`` period of ``rst_n`` falling at the pin. ``rst_n`` reaches only the asynchronous clears of the two synchronizer flip-flops, which are not scan flip-flops.
 * ``BIST`` and the TAP keep the result of a run across the core reset that follows it until run is written 0, so the core reset may follow done at once.
-* Scan: 16 chains, 15 on ``clk`` of 670 or 671 flip-flops and one on ``hclk`` of 95, with the 67 spare flip-flops stitched in. The two synchronizer flip-flops are out of scan.
-* Power at the virus load as the sign-off counts it is 76.4 mW, and the static drop figures are in :doc:`ir_drop` (Release 1.5).
+* Scan: 16 chains, 15 on ``clk`` of 671 or 672 flip-flops and one on ``hclk`` of 95, with the 81 spare flip-flops stitched in. The two synchronizer flip-flops are out of scan.
+* Power at the virus load as the sign-off counts it is 76.6 mW, and the static drop figures are in :doc:`ir_drop` (Release 1.6).
 
 Release 1.2.1 keeps release 1.2's RTL and carries the four faults as errata (:doc:`releases`, Release 1.2.1 errata). Software that serves both grades must keep the errata's rules on release 1.2.1, among them waiting two ``tck`` periods after done before the core reset that follows a BIST run.

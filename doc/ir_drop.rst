@@ -149,14 +149,14 @@ Release 1.4 changes the respin's layout in M2 to M7 only, so its grid, bumps and
 
 The sign-off reads 76.44 mW at the virus load, as on the respin, and every figure of the drop equals the respin's to 0.01 mV: the register bank's new logic switches only on log events, which the virus load does not make. ``make metal-ir-map`` draws the map from release 1.4's last whole sign-off run.
 
-Release 1.5
+Release 1.6
 -----------
 
-Release 1.5 is a new respin on the same grid, bumps and hot-spot band. The power virus is defined with every clock gate open. The sign-off's power check cannot hold the gates open, because its activity comes from its own run of the bench's virus workload on the final netlist, which must pass, and the registers behind the 54 clock gates have no hold path, so a gate held open changes what they capture (with the gates held open, all twelve bench runs fail). The sign-off's figures below are therefore at the bench's own load, with each gate on its own enable, and ``make check-virus`` stands in for the open-gate load. It is the project's own check, not a sign-off.
+Release 1.6 is a new respin on the same grid, bumps and hot-spot band, as release 1.5 was. The power virus is defined with every clock gate open. The sign-off's power check cannot hold the gates open, because its activity comes from its own run of the bench's virus workload on the final netlist, which must pass, and the registers behind the 54 clock gates have no hold path, so a gate held open changes what they capture (with the gates held open, all twelve bench runs fail). The sign-off's figures below are therefore at the bench's own load, with each gate on its own enable, and ``make check-virus`` stands in for the open-gate load. It is the project's own check, not a sign-off.
 
 The check reads the activity file of the sign-off's power check on the same layout, extracts the layout as the sign-off does, and computes each instance's power at TT in OpenROAD. With every gate open, every net below a gate runs at its clock's rate and every register there takes its D input's activity. A second, bounding load also raises the logic one stage below those registers to at most one change per input change and per cycle, an output that drives no net on its own pin, in passes until nothing rises (the check fails if 200 passes do not settle it). Registers further on keep the bench's activity, and glitch power is left out, as in the sign-off. Both rails are solved at the bump feed points with the sign-off's layer resistances. At the bench's own activity the check must agree with the sign-off within 1%.
 
-.. list-table:: Power and static drop at the virus load on release 1.5's layout, TT (run r17)
+.. list-table:: Power and static drop at the virus load on release 1.6's layout, TT (run r19)
    :header-rows: 1
 
    * - Load
@@ -165,30 +165,30 @@ The check reads the activity file of the sign-off's power check on the same layo
      - VSS
      - VSS at 1.25 times the power
    * - Sign-off, bench activity
-     - 76.42 mW
-     - 7.48 mV (1.07%)
-     - 12.10 mV (1.73%)
-     - 2.16%
-   * - ``make check-virus``, bench activity
-     - 76.42 mW
-     - 7.45 mV (1.06%)
+     - 76.55 mW
+     - 6.91 mV (0.99%)
      - 12.09 mV (1.73%)
      - 2.16%
+   * - ``make check-virus``, bench activity
+     - 76.55 mW
+     - 6.88 mV (0.98%)
+     - 12.08 mV (1.73%)
+     - 2.16%
    * - Every clock gate open
-     - 87.30 mW
-     - 8.16 mV (1.17%)
-     - 12.60 mV (1.80%)
-     - 2.25%
+     - 87.34 mW
+     - 7.46 mV (1.07%)
+     - 12.56 mV (1.79%)
+     - 2.24%
    * - Gates open, logic one stage below at its bound
-     - 97.27 mW
-     - 9.13 mV (1.30%)
-     - 13.35 mV (1.91%)
-     - 2.38%
+     - 97.10 mW
+     - 9.27 mV (1.32%)
+     - 13.27 mV (1.90%)
+     - 2.37%
 
-The limit is 2.4% of 0.70 V on each rail at the virus power, 3% at 1.25 times it, and every load meets it. Opening the gates adds 4.45 mW to the clock tree and 6.43 mW to the registers. The worst VSS point stays at channel 0's ``g_macro[0]`` (6.3, 16.1 um) and the worst VDD point beside channel 0's ``g_macro[2]`` (60.3, 27.8 um), so the register files' own current still sets the worst drop. The hot spot's worst and mean rise from 7.41 and 5.44 mV to 8.61 and 6.34 mV on VSS.
+The limit is 2.4% of 0.70 V on each rail at the virus power, 3% at 1.25 times it, and every load meets it. Opening the gates adds 4.37 mW to the clock tree and 6.43 mW to the registers. The worst VSS point stays at channel 0's ``g_macro[0]`` (6.3, 16.1 um) and the worst VDD point beside channel 0's ``g_macro[2]`` (60.2, 27.8 um), so the register files' own current still sets the worst drop. The hot spot's worst and mean rise from 7.21 and 5.47 mV to 8.42 and 6.36 mV on VSS. Release 1.5's layout read 87.30 mW and 1.80% on VSS with every gate open (run r17, runs/f00_release15).
 
 .. image:: ir_map_virus.png
-   :alt: static drop of VDD and VSS with every clock gate open on release 1.5's layout, with the bump landings, the register files and the hot spot marked
+   :alt: static drop of VDD and VSS with every clock gate open on release 1.6's layout, with the bump landings, the register files and the hot spot marked
 
 ``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png`` redraws this map, and ``make respin-ir-map`` the sign-off's map at the bench's load (``ir_map_respin.png``).
 
@@ -223,7 +223,7 @@ Release 1.2.1, the DDR5-4800 grade, has the same 54 gates and 6,176 registers be
      - 14.88 mV (2.13%)
      - 2.66%
 
-Every load meets 2.4%, and 3% at 1.25 times the power. The margin is smaller than release 1.5's, as the grade runs at 1.2 GHz: VSS with every gate open leaves 2.75 mV to the limit. The worst VSS point is channel 0's ``g_macro[0]`` again. ``make grade-check-virus VIRUS_MAP=doc/ir_map_virus_4800.png`` redraws its map.
+Every load meets 2.4%, and 3% at 1.25 times the power. The margin is smaller than release 1.6's, as the grade runs at 1.2 GHz: VSS with every gate open leaves 2.75 mV to the limit. The worst VSS point is channel 0's ``g_macro[0]`` again. ``make grade-check-virus VIRUS_MAP=doc/ir_map_virus_4800.png`` redraws its map.
 
 .. image:: ir_map_virus_4800.png
    :alt: static drop of VDD and VSS with every clock gate open on release 1.2.1's layout, with the bump landings, the register files and the hot spot marked

@@ -24,8 +24,11 @@ Penpont-DMC is built by make from the committed files. A clean checkout builds i
    * - 1.5
      - ``build/release15``
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
+   * - 1.6
+     - ``build/release16``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``, ``eco/1.6/``
 
-The layout stages of ECO 1 (``eco/flow.mk``, ``flow/eco1.tcl``) and of the metal-only ECO of release 1.4 (``flow/metal.mk``, ``flow/metal.tcl``) stay in the tree but are no longer part of the build, since release 1.5's layout replaces both. They run at commit 254457b.
+The layout stages of ECO 1 (``eco/flow.mk``, ``flow/eco1.tcl``) and of the metal-only ECO of release 1.4 (``flow/metal.mk``, ``flow/metal.tcl``) stay in the tree but are no longer part of the build, since the respin's layout replaces both. They run at commit 254457b. The respin builds release 1.6, and built release 1.5 at commit ce20ef1.
 
 Test and sign-off
 -----------------
@@ -36,9 +39,9 @@ Test and sign-off
    * - Target
      - What it does
    * - ``make ci``
-     - The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants of release 1.5, synthesis of its sources and the respin's flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed layout, the floorplan and scan check, the four-state reset check, the lock check of the DDR5-4800 grade's configuration, and beside these every bench run of release 1.2.1's copy
+     - The test command, as CI runs it: sign-off of lock, design, bench, coverage and mutants of release 1.6, synthesis of its sources and the respin's flow through placement, equivalence of the placed netlist with the RTL, early sign-off of the constraints on the placed layout, the floorplan and scan check, the four-state reset check, the lock check of the DDR5-4800 grade's configuration, and beside these every bench run of release 1.2.1's copy
    * - ``make signoff``
-     - Release 1.0.1's layout and the copies first, then release 1.5 (the respin) and release 1.2.1 (the DDR5-4800 grade) side by side, each from synthesis to GDS and hand-off views, with the project's checks on its layout and its whole sign-off (``RECORD=--record`` renews ``runs/signoff.csv``)
+     - Release 1.0.1's layout and the copies first, then release 1.6 (the respin) and release 1.2.1 (the DDR5-4800 grade) side by side, each from synthesis to GDS and hand-off views, with the project's checks on its layout and its whole sign-off (``RECORD=--record`` renews ``runs/signoff.csv``)
    * - ``make signoff-respin``, ``make signoff-grade``
      - One configuration of ``make signoff`` alone
 
@@ -137,7 +140,7 @@ DDR5-4800 grade, releases 1.2 and 1.2.1
    * - ``make release121-seeds``
      - The random test at seeds 1 to 200 at 0.833 ns on release 1.2.1's copy, where every run must pass with every order judged
 
-Respin, release 1.5
+Respin, release 1.6
 -------------------
 
 ``make respin-TARGET`` runs any release rule on the respin's folder, ``build/respin``.
@@ -148,15 +151,17 @@ Respin, release 1.5
    * - Target
      - What it does
    * - ``make respin``
-     - The respin from synthesis of release 1.5's sources to GDS, in ``build/respin``, with the spare-cell stage in placement
+     - The respin from synthesis of release 1.6's sources to GDS, in ``build/respin``, with the spare-cell stage in placement
    * - ``make release15-src``, ``make release15-bench``, ``make release15-seeds``
      - Release 1.5's copy of the sources in ``build/release15`` with its design description, every bench run on it, and the random test at seeds 1 to 200 at 0.938 and 0.833 ns
-   * - ``make release15-bench-unmended``
-     - Release 1.5's bench on the sources without ``eco/1.5/``'s RTL patch, where every run that holds one of its checks must fail (outside CI)
+   * - ``make release16-src``, ``make release16-bench``, ``make release16-seeds``
+     - The same for release 1.6's copy in ``build/release16``
+   * - ``make release15-bench-unmended``, ``make release16-bench-unmended``
+     - Release 1.5's bench on the sources without ``eco/1.5/``'s RTL patch, and release 1.6's without ``eco/1.6/``'s, where every run that holds one of the set's checks must fail (outside CI)
    * - ``make respin-check-virus VIRUS_MAP=doc/ir_map_virus.png``
-     - The open-gate power and drop of release 1.5's layout and its picture, after the respin's sign-off
+     - The open-gate power and drop of release 1.6's layout and its picture, after the respin's sign-off
    * - ``make respin-xcheck``, ``make respin-bench-depth16``
-     - The four-state reset check and the bench at ``HISTORY_DEPTH`` 16 on release 1.5's sources
+     - The four-state reset check and the bench at ``HISTORY_DEPTH`` 16 on release 1.6's sources
    * - ``make respin-handoff``
      - The respin's views
    * - ``make respin-checks``

@@ -393,9 +393,9 @@ A cluster is 22 cells. The kit has no multiplexer cell, so an AO22 with an inver
 Clusters
 ~~~~~~~~
 
-The control units are the retry and fence logic (``u_cmd_path.u_retry``), the command history (``u_cmd_path.u_history``), the host command (``u_cmd_path.u_host_cmd``), the register bank (``u_regbank``) and the lockstep first-cause and error outputs (``u_read_path.u_lockstep``), 4,254 registers in all. The spare stage finds their registers by name after the first global placement and its legalization, lays a grid of 16 um over each unit's extent, and keeps a point wherever a register of the units lies within 10 um of it. A register still farther than 10 um from every point gets a cluster of its own beside it. A coarse grid of 40 um covers what is left of the core, though the control units already span it. Points inside a macro's clearance move to its edge.
+The control units are the retry and fence logic (``u_cmd_path.u_retry``), the command history (``u_cmd_path.u_history``), the host command (``u_cmd_path.u_host_cmd``), the register bank (``u_regbank``) and the lockstep first-cause and error outputs (``u_read_path.u_lockstep``), 4,254 registers in all. The spare stage finds their registers by name after the first global placement and its legalization, lays a grid of 16 um over each unit's extent, and keeps a point wherever a register of the units lies within the reach of it (10 um up to release 1.5, 8 um from release 1.6). A register still farther than the reach from every point gets a cluster of its own beside it. A coarse grid of 40 um covers what is left of the core, though the control units already span it. Points inside a macro's clearance move to its edge.
 
-Each cluster's cells are laid in rows of 4 um around its point on free sites and fixed there, so that the legalizer moves the logic rather than the spares. Gate inputs go to the cluster's tie-low cell and outputs stay open. Gates are kept from repair and sizing. The spare flip-flops are not, because the tree builder must take them as sinks. They are clocked from ``clk``, their data input is tied low, and they are stitched into the chains with the rest, which the sign-off's equivalence accepts with ``scan_en`` held at 0 (run s02). A flip-flop taken up by a later change is then tested in scan. The planned distance is 15 um on the final layout: 10 um at placement, and about 5 um for the moves of the later placement, repair and legalization. The net between each port and its buffer is also kept from repair, so that repair cannot move a load onto a port.
+Each cluster's cells are laid in rows of 4 um around its point on free sites and fixed there, so that the legalizer moves the logic rather than the spares. Gate inputs go to the cluster's tie-low cell and outputs stay open. Gates are kept from repair and sizing. The spare flip-flops are not, because the tree builder must take them as sinks. They are clocked from ``clk``, their data input is tied low, and they are stitched into the chains with the rest, which the sign-off's equivalence accepts with ``scan_en`` held at 0 (run s02). A flip-flop taken up by a later change is then tested in scan. The planned distance is 15 um on the final layout, and the reach leaves the rest for the moves of the later timing-driven placement, repair and legalization. Release 1.6 takes a smaller reach for it (Release 1.6, below). The net between each port and its buffer is also kept from repair, so that repair cannot move a load onto a port.
 
 Correlation
 ~~~~~~~~~~~
@@ -446,6 +446,9 @@ Every change of RTL or bench after the frozen release is a patch set under ``eco
    * - 1.5
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
      - ``build/release15``
+   * - 1.6
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``, ``eco/1.6/``
+     - ``build/release16``
 
 The layouts of releases 1.1 to 1.3 keep synthesizing ``build/eco1``, so they rebuild byte for byte. Release 1.4's RTL patch (``eco/1.4/01-errlog-sequence-rtl.patch``) adds four sequence flip-flops, a checked clear and the read of bits 15 to 12 to the register bank.
 
@@ -530,3 +533,11 @@ Release 1.5
 Release 1.5 mends four faults of the RTL that every earlier release carries (:doc:`releases`, Release 1.5). The mends add 526 gates at the outputs, one on every bit through which the core reset now holds the handshakes and both DFI channels idle, two asynchronous-clear flip-flops that no spare cell provides, a spacing counter in the host skid buffer, two registered hold flags and three small counters in the issue stage, and the drop path for unissued reads at a stop. That is far more than a metal-only change can reach from the spare clusters, which lie over the control units and not along the pin edges, so release 1.5 is a new respin. It is built exactly as release 1.3 was (Respin with spare cells, above), from the copy ``build/release15`` with all five patch sets, and it keeps release 1.0.1's die, pins, pin order and bumps, the spare clusters and the reserve of 70 ps of setup and 10 ps of hold for a later metal-only change.
 
 The issue decision gains one input, a flag registered a cycle ahead that combines the scheduler's spacing and the gap after a sequence, and the four-cycle RD and WR hold replaces the old hold of a RD right behind another RD, so no compare is added to the issue cycle. The output gates sit after the output registers and take the synchronizer's output, which is timed from its ``clk`` edge like any register. The DDR5-4800 grade has no spare cells and is not laid out again, so release 1.2.1 carries the four faults as errata.
+
+Release 1.6
+-----------
+
+Release 1.6 keeps the refresh time after a REF that waited (:doc:`releases`, Release 1.6). Release 1.5 keeps the scheduler's spacing after a wait in six bits, and a wider count would carry a wait across idle time for as long as it counts, so the block holds every command until TRFC cycles after the last REF issued instead. The issue stage already counts TRFC from each REF for the replay sequencer, and the hold is one more registered flag, computed a cycle ahead from that count, in the AND of the issue decision. The change is a few gates in the issue stage, and the spare clusters could reach them, but a metal-only change would spend part of the 70 ps reserve and the pool on a change that a respin of the same die makes without either. Release 1.6 is therefore a new respin, built as release 1.5 was from the copy ``build/release16`` with all six patch sets.
+
+The spare stage plans the clusters with a reach of 8 um from release 1.6. The timing-driven placement and repair after the stage move the control registers, by up to 10.4 um at the 99th percentile in the register bank and 21.3 um in the retry unit on release 1.6's layout, more than the 5 um that a reach of 10 um leaves within the 15 um distance. With 8 um the farthest control register lies 11.9 um from a cluster (runs/f02_release16).
+

@@ -1,9 +1,9 @@
 Releases
 ========
 
-Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) were the first 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 was a respin of the 1.066 GHz product with spare cells and margin for metal-only changes, and release 1.4 a metal-only change of it. Release 1.5 is a new respin that carries every patch set. A later release replaces an earlier one in the same slot. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
+Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) were the first 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 was a respin of the 1.066 GHz product with spare cells and margin for metal-only changes, and release 1.4 a metal-only change of it. Releases 1.5 and 1.6 are new respins that carry every patch set. A later release replaces an earlier one in the same slot. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
 
-The repository holds the tags ``v1.4`` and ``v1.2.1``, and ``v1.5`` marks release 1.5. ``make signoff`` builds and judges releases 1.5 and 1.2.1. The layout stages of ECO 1 and of release 1.4's metal-only change stay in the tree and run at commit 254457b. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
+The repository holds the tags ``v1.4``, ``v1.2.1`` and ``v1.5``, and ``v1.6`` marks release 1.6. ``make signoff`` builds and judges releases 1.6 and 1.2.1. The layout stages of ECO 1 and of release 1.4's metal-only change stay in the tree and run at commit 254457b. Release 1.5's layout is built by the same rules from its own copy at commit ce20ef1. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
 
 .. list-table::
    :header-rows: 1
@@ -14,18 +14,24 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``, and ``v1.5`` marks releas
      - Sign-off configuration
      - Patch sets
      - State
-   * - 1.5
+   * - 1.6
      - 1.066 GHz
      - respin in ``build/respin``
      - ``signoff/penpont_dmc_respin.toml``
-     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``, ``eco/1.6/``
      - live
+   * - 1.5
+     - 1.066 GHz
+     - respin in ``build/respin`` (at commit ce20ef1)
+     - ``signoff/penpont_dmc_respin.toml``
+     - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``, ``eco/1.4/``, ``eco/1.5/``
+     - replaced by 1.6
    * - 1.2.1
      - DDR5-4800
      - release 1.2's, unchanged
      - ``signoff/penpont_dmc_4800.toml``
      - ``eco/``, ``eco/1.3.1/``, ``eco/orders/``
-     - live, with the errata of release 1.5's four faults
+     - live, with the errata of the faults that releases 1.5 and 1.6 mend
    * - 1.4
      - 1.066 GHz
      - release 1.3's, metal-only change in ``build/metal`` (at commit 254457b)
@@ -63,6 +69,15 @@ The repository holds the tags ``v1.4`` and ``v1.2.1``, and ``v1.5`` marks releas
      - none
      - replaced by 1.1
 
+Release 1.6
+-----------
+
+Tag ``v1.6`` marks the release commit. Release 1.6 keeps the refresh time after a REF that waited, in a new respin that replaces release 1.5 in the same slot: release 1.5's sources with ``eco/1.6/`` (``build/release16``), laid out by ``make respin`` as release 1.5 was.
+
+- Refresh time after a REF that waited. Release 1.5 keeps the scheduler's spacing after a wait only up to 63 cycles, so any REF that waited was followed at the pins by the next command too early, by as much as the REF's delay: a REF held back 59 cycles behind a RD and a PREA lost 59 of its 315 cycles. The block now holds every command until TRFC cycles after the last REF issued (:doc:`interface`, Commands). A command that the scheduler sends sooner after a REF is held too.
+
+The bench's check fails on release 1.5's sources and passes on release 1.6's (:doc:`verification`, Release 1.6). In run r19 (runs/f02_release16) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +102.1 ps of setup at SS and +15.1 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,764 placed cells, 1,782 of them spares in 81 clusters, and 76.6 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.79% (:doc:`ir_drop`, Release 1.6). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build with 31 checks, its record check against r19's rows among them. The hand-off views are in ``views/respin/``. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.5 keeps working. A scheduler that keeps the refresh time itself sees no change, except that ``TRFC`` now also holds its commands, so it should equal the refresh time that the scheduler keeps.
+
 Release 1.5
 -----------
 
@@ -73,14 +88,14 @@ Tag ``v1.5`` marks the release commit. Release 1.5 mends four faults that every 
 - The core reset acted on the ports two ``clk`` edges late, and ``rst_n`` was a term of its synchronizer's second stage. The synchronizer is two non-scan flip-flops that ``rst_n`` clears asynchronously, the second taking only the first, and its output holds the handshakes, ``err_lockstep``, the read port and both DFI channels idle from the assertion (:doc:`interface`, Resets). An AHB access waiting for the acknowledge answers ERROR within six ``hclk`` cycles.
 - The TAP could copy a pass from a failing BIST run when a core reset followed done within about one ``tck`` period. Done, refused and the fail bits now hold across the core reset until run is written 0, and ``BIST`` reads them after that reset (:doc:`interface`, Test access port).
 
-Each fault has a check in the bench (``eco/1.5/02``) or the netlist bench that fails on release 1.4's sources and passes on release 1.5's (:doc:`verification`, Release 1.5). In run r17 (runs/f00_release15) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +117.2 ps of setup at SS and +14.7 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,773 placed cells, 1,496 of them spares in 67 clusters, and 76.4 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.80% (:doc:`ir_drop`, Release 1.5). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build at commit c7eaa68 with 31 checks, its record within 2% of r17's rows. The hand-off views are in ``views/respin/``. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.4 keeps working, but ``BIST`` now reads the last result after the core reset that follows a run, and writing run as 0 clears it.
+Each fault has a check in the bench (``eco/1.5/02``) or the netlist bench that fails on release 1.4's sources and passes on release 1.5's (:doc:`verification`, Release 1.5). In run r17 (runs/f00_release15) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +117.2 ps of setup at SS and +14.7 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,773 placed cells, 1,496 of them spares in 67 clusters, and 76.4 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.80% (:doc:`ir_drop`, Release 1.5). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build at commit c7eaa68 with 31 checks, its record within 2% of r17's rows. Its hand-off views are those of ``views/respin/`` at commit ce20ef1. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.4 keeps working, but ``BIST`` now reads the last result after the core reset that follows a run, and writing run as 0 clears it.
 
 Release 1.2.1 errata
 ~~~~~~~~~~~~~~~~~~~~
 
-Release 1.2.1 (DDR5-4800) is not mended. Its layout and RTL are release 1.2's, so it carries all four faults above, each with the behaviour described there as before the mend:
+Release 1.2.1 (DDR5-4800) is not mended. Its layout and RTL are release 1.2's, so it carries the four faults that release 1.5 mends and the one that release 1.6 mends, each with the behaviour described there as before the mend:
 
-1. After a command has waited, RD and WR can reach the pins fewer than four cycles apart, a WR's data can leave later than t + WRLAT, and commands can reach the pins closer than the scheduler spaced them, also right after a replay sequence. The scheduler cannot prevent it.
+1. After a command has waited, RD and WR can reach the pins fewer than four cycles apart, a WR's data can leave later than t + WRLAT, and commands can reach the pins closer than the scheduler spaced them, also right after a replay sequence. A REF that waited can be followed by the next command before the refresh time has passed. The scheduler cannot prevent it.
 2. A RD accepted but not yet issued when the block stops is never returned, so the scheduler waits for it forever.
 3. ``sch_cmd_ready``, ``sch_wr_ready``, ``sch_rd_valid``, ``err_lockstep`` and the DFI outputs act on an assertion of ``rst_n`` only at the second ``clk`` edge after it, so a command and a write beat can be handshaken and dropped. An assertion within the setup window of the synchronizer's second stage can leave the core reset metastable for a cycle.
 4. A core reset within about one ``tck`` period after a BIST run's done can make the TAP report a pass for a failing run. Integration must wait at least two ``tck`` periods after done before the core reset that follows a run.

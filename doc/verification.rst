@@ -646,4 +646,46 @@ Not checked at release 1.5:
 * The model requires each gap in a sequence to be exactly SEQ_GAP, or four cycles after the previous RD or WR. The specification lets the gap after a replay's first PREA and after each PRE of step 2 be longer (:doc:`interface`, Alerts, replay and re-issue). No run has met a longer gap, and one would fail the model's check.
 * No run puts a sequence's RD or WR within four cycles of the previous RD or WR, because every run uses a SEQ_GAP of 2 or more.
 * The bench does not time ``err_lockstep``, or the count of a missing return and a fence that it causes, to the cycle: it compares ``err_lockstep`` from 40 cycles after the last change that the model predicts, and reads the counters through the registers. The cycles that the specification gives for them (:doc:`interface`, Read path and Lockstep checker) were read from the RTL.
-* A REF held back by more than TRFC less 63 cycles can let the next command reach the pins before the refresh time, because a spacing above 63 cycles is kept only as 63 (:doc:`interface`, Commands). No run holds a REF back that long.
+
+Release 1.6
+-----------
+
+Release 1.6's bench is release 1.5's with ``eco/1.6/02-refresh-hold-bench.patch``, applied after the RTL patch ``eco/1.6/01-refresh-hold-rtl.patch`` in ``build/release16``. It adds no run, since the sign-off takes twelve.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Run
+     - What it adds
+   * - every run
+     - In the model, each scheduler command at least TRFC cycles after the last REF issued, with TRFC as the register held at that REF. Where a REF issues while a register write is still on its way to the core and that write lowers TRFC, the lower value is taken, since the model cannot tell which one the core used
+   * - ``+test=buffer``
+     - Case E of the spacing rules: a WR with its line in, a RD of the same line 6 cycles later that waits for the write's window, a PREA and a REF each 18 cycles later, and an ACT sent TRFC cycles after the REF's acceptance. The case fails unless the REF waited, and unless the ACT issues at least TRFC cycles after the REF
+
+.. list-table:: Results
+   :header-rows: 1
+
+   * - Run
+     - Release 1.6 sources
+     - Release 1.5 sources with the 1.6 bench
+   * - ``+test=buffer``
+     - pass. The REF waits 57 cycles (accepted in cycle 904, issued in 965) and the ACT issues in cycle 1280, exactly TRFC (315) after it
+     - fails: the ACT issues 258 cycles after the REF (cycle 1223)
+   * - the twelve sign-off runs
+     - 12 of 12 pass at 0.938 and 0.833 ns
+     - ``+test=buffer`` and ``+test=random +seed=1`` fail on the refresh check at 0.938 ns, and the other ten pass
+   * - ``+test=random``, seeds 1 to 200
+     - 399 of 400 (``make release16-seeds``): 200 of 200 at 0.938 ns and 199 of 200 at 0.833 ns, where seed 55 fails on a limit of the model (below)
+     - fail at every seed tried (1 to 20), on the model's refresh check, because the random scheduler sends commands within TRFC of a REF, which release 1.5 passes on at their spacing
+
+``make release16-bench-unmended`` builds the 1.6 bench on the sources without ``eco/1.6/``'s RTL patch and requires ``+test=buffer`` to fail there.
+
+Not checked at release 1.6, beyond the list of release 1.5:
+
+* Both new checks are lower bounds. A command held longer than the earliest cycle that the rules allow would pass. The first command after each REF was seen to issue exactly TRFC cycles after it in case E and in random seeds 1 to 3.
+* The model's check of the sequencer's start compares with TRFC as it is when the sequence starts, not as it was at the REF.
+* The model forgets the last REF at a core reset, so a command within TRFC of a REF issued before a core reset is not checked.
+* Seed 55 of the random test fails at 0.833 ns, and the failure stays listed in ``signoff/pending``. Two RDs of line 0x06001081 are withheld and wait for re-issue. The block re-issues the younger (slot 8) 46 cycles before the older (slot 7), which the specification allows (:doc:`interface`, Alerts, replay and re-issue), but two re-issues of one line look alike at the pins, and the model takes the older. It then expects the older line's first beat in cycle 2378, from the first re-issue's compare, where the block returns it in cycle 2424, after its own. A monitor of the sequencer's choice in a separate build of the same sources showed the order. The model is not changed in this release.
+* Case E relies on the write's window at the reset values of WRLAT and ALERT_WIN to make the REF wait. With other values the case fails on its own check that the REF waited, rather than passing unexercised.
+
