@@ -76,7 +76,7 @@ Tag ``v1.6`` marks the release commit. Release 1.6 keeps the refresh time after 
 
 - Refresh time after a REF that waited. Release 1.5 keeps the scheduler's spacing after a wait only up to 63 cycles, so any REF that waited was followed at the pins by the next command too early, by as much as the REF's delay: a REF held back 59 cycles behind a RD and a PREA lost 59 of its 315 cycles. The block now holds every command until TRFC cycles after the last REF issued (:doc:`interface`, Commands). A command that the scheduler sends sooner after a REF is held too.
 
-The bench's check fails on release 1.5's sources and passes on release 1.6's (:doc:`verification`, Release 1.6). In run r19 (runs/f02_release16) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +102.1 ps of setup at SS and +15.1 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,764 placed cells, 1,782 of them spares in 81 clusters, and 76.6 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.79% (:doc:`ir_drop`, Release 1.6). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build with 31 checks, its record check against r19's rows among them. The hand-off views are in ``views/respin/``. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.5 keeps working. A scheduler that keeps the refresh time itself sees no change, except that ``TRFC`` now also holds its commands, so it should equal the refresh time that the scheduler keeps.
+The bench's check fails on release 1.5's sources and passes on release 1.6's (:doc:`verification`, Release 1.6). In run r19 (runs/f02_release16) the respin's layout ended ``SIGNOFF PASS penpont_dmc_respin`` with 30 checks: +102.1 ps of setup at SS and +15.1 ps of hold at FF, above the 70 and 10 ps that the respin keeps for a metal-only change, 49,764 placed cells, 1,782 of them spares in 81 clusters, and 76.6 mW at the virus load with 1.73% of static drop. With every clock gate open, which the sign-off cannot take, the project's own check reads 87.3 mW and 1.79% (:doc:`ir_drop`, Release 1.6). ``signoff run signoff/penpont_dmc_respin.toml --release`` then passed on the same build with 31 checks, its record check against r19's rows among them, and ``make signoff`` from a fresh clone of commit 4c9a36c passed for releases 1.6 and 1.2.1 with the same layouts. The hand-off views are in ``views/respin/``. The LEF is release 1.0.1's pins and outline, and the Liberty models, netlist, GDS and SPEF are new. Software written for release 1.5 keeps working. A scheduler that keeps the refresh time itself sees no change, except that ``TRFC`` now also holds its commands, so it should equal the refresh time that the scheduler keeps.
 
 Release 1.5
 -----------

@@ -524,8 +524,8 @@ Every run that decided something is listed here, failed ones too, with a record 
      - 7,106 / 7,546
      - :doc:`f01_open_gate_4800`
    * - r19 release 1.6, respin of the sources that hold the refresh time; first layout failed the spare distance, second with the clusters planned at 8 um; sign-off and the open-gate drop
-     - 38f2434
-     - first layout: spare check FAIL (15.62 um); second: sign-off PASS, 30 checks, recorded; release bars PASS (31); ``make check-virus`` PASS (VSS 1.79% with every gate open); random test 399 of 400
+     - 38f2434, 4c9a36c
+     - first layout: spare check FAIL (15.62 um); second: sign-off PASS, 30 checks, recorded; release bars PASS (31); ``make check-virus`` PASS (VSS 1.79% with every gate open); random test 399 of 400; ``make signoff`` from a fresh clone of 4c9a36c: both PASS (31 each), byte for byte the same layouts
      - 48,864 / 49,764
      - +22.4 (flow) / +102.1
      - 0

@@ -118,4 +118,19 @@ Its first start stopped at once with ``SIGNOFF ERROR: there are two lists of ope
      - 99.0% and 96.3%, 27 of 30 and 19 of 20
      - 99.0% and 96.3%, 27 of 30 and 19 of 20
 
-The router agrees with the sign-off within 0.9 ps at SS and 0.0 ps at FF with the open extractor's parasitics. The project's checks on the layout passed: skew, floorplan and layout, scan shift through 16 chains, the five netlist runs (``stuck_reset`` among them), the Liberty models within 0.6 ps of flat timing, the spare check, the four-state reset check and the bench at ``HISTORY_DEPTH`` 16. Release 1.2.1 was not signed off again: its sources and final DEF are those of run r18.
+The router agrees with the sign-off within 0.9 ps at SS and 0.0 ps at FF with the open extractor's parasitics. The project's checks on the layout passed: skew, floorplan and layout, scan shift through 16 chains, the five netlist runs (``stuck_reset`` among them), the Liberty models within 0.6 ps of flat timing, the spare check, the four-state reset check and the bench at ``HISTORY_DEPTH`` 16. Release 1.2.1 was not signed off again on the working build, since its sources and final DEF are those of run r18.
+
+Whole sign-off from a fresh clone
+---------------------------------
+
+``make signoff THREADS=4`` on a fresh clone of commit 4c9a36c, with an empty build folder (a link to an empty cache folder) and an empty HOME, ended in 66 min 12 s with exit 0:
+
+.. code-block:: text
+
+   SIGNOFF PASS penpont_dmc_4800: 31 passed; not applicable: antenna, levels, faults
+   SIGNOFF PASS penpont_dmc_respin: 31 passed; not applicable: antenna, levels, faults
+   CORRELATION PASS
+   every clock gate open                 87.34  7.46 (1.07%)  12.56 (1.79%)  1.33%         2.24%
+   VIRUS DROP PASS
+
+Its final DEFs of release 1.0.1, release 1.6 and release 1.2.1 are byte for byte those of the working build, the grade's also run r18's, and both record checks passed against the committed rows.

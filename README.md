@@ -8,7 +8,7 @@ The picture shows release 1.6's routed layout (run r19), a respin on release 1.0
 
 ## Status
 
-Release 1.6 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.6 is a new respin that carries release 1.5's mends of four faults of the earlier releases (commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass) and now also holds every command until TRFC cycles after the last REF, so the refresh time holds at the pins after a REF that waited. In run r19, `make signoff-respin` on the working build of commit 38f2434 ended **`SIGNOFF PASS penpont_dmc_respin`** (30 checks, recording runs/signoff.csv), the project's checks on the layout passed, `make check-virus` passed, and `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks, the record check included. Release 1.2.1's sign-off is run r18's, from a fresh clone of commit 5b38659 (`SIGNOFF PASS penpont_dmc_4800`, 31 checks), and its sources and layout are unchanged since.
+Release 1.6 (`signoff/penpont_dmc_respin.toml`) is the live 1.066 GHz release, and release 1.2.1 (`signoff/penpont_dmc_4800.toml`) the live DDR5-4800 grade. Release 1.6 is a new respin that carries release 1.5's mends of four faults of the earlier releases (commands that waited reached the pins without DRAM spacing, a RD accepted but not issued at a stop was never returned, the core reset acted on the ports two edges late, and a core reset soon after a BIST run could make the TAP report a pass) and now also holds every command until TRFC cycles after the last REF, so the refresh time holds at the pins after a REF that waited. In run r19, `make signoff-respin` on the working build of commit 38f2434 ended **`SIGNOFF PASS penpont_dmc_respin`** (30 checks, recording runs/signoff.csv), the project's checks on the layout passed, `make check-virus` passed, and `signoff run signoff/penpont_dmc_respin.toml --release` then passed on that build with 31 checks, the record check included. `make signoff` on a fresh clone of commit 4c9a36c, with an empty build folder and an empty HOME, then ended **`SIGNOFF PASS`** for release 1.6 and for release 1.2.1 (31 checks each, the record check against runs/signoff.csv included) in 66 minutes, with release 1.6's layout byte for byte the working build's and release 1.2.1's run r18's, the same figures, and `make check-virus` passing within it.
 
 Open:
 - Release 1.2.1 is not laid out again and carries the five faults as errata (doc/releases.rst, Release 1.2.1 errata).
