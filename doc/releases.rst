@@ -3,7 +3,7 @@ Releases
 
 Penpont-DMC is released as hard-block layouts on one die, with one set of pins and bumps. Release 1.0.1 and the functional ECO 1 on its routed database (release 1.1) were the first 1.066 GHz product. Release 1.2 is its DDR5-4800 speed grade at 1.2 GHz, in a layout of its own on the same die with the same pins and bumps. Release 1.3 was a respin of the 1.066 GHz product with spare cells and margin for metal-only changes, and release 1.4 a metal-only change of it. Releases 1.5 and 1.6 are new respins that carry every patch set. A later release replaces an earlier one in the same slot. The RTL was frozen at commit 99d1119, and every later change of function or bench is a patch set that make applies to a copy of the sources.
 
-The repository holds the tags ``v1.4``, ``v1.2.1`` and ``v1.5``, and ``v1.6`` marks release 1.6. ``make signoff`` builds and judges releases 1.6 and 1.2.1. The layout stages of ECO 1 and of release 1.4's metal-only change stay in the tree and run at commit 254457b. Release 1.5's layout is built by the same rules from its own copy at commit ce20ef1. The tags of releases 1.0.1 to 1.3.1 that the sections below name are not in it, so each of those releases is identified by the sign-off run that its section names.
+``make signoff`` builds and judges releases 1.6 and 1.2.1. The layout stages of ECO 1 and of release 1.4's metal-only change stay in the tree and run at commit 254457b. Release 1.5's layout is built by the same rules from its own copy at commit ce20ef1. The repository holds no tags, so the tags that the sections below name are not in it, and each release is identified by the sign-off run and commit that its section names. Release 1.6 is commit 4c9a36c, signed off from a fresh clone in run r19.
 
 .. list-table::
    :header-rows: 1
@@ -72,7 +72,7 @@ The repository holds the tags ``v1.4``, ``v1.2.1`` and ``v1.5``, and ``v1.6`` ma
 Release 1.6
 -----------
 
-Tag ``v1.6`` marks the release commit. Release 1.6 keeps the refresh time after a REF that waited, in a new respin that replaces release 1.5 in the same slot: release 1.5's sources with ``eco/1.6/`` (``build/release16``), laid out by ``make respin`` as release 1.5 was.
+Release 1.6 keeps the refresh time after a REF that waited, in a new respin that replaces release 1.5 in the same slot: release 1.5's sources with ``eco/1.6/`` (``build/release16``), laid out by ``make respin`` as release 1.5 was.
 
 - Refresh time after a REF that waited. Release 1.5 keeps the scheduler's spacing after a wait only up to 63 cycles, so any REF that waited was followed at the pins by the next command too early, by as much as the REF's delay: a REF held back 59 cycles behind a RD and a PREA lost 59 of its 315 cycles. The block now holds every command until TRFC cycles after the last REF issued (:doc:`interface`, Commands). A command that the scheduler sends sooner after a REF is held too.
 
