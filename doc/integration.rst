@@ -612,4 +612,4 @@ Release 1.6 is a new respin of the 1.066 GHz product that carries every patch se
 * Scan: 16 chains, 15 on ``clk`` of 671 or 672 flip-flops and one on ``hclk`` of 95, with the 81 spare flip-flops stitched in. The two synchronizer flip-flops are out of scan.
 * Power at the virus load as the sign-off counts it is 76.6 mW, and the static drop figures are in :doc:`ir_drop` (Release 1.6).
 
-Release 1.2.1 keeps release 1.2's RTL and carries the four faults as errata (:doc:`releases`, Release 1.2.1 errata). Software that serves both grades must keep the errata's rules on release 1.2.1, among them waiting two ``tck`` periods after done before the core reset that follows a BIST run.
+Release 1.2.1 keeps release 1.2's RTL and carries the five faults as errata (:doc:`releases`, Release 1.2.1 errata). Software that serves both grades must keep the errata's rules on release 1.2.1, among them waiting two ``tck`` periods after done before the core reset that follows a BIST run.
